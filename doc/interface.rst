@@ -1,0 +1,601 @@
+.. ===========================================================================
+.. interface.rst : ports, packets, registers and behaviour at the ports
+.. ===========================================================================
+
+================================
+Olesno-SEQ Interface Datasheet
+================================
+
+1 Design
+========
+
+Olesno-SEQ plays test vectors for one test site in four domains. Each domain
+is a copy of the partition ``seq_domain`` and drives 16 device pins through
+its own formatter port. The top level ``olesno_seq`` takes vector loads,
+configuration and commands from the host link, runs one sequencer program
+per domain from its branch and subroutine tables, and stops communicating
+domains on a common clock edge through four regional halt gates.
+
+This document states what is seen at the ports and at the registers, fully
+enough to verify the design from it. Where two requests can meet on one
+address or resource, it gives the outcome, or says that the order is free.
+Time is counted in cycles of the clock named with each rule.
+
+2 Top-level ports
+=================
+
+The ports of ``olesno_seq`` are listed in the following table. k is the
+domain number, 0 to 3. All data ports are sampled or launched on the rising
+edge of their clock.
+
+==================== ===== ====== ========== ==================================
+Port                 Dir   Width  Clock      Function
+==================== ===== ====== ========== ==================================
+clk_seq              in    1      ..         sequencing clock, 133 MHz
+clk_host             in    1      ..         host link clock, 100 MHz
+clk_sync             in    1      ..         backplane time base clock, 50 MHz
+rst_seq_n            in    1      async      reset of the clk_seq logic
+rst_host_n           in    1      async      reset of the clk_host logic
+rst_sync_n           in    1      async      reset of the clk_sync logic
+host_rx_data         in    64     clk_host   host to block word
+host_rx_valid        in    1      clk_host   word on host_rx_data is valid
+host_rx_ready        out   1      clk_host   block takes the word this cycle
+host_tx_data         out   64     clk_host   block to host word
+host_tx_valid        out   1      clk_host   word on host_tx_data is valid
+host_tx_ready        in    1      clk_host   host takes the word this cycle
+sync_rx_token        in    8      clk_sync   token from the backplane
+sync_rx_valid        in    1      clk_sync   token is valid this cycle
+sync_tx_token        out   8      clk_sync   token to the backplane
+sync_tx_valid        out   1      clk_sync   token is valid this cycle
+fmtk_pin_code        out   64     clk_seq    16 pins of 4-bit formatter codes
+fmtk_tset            out   4      clk_seq    timing set of the vector
+fmtk_valid           out   1      clk_seq    a vector is presented this cycle
+fmtk_cmp_data        in    32     clk_seq    comparator outputs, 2 per pin
+scan_en              in    1      ..         scan shift enable, 0 in use
+scan_in              in    20     ..         scan chain inputs
+scan_out             out   20     ..         scan chain outputs
+==================== ===== ====== ========== ==================================
+
+A transfer on the host link takes place in a cycle in which valid and
+ready are both 1. The block never makes host_tx_valid fall, nor changes
+host_tx_data, while a word waits for host_tx_ready. The sync bus has no
+ready: a token is taken in every clk_sync cycle in which its valid is 1.
+
+Scan chains 0 to 15 belong to the partitions (chain 4k + i is chain i of
+domain k), chain 16 and 17 to the top's clk_seq registers, chain 18 to its
+clk_host registers and chain 19 to its clk_sync registers. scan_en must be 0
+in functional use.
+
+3 Partition ports
+=================
+
+The ports of ``seq_domain`` are listed in the following table. Every input
+except the clock and scan_en is registered inside the partition next to its
+pin, and every output comes from a register next to its pin. rst_n is
+released synchronously to clk_seq by the top and acts as an asynchronous
+reset inside the partition.
+
+================ ===== ====== ==========================================
+Port             Dir   Width  Function
+================ ===== ====== ==========================================
+clk_seq          in    1      gated clk_seq from the domain's regional gate
+rst_n            in    1      reset, active low
+scan_en          in    1      scan shift enable
+scan_in          in    4      scan chain inputs
+scan_out         out   4      scan chain outputs
+fmt_pin_code     out   64     formatter pin codes
+fmt_tset         out   4      timing set
+fmt_valid        out   1      vector valid
+fmt_cmp_data     in    32     comparator outputs
+vq_valid         in    1      fill word valid
+vq_bank          in    1      bank of the fill word
+vq_addr          in    8      address of the fill word
+vq_data          in    64     fill word
+cmd_valid        in    1      command valid
+cmd_op           in    4      command code (section 9)
+cmd_arg          in    48     command argument
+cmd_halt         in    1      the domain's halt condition, from the top
+evt_match        out   1      one-cycle pulse: a response matched
+evt_slot_free    out   1      one-cycle pulse: a segment slot was retired
+evt_bank_free    out   1      one-cycle pulse: a bank was released
+evt_bank_id      out   1      bank released with evt_bank_free
+evt_ready        out   1      one-cycle pulse: rollback is done
+evt_underrun     out   1      one-cycle pulse: a vector was due and none was ready
+evt_fail_lost    out   1      one-cycle pulse: a fail record was lost, FIFO full
+fail_pop         in    1      remove the beat on fail_data
+fail_valid       out   1      fail_data holds a beat
+fail_data        out   32     beat of the oldest fail record
+fail_last        out   1      the beat is the second of its record
+================ ===== ====== ==========================================
+
+The partition sees a cycle only when its regional gate passes a clock
+edge. Every pulse and every transfer on these ports is counted in partition
+edges. The top takes each event and fail beat exactly once (section 11).
+
+4 Clocks and resets
+===================
+
+The three clocks are asynchronous to each other. Each reset is asserted
+asynchronously and released synchronously in its own clock domain through a
+two-flop synchronizer. The clk_seq reset reaches the four partitions as a
+registered signal, so the top and all four domains leave reset on the same
+clk_seq edge.
+
+The following table gives the state after each reset alone, and what the
+other domains see. "Flushed" means that every word held in the FIFO is
+discarded and its pointers on both sides return to zero.
+
+============ ==============================================================
+Reset        Effect
+============ ==============================================================
+rst_seq_n    All sequencing logic is reset. Every regional gate is open.
+             Every domain is idle with both banks free, fill pointers at 0
+             and all counters at 0. The time in clk_seq is invalid. All four
+             asynchronous FIFOs are flushed. host_rx_ready,
+             host_tx_valid and sync_tx_valid are 0 from the first clk_host
+             or clk_sync edge at which the synchronized reset state is seen,
+             and stay 0 until the clk_seq side is out of reset and its
+             release has been seen through a synchronizer.
+rst_host_n   host_rx_ready and host_tx_valid are 0. Both host FIFOs are
+             flushed. A packet that was partly received is dropped and
+             adds one to the dropped counter of its domain (of domain 0 for
+             a top-level packet). Fail collection
+             stops while the egress FIFO is in reset, and every fail record
+             flushed from it is added to its domain's lost record counter.
+             Playback and sequencing go on.
+rst_sync_n   Both token FIFOs are flushed, sync_tx_valid is 0, and the time
+             in clk_seq is invalid until a new time value has been loaded
+             from the sync bus and has landed (section 8). Playback goes on,
+             and sequencer instructions that wait on time wait.
+============ ==============================================================
+
+A side that keeps running sees the other side's reset only through its own
+two-flop synchronizer. It first stops transfers (ready or valid 0) and then
+clears its own pointer synchronously, so no running register samples a
+signal that an asynchronous reset changes. Each side raises ready or valid
+only when a synchronizer shows that the other side is out of reset.
+
+After rst_seq_n, and after rst_host_n, the block sends a BANK_STATE word
+(section 6) for each bank of each domain.
+
+Packet framing on the clk_host side is reset only by rst_host_n. When the
+clk_seq side returns from a reset, the clk_host side discards the rest of
+the packet that was being received, and the first word it passes on is the header of the next packet. A word whose
+transfer was seen on the link is therefore either decoded in its packet or
+dropped with its whole packet.
+
+5 Host ingress packets
+======================
+
+The host sends packets of 64-bit words. The first word is the header, and
+bits 63:60 give its type. Fields that are not named are ignored and should
+be 0.
+
+========= ====== =========================================== ============
+Type      Words  Header fields                               Scope
+========= ====== =========================================== ============
+0x1 VLOAD 1 + n  57:56 domain, 48 bank, 47:40 start address,  domain
+                 39:32 n - 1 (1 to 256 data words follow)
+0x2 DCFG  1      57:56 domain, 47:40 register, 39:0 value     domain
+0x3 TWRITE 2     48 table (0 branch, 1 subroutine),           top
+                 47:40 index; one data word follows
+0x4 TCFG  1      47:40 register, 39:0 value                  top
+0x5 CMD   1      51:48 domain mask, 43:40 command            top
+0x6 TOKEN 1      7:0 token to send on the sync bus            top
+others    1      none; the word is ignored                   top
+========= ====== =========================================== ============
+
+The CMD codes are given in the following table. A command applies to every
+domain whose mask bit is 1.
+
+==== ========= ===========================================================
+Code Name      Action
+==== ========= ===========================================================
+0    RUN       Starts the domain's program at its START_PC. The partition
+               is cleared of segments, its vector number returns to 0, and
+               the sequencer fetches the first instruction.
+1    HALT      Sets the domain's halt condition (section 10).
+2    RESUME    Resumes halted domains (section 10).
+3    STATUS    Sends the domain's five STATUS words and two BANK_STATE
+               words.
+4    STOP      Stops the domain's program. Queued segments are discarded,
+               playback stops, and no DONE word is sent.
+==== ========= ===========================================================
+
+Other codes are ignored. Top-level packets (TWRITE, TCFG, CMD, TOKEN) are
+always decoded, whatever state the domains are in.
+
+Domain packets (VLOAD, DCFG) are decoded without waiting on the domain. A
+data word of a VLOAD, or a DCFG, is dropped, and counted in the domain's
+dropped counter, when any of these holds at the time the decoder takes
+it: the domain's halt condition is set, the domain is halted or resuming
+(section 10), or, for a
+VLOAD, the word does not continue the bank's fill (its address differs from
+the bank's fill pointer, or the bank is FULL). A dropped VLOAD header is
+not counted, its data words are.
+
+Each bank of each domain has a state and a fill pointer, kept by the top.
+
+======== ==================================================================
+State    Meaning
+======== ==================================================================
+FREE     Fill pointer 0. Entered at reset and when the partition releases
+         the bank. A BANK_STATE word reports the change.
+FILLING  Words 0 to fill pointer - 1 are loaded.
+FULL     All 256 words are loaded. Only a FULL bank is played.
+======== ==================================================================
+
+A VLOAD data word that is accepted is written at the bank's fill pointer,
+which then advances by one. After word 255 the bank is FULL. The host may
+send a bank in several packets, each starting at the current fill pointer.
+A fill and a playback never meet on one bank, because a bank is played only
+when FULL and filled only when not FULL.
+
+A TWRITE in the cycle in which a sequencer fetches from the same table is
+written first, and the fetch follows in a later cycle; the fetch reads the
+new word if its index is the one written. A TWRITE to an entry that a
+running program uses is allowed, and the program sees the new word from
+its next fetch of that entry.
+
+6 Host egress words
+===================
+
+The block sends single 64-bit words. Bits 63:60 give the type and bits 59:58
+the domain, where the type has one.
+
+========== ========================================================= =======
+Type       Fields                                                    Domain
+========== ========================================================= =======
+0x1 FAIL_V 31:0 vector number of a fail record                       yes
+0x2 FAIL_B 31:0 compare-fail bits of the same record                 yes
+0x3 BANK   48 bank, 47:46 state (0 FREE, 1 FILLING, 2 FULL),         yes
+           8:0 fill pointer (0 to 256)
+0x4 MATCH  33 recorded only (a halt was pending or in force),        yes
+           32 time valid, 31:0 time
+0x5 HALTED 51:48 domains halted by this decision, 32 time valid,     no
+           31:0 time
+0x6 RESUMED 51:48 domains that took the start command                no
+0x7 STATUS 55:52 counter number, 31:0 value                          yes
+0x8 TOKEN  7:0 token received from the sync bus                      no
+0x9 DONE   none: the domain's program reached STOP                   yes
+========== ========================================================= =======
+
+A fail record is sent as FAIL_V followed at once by FAIL_B, with no other
+word between them. Records of one domain leave in the order of their
+vector numbers. The order of words of different sources is free, except as
+stated in sections 10 and 11.
+
+The five counters of each domain, in STATUS order, are given in the
+following table. Each is 32 bits, counts up, saturates at its maximum, and
+is cleared by rst_seq_n alone.
+
+=== ================ =====================================================
+No  Counter          Counts
+=== ================ =====================================================
+0   dropped          VLOAD data words and DCFG packets dropped (section 5),
+                     and packets cut by a reset (section 4)
+1   underruns        partition cycles in which a vector was due and none
+                     was ready (evt_underrun)
+2   fail records     fail records sent on the egress link
+3   lost records     fail records lost to a full partition FIFO, or
+                     flushed from the egress FIFO by rst_host_n
+4   matches          responses that matched
+=== ================ =====================================================
+
+7 Sync bus tokens
+=================
+
+Received tokens cross into clk_seq through an 8-entry FIFO and are taken in
+arrival order. A token is taken from it in every clk_seq cycle, so the FIFO
+does not overflow.
+
+============ ===============================================================
+Token        Action
+============ ===============================================================
+0x10 to 0x1F External halt. Bits 3:0 are a domain mask, whose halt
+             conditions are set (section 10).
+0xF0         Time load. The next four tokens are the new time, least
+             significant byte first (section 8).
+others       Sent to the host as a TOKEN word.
+============ ===============================================================
+
+Tokens sent come from TOKEN packets and from halt decisions (section 10).
+They leave through an 8-entry FIFO, one a clk_sync cycle. A token that
+finds the FIFO full is dropped.
+
+8 Time base
+===========
+
+The time is a 32-bit count of clk_sync cycles, kept in clk_sync and carried
+into clk_seq as a Gray code through a two-flop synchronizer. It counts up by
+one in each clk_sync cycle and wraps.
+
+The time in clk_seq is invalid after rst_sync_n and after rst_seq_n. A time
+load (token 0xF0 and four bytes) sets the count in the clk_sync cycle after
+the last byte is taken, and a handshake then tells clk_seq that the count
+has jumped. The clk_seq side marks the time invalid when the load request
+arrives, takes the new count, marks it valid, and acknowledges. A second
+load that arrives before the acknowledgement is applied after it. While the
+time is invalid, no time-aligned action fires, and MATCH and HALTED words
+carry time valid 0.
+
+Time comparisons take the difference (time - T) as a signed 32-bit number.
+"Time has reached T" means that the time is valid and that difference is 0
+or more.
+
+9 Domain commands and registers
+===============================
+
+The top sends commands to a partition on cmd_op and cmd_arg. The host
+reaches a partition's configuration registers through DCFG packets, which
+arrive as CFG commands.
+
+=== ========= ===============================================================
+op  Name      Action in the partition
+=== ========= ===============================================================
+0   none      no action
+1   CFG       Writes cmd_arg[39:0] to the register at cmd_arg[47:40].
+2   PLAY      Appends a segment (layout below) to the partition's ring of
+              four slots.
+3   RUN       Empties the ring, clears the fail FIFO, the hold flag and the
+              gate wait, and sets the vector number to 0.
+4   START     Ends the wait of a gated segment.
+5   ROLLBACK  Restores the halt point (section 10) and pulses evt_ready.
+6   STOP      With cmd_arg[0] = 0, empties the ring and stops playback at
+              once. With cmd_arg[0] = 1, lets the ring play out and then
+              stops.
+7   RESTART   Clears the hold flag and restarts the period generator.
+=== ========= ===============================================================
+
+The PLAY argument has the layout below, which is also bits 47:0 of a PLAY
+instruction (section 12).
+
+======= ========= ========================================================
+Bits    Field     Meaning
+======= ========= ========================================================
+47      gated     wait for START before the segment's first vector
+46      release   release the bank when the segment is retired
+45      bank      bank to play
+44:37   start     first address
+36:29   last      last address; addresses run up from start, modulo 256
+28:13   passes    number of passes through start to last; 0 counts as 1
+12:9    tset      timing set of every vector of the segment
+======= ========= ========================================================
+
+The partition's configuration registers are given in the following table.
+A value wider than the register is cut to its low bits.
+
+========= =============== ====== ================ ========================
+Address   Register        Bits   Reset            Function
+========= =============== ====== ================ ========================
+0x00-0x0F TSET_PERIOD[i]  40     0x00_0001_0000   vector period of timing
+                                                  set i, 24.16 clk_seq
+                                                  cycles; below 1.0 counts
+                                                  as 1.0
+0x10      ROUND_TRIP      5      1                cycles from a vector's
+                                                  presentation to its
+                                                  response, 1 to 31; 0
+                                                  counts as 1
+0x11      PIN_ENABLE      16     0xFFFF           pin p is driven and
+                                                  compared when bit p is 1
+0x12      CMP_MASK        32     0                comparator bit b is not
+                                                  compared when bit b is 1
+0x13      MATCH_MASK      32     0                bits that take part in a
+                                                  match
+0x14      MATCH_VALUE     32     0                value to match
+0x15      MATCH_ENABLE    1      0                matches are detected
+========= =============== ====== ================ ========================
+
+A CFG write takes effect at the partition edge at which its command register
+is read. A vector issued at that edge uses the old value, and later vectors
+the new one. ROUND_TRIP must only be changed while the domain is idle.
+
+10 Halt and resume
+==================
+
+Each domain k has a halt condition H[k] and a halt decision D[k] at the top.
+The regional gate of domain k passes clock edges while D[k] is 0. H[k] is
+set by any of these, and stays set until a RESUME of domain k:
+
+- a match of a domain j whose HALT_ON_MATCH bit is 1, where bit k of
+  HALT_GROUP[j] is 1, unless the match is recorded only (below);
+- a HALT command whose mask has bit k;
+- an external halt token whose mask has bit k;
+- the armed halt time (TCFG 0x09 and 0x0A) reached, with bit k in its mask.
+
+A match is registered in the response compare of its domain at edge E0. The
+halt then runs as follows, and E4 is the last edge that every domain in the
+group receives, the same edge in all of them.
+
+==== ================================================ ================
+Edge Register                                         Level
+==== ================================================ ================
+E0   match register                                   partition
+E1   evt_match output register                        partition
+E2   match capture register                           top
+E3   halt condition H                                 top
+E4   halt decision D, and the partition's hold flag   top, partition
+==== ================================================ ================
+
+The partition registers cmd_halt at E4, the last edge it receives, and sets
+its hold flag. While the hold flag is set the partition issues no vector,
+fmt_valid is 0, and the compare, match, fail and history logic is stopped.
+The hold flag is cleared only by RESTART or RUN.
+
+A match of domain j is recorded only when, at the top cycle in which it is
+captured, H or D is already set for domain j or for any domain of
+HALT_GROUP[j], or domain j is between a RESUME and its RESTART. It is
+counted and reported as a MATCH word with "recorded only" set, and sets no
+halt condition. A match of a domain whose HALT_ON_MATCH bit is 0 is always
+counted and reported, with "recorded only" 0.
+
+The halt point of a domain is the vector number of its oldest vector whose
+compare result had not been stored or counted by E4. Every vector before
+the halt point was fully compared before the halt, and every vector from the
+halt point on is played again after resume. Responses that return while the
+clock is stopped are lost. A fail record is stored for a vector before the
+halt point only.
+
+A HALTED word reports each new halt decision, with the domains that it
+stops and the time. When the halt was set by a match with SYNC_TX_ON_HALT
+set, token 0x10 plus the group mask is also sent on the sync bus.
+
+A RESUME takes the domains of its mask that are halted (others are left
+alone) and runs these steps:
+
+1. H and D of those domains are cleared at edge R. Their gates open while
+   the clock is low, and R+1 is their first edge.
+2. Each such domain gets ROLLBACK. Its partition empties its playback
+   pipeline and compare delay line with fmt_valid 0, reads its halt point
+   from the rollback buffer, sets its playback position and vector number to
+   the halt point, and pulses evt_ready.
+3. When every domain of the resume has pulsed evt_ready, all of them get
+   RESTART at the same edge. The next vector of each is its halt point. A
+   RESUMED word names them, and each gets two BANK_STATE words.
+
+A HALT, match or external halt of a domain that is resuming, between R and
+its RESTART, sets H again and halts it again once the RESTART has been sent.
+A RESUME that arrives while another resume is in its steps waits for it.
+
+11 Transfers across a partition boundary
+=========================================
+
+Let en[k] be 1 - D[k], and q[k] a top register that holds en[k] one clk_seq
+cycle later. q[k] is 1 exactly in the top cycles that follow an edge that
+partition k received.
+
+========================== ==============================================
+Direction                  Rule
+========================== ==============================================
+fill, command and halt     A tap loads a new word only while en[k] is 1,
+taps into partition k      and otherwise holds it. No new word is issued
+                           to a domain once H[k] is set.
+evt_ and fail_ captures    A capture register loads only while q[k] is 1,
+from partition k           so each pulse and each beat is taken once.
+fmtk_valid                 fmt_valid AND q[k], so the formatter sees each
+                           vector valid exactly once, and valid 0 while
+                           the domain is halted.
+========================== ==============================================
+
+The top pulls fail beats with fail_pop. A record's two beats go to the
+egress FIFO together, as FAIL_V and FAIL_B, when it has room for both.
+Collection serves the domains in turn.
+
+12 Sequencer
+============
+
+Each domain runs a program of 64-bit instructions from the branch table,
+with one level of subroutine call into the subroutine table. Bits 63:60
+give the opcode.
+
+==== =========== ============================================================
+Op   Name        Action
+==== =========== ============================================================
+0x0  STOP        Ends the program. A DONE word is sent when it is reached.
+0x1  PLAY        Sends bits 47:0 to the partition as a PLAY command once the
+                 partition has a free slot and the named bank is FULL, then
+                 goes on.
+0x2  JUMP        Goes to bits 7:0 in the same table.
+0x3  CALL        Saves the return point and goes to bits 7:0 of the
+                 subroutine table. A CALL inside a subroutine replaces the
+                 saved return point.
+0x4  RET         Goes to the instruction after the saved return point, in
+                 the branch table.
+0x5  WAIT_TIME   Waits until time has reached bits 31:0, then sends START
+                 to the domain and goes on.
+0x6  BR_MATCH    If the domain has matched since its last BR_MATCH or RUN,
+                 clears that flag and goes to bits 7:0 in the same table;
+                 otherwise goes on.
+==== =========== ============================================================
+
+Other opcodes go on to the next instruction. A program counter that passes
+255 wraps to 0. Domains whose WAIT_TIME instructions wait for the same time
+get their START on the same clk_seq edge. A domain that is halted does not
+advance its program.
+
+The top's configuration registers are given in the following table.
+
+======== =============== ===== ===== =========================================
+Address  Register        Bits  Reset Function
+======== =============== ===== ===== =========================================
+0x00-03  START_PC[k]     8     0     first instruction of domain k
+0x04-07  HALT_GROUP[k]   4     1<<k  domains halted by a match of domain k
+0x08     HALT_ON_MATCH   4     0     domains whose matches halt
+0x09     HALT_TIME       32    0     time of the armed halt
+0x0A     HALT_ARM        5     0     bit 4 arms; bits 3:0 are the mask; the
+                                     arm clears when the halt fires
+0x0B     SYNC_TX_ON_HALT 1     0     send a halt token for a match halt
+======== =============== ===== ===== =========================================
+
+13 Playback
+===========
+
+A domain plays the segments of its ring in order. Playback runs from the
+first PLAY after RUN until a STOP has taken effect, and is stopped while the
+hold flag is set. The sequencer sends STOP with cmd_arg[0] = 1 when its
+program reaches a STOP instruction, and with cmd_arg[0] = 0 for a STOP
+command from the host. A segment presents the
+words of its bank from start to last, passes times. A vector is presented
+on fmt_pin_code with fmt_tset and fmt_valid = 1 for one partition cycle, and
+its vector number is the count of vectors presented since RUN, starting at
+0. When fmt_valid is 0, fmt_pin_code and fmt_tset keep their last values.
+
+The period generator holds an accumulator A, 24.16 bits, set to 0 by RUN,
+START and RESTART. In each partition cycle in which playback is running:
+
+- if A is below 1.0 and a vector is ready, a vector is issued, and A
+  becomes A + P - 1.0, where P is TSET_PERIOD of the vector's timing set;
+- if A is below 1.0 and no vector is ready, A keeps its value, and
+  evt_underrun pulses unless the domain is waiting on a gated segment;
+- otherwise A becomes A - 1.0.
+
+With every period 1.0 a vector is issued every cycle, across segment and
+bank changes, as long as the next segment is in the ring. An issued vector
+reaches fmt_pin_code five partition cycles after its issue.
+
+Pin decode turns each 4-bit code c of pin p (bits 4p+3:4p) into a
+formatter code and a compare expectation. A disabled pin (PIN_ENABLE bit p
+is 0) gets formatter code 0x2 and no compare.
+
+========= ============== ============= ===========================
+Code      Formatter code Expect h, l   Meaning
+========= ============== ============= ===========================
+0x0-0x7   c              not compared  drive codes
+0x8       0x8            0, 1          compare low
+0x9       0x9            1, 0          compare high
+0xA       0xA            0, 0          compare mid level
+0xB-0xF   c              not compared  strobe, no compare
+========= ============== ============= ===========================
+
+h is fmt_cmp_data bit 2p (above the high threshold) and l is bit 2p+1
+(below the low threshold).
+
+14 Compare, fail records and matches
+====================================
+
+The response to a vector presented in partition cycle n is the value on
+fmt_cmp_data in cycle n + ROUND_TRIP. Its compare-fail bits are
+
+    fail = (response XOR expected) AND care AND NOT CMP_MASK
+
+over the 32 comparator bits. A vector whose fail bits are not all 0 makes a
+fail record of its vector number and fail bits, which enters the fail FIFO
+of FAIL_DEPTH records. When the FIFO is full the record is lost and
+evt_fail_lost pulses.
+
+A response matches when MATCH_ENABLE is 1 and
+((response XOR MATCH_VALUE) AND MATCH_MASK) is 0. Every matching response
+pulses evt_match once. A domain's match is counted, reported in a MATCH
+word, and sets its BR_MATCH flag.
+
+15 Rollback buffer
+==================
+
+Each issued vector writes its ring slot, bank address and pass number into
+the rollback buffer on port A, at its vector number modulo 256. A segment's
+slot is retired, and evt_slot_free pulses, once every vector of the segment
+has been compared; with release set its bank is then released (evt_bank_free
+with evt_bank_id). The halt point is therefore always in a slot that is
+still in the ring, in a bank that is not released. Port B is read only by
+ROLLBACK, while playback is stopped, so the two ports never meet on one
+address.
