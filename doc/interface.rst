@@ -453,9 +453,15 @@ alone) and runs these steps:
    RESTART at the same edge. The next vector of each is its halt point. A
    RESUMED word names them, and each gets two BANK_STATE words.
 
-A HALT, match or external halt of a domain that is resuming, between R and
-its RESTART, sets H again and halts it again once the RESTART has been sent.
-A RESUME that arrives while another resume is in its steps waits for it.
+A HALT, match or external halt aimed at a domain that is resuming, between
+R and its RESTART, is kept pending and sets H in the cycle after the
+RESTART has been sent. A RESUME that arrives while another resume is in its
+steps waits for it.
+
+The partition's port register for cmd_halt is loaded at every edge. At E4
+it takes the 1 of H, so from the domain's next edge (R+1) the partition is
+frozen: its logic sees freeze = cmd_halt register OR hold flag, and the hold
+flag is set from the cmd_halt register at that edge.
 
 11 Transfers across a partition boundary
 =========================================
@@ -477,9 +483,18 @@ fmtk_valid                 fmt_valid AND q[k], so the formatter sees each
                            the domain is halted.
 ========================== ==============================================
 
-The top pulls fail beats with fail_pop. A record's two beats go to the
-egress FIFO together, as FAIL_V and FAIL_B, when it has room for both.
-Collection serves the domains in turn.
+The top pulls fail beats with fail_pop, a one-cycle pulse. cmd_halt comes
+straight from the H register with no tap, so that the partition registers
+it at E4.
+
+The partition registers fail_pop at its next edge. If fail_valid was 1, its
+fail_ output registers show the following beat (or fail_valid 0) from the
+edge after that. The top therefore issues a pop only after it has captured
+a beat, and does not look at fail_ again until it has counted three q[k]
+cycles after the pop left its tap. A record's two beats go to the egress
+FIFO together, as FAIL_V and FAIL_B, when it has room for both. Collection
+serves the domains in turn, and stops while the host side of the egress
+FIFO is in reset.
 
 12 Sequencer
 ============
