@@ -1,0 +1,680 @@
+.. ===========================================================================
+.. specification.rst : structure, clocking, floorplan and sign-off
+.. ===========================================================================
+
+==========================
+Olesno-SEQ Specification
+==========================
+
+1 Design
+========
+
+Olesno-SEQ is a four-domain test-vector sequencer for one test site of a
+tester channel-card ASIC, built in IHP SG13G2 with the kit's standard cells
+and SRAMs and clocked at 133 MHz. A domain is a group of 16 device pins with
+its own vector period. Each domain is one copy of the hardened partition
+``seq_domain``, and the four copies are placed in a row above a band that
+holds the top level ``olesno_seq``. The top contains the host link, the
+backplane sync port, the sync controller with its branch and subroutine
+tables, vector distribution, the clk_seq trunk and the four regional halt
+gates.
+
+What is seen at the ports and registers is given in the Olesno-SEQ Interface
+Datasheet. Timing figures in this document are for the slow corner (1.08 V,
+125 C) with 5% OCV unless a corner is named, and hold is also checked at the
+fast corner (1.32 V, -40 C). No synthesis, layout or sign-off run has been
+made yet, so each figure here is a plan estimate or a value taken from the
+kit. Measured figures, each with the run that made it, are recorded in
+runs/.
+
+The two levels are listed in the following table.
+
+=========== ======= ========================================================
+Module      Copies  Content
+=========== ======= ========================================================
+seq_domain  4       playback, compare, fail capture and rollback of a domain
+olesno_seq  1       host and sync interfaces, sequencing, distribution,
+                    clk_seq trunk and regional gates, and the four
+                    seq_domain copies
+=========== ======= ========================================================
+
+The partition contains the units in the following table.
+
+==================== ==================================================
+Module               Content
+==================== ==================================================
+seq_domain_ctrl      port registers, command decode, loop counters,
+                     playback addressing
+seq_period_gen       16-entry table of 24.16 periods, accumulator,
+                     vector-rate enable, timing-set select
+seq_vector_queue     two 1P 256x64 bank wrappers with fill and play
+                     roles, read capture registers
+seq_pin_decode       16 four-bit codes to formatter codes and compare
+                     expectations
+seq_response_compare expectation delay line, mask, compare, match and
+                     fail detection
+seq_fail_fifo        FAIL_DEPTH records of 64 bits in flip-flops
+seq_rollback         2P 256x32 wrapper holding the vector history
+==================== ==================================================
+
+The top level contains the units in the following table.
+
+==================== ==================================================
+Module               Content
+==================== ==================================================
+seq_host_ingress     input registers, asynchronous FIFO from clk_host to
+                     clk_seq, packet framer and decoder
+seq_host_egress      asynchronous FIFO from clk_seq to clk_host, output
+                     registers
+seq_sync_port        time base on clk_sync, token FIFOs in both
+                     directions, time crossing into clk_seq
+seq_sync_ctrl        sequencing of each domain from the tables, aligned
+                     branch, match and halt points, halt decision
+                     register
+seq_table (2)        branch table and subroutine table, 1P 256x64 each
+seq_vector_dist      pipelined broadcast of fill, command and
+                     configuration words, collection of fail records
+seq_clock_trunk      the four regional gates
+seq_reset_sync (3)   reset synchronizers, one for each clock
+==================== ==================================================
+
+SRAMs, clock gates and synchronizers are used only through their wrappers
+(seq_sram_1p_256x64, seq_sram_2p_256x32, seq_clock_gate, seq_sync_2ff and
+seq_reset_sync).
+
+Playback in a partition is a six-stage pipeline: enable and address (P0),
+SRAM read (P1), capture register beside the macro's pins (P2), bank select
+(P3), pin decode (P4) and formatter output register (P5). At a period of 1.0
+it delivers one vector per clk_seq cycle through a full bank and across the
+change to a preloaded second bank. Two preloaded banks therefore play 512
+vectors at full rate, and loops inside a bank need no refill.
+
+Sustained play with refill is limited by the shared host link, which moves
+one 64-bit word per clk_host cycle. A bank of 256 words takes 2,560 ns to
+refill and 1,925 ns to play at a period of 1.0. One refill costs 2,560 /
+7.518 / 256 = 1.33 clk_seq cycles per vector, so with n domains refilling at
+once the period must be at least about 1.33 n cycles plus the round trip
+divided by 256. A bank is released only after all its responses have
+returned, which adds the round trip. A domain that runs short holds
+fmt_valid low and counts an underrun (Interface Datasheet, section 13).
+
+2 Sizes
+=======
+
+The planned sizes are given in the following table. A cell count is the
+number of standard cells in the placed database, buffers included, without
+fill, decap and tie cells.
+
+=========== ====== ================ ==========================================
+Level       Copies Cells each       SRAMs each
+                   (plan estimate)
+=========== ====== ================ ==========================================
+seq_domain  4      15,000           2 x RM_IHPSG13_1P_256x64_c2_bm_bist
+                                    (vector banks), 1 x
+                                    RM_IHPSG13_2P_256x32_c2_bm_bist (rollback
+                                    buffer)
+olesno_seq  1      11,000           2 x RM_IHPSG13_1P_256x64_c2_bm_bist
+                                    (branch and subroutine tables)
+Total              71,000           14
+=========== ====== ================ ==========================================
+
+The size parameter is FAIL_DEPTH, the number of records in each domain's
+fail FIFO. It is planned at 32 and may be set from 16 to 40. It is set once,
+at the first placed run, to the value that brings the design nearest 71,000
+cells in all. At that point neither the clock trees nor the hold repair
+exist, so the count used is the placed cells plus the estimate in the
+following table. The run record in runs/ that sets FAIL_DEPTH gives both
+parts.
+
+============================================== ======== ======================================
+Cells still to come after placement            Cells    Basis (plan estimate)
+============================================== ======== ======================================
+clk_seq trees of the four partitions           2,600    about 650 buffers in each, at a
+                                                        fanout of 8
+hold cells on the partitions' SRAM inputs      810      at least one delay cell on each of
+                                                        the 202 SRAM inputs of a partition
+                                                        that logic drives
+trees of the top                               480      the partitions' ratio of tree
+                                                        buffers to cells
+hold cells on the table SRAMs' inputs          150      at least one on each of 150 driven
+                                                        inputs
+hold delay on fmtk_cmp_data (section 5.8)      640      about 5 delay cells on each of 128
+                                                        inputs
+Total                                          4,680
+============================================== ======== ======================================
+
+The SRAM wrappers tie the bit masks, the delay select and the BIST pins, so
+only the enables, addresses and write data are counted.
+
+One step of FAIL_DEPTH adds or removes a record of 64 flip-flops with its
+write and read selection in each of the four partitions, about 500 to 750
+cells over the design (plan estimate). If the nearest value lies outside 16
+to 40, the bound is taken and the difference is recorded. No logic is added
+or removed to reach the count.
+
+3 Clocks, modes and resets
+==========================
+
+The three clocks are asynchronous to each other. Their functional-mode
+constraints are given in the following table. Setup uncertainty is 3% of the
+period.
+
+======== ================== ========== ================ ====================================
+Clock    Port position      Period     Uncertainty      Logic
+                            (ns)       setup/hold (ns)
+======== ================== ========== ================ ====================================
+clk_seq  lower-left corner   7.518     0.226 / 0.050    all sequencing logic, at both levels
+clk_host left edge          10.000     0.300 / 0.050    host side of the ingress and egress
+                                                        FIFOs
+clk_sync left edge          20.000     0.600 / 0.050    sync bus and time base
+======== ================== ========== ================ ====================================
+
+The two modes are named ``func`` and ``shift`` in every SDC and sign-off
+configuration, and are given in the following table.
+
+====== ======================== ========= =================== ====================
+Mode   Clocks                   scan_en   Regional gates      Synchronized resets
+====== ======================== ========= =================== ====================
+func   as in the table above    0         driven by en_k      released by their
+                                                              synchronizers
+shift  40 ns (25 MHz) on every  1         held open by SCE    held inactive by
+       clock port, uncertainty                                scan_en
+       1.2 / 0.05 ns
+====== ======================== ========= =================== ====================
+
+Each clock has an active-low reset port (rst_seq_n, rst_host_n and
+rst_sync_n). A reset is asserted asynchronously and released through a
+two-flop synchronizer (seq_reset_sync) in the domain of that clock. The
+synchronized clk_seq reset reaches each partition as a registered signal on
+rst_n, so the top and the four domains leave reset on the same edge, and
+rst_n is timed as a partition input with recovery and removal checks
+(section 5.6). Each asynchronous FIFO and the time-load handshake is reset
+on both sides by the reset of either of its clocks. What a reset of one
+clock alone does, and how the running side sees it, is given in the
+Interface Datasheet, section 4.
+
+The clock-domain crossings and their schemes are listed in the following
+table. No multi-bit binary value crosses a clock boundary bit by bit.
+
+============================ ==================== ==================================
+Crossing                     Direction            Scheme
+============================ ==================== ==================================
+host ingress                 clk_host to clk_seq  asynchronous FIFO
+host egress                  clk_seq to clk_host  asynchronous FIFO
+sync tokens, received        clk_sync to clk_seq  asynchronous FIFO of 8 entries
+sync tokens, sent            clk_seq to clk_sync  asynchronous FIFO of 8 entries
+time base                    clk_sync to clk_seq  Gray-coded count through a
+                                                  two-flop synchronizer
+time load                    clk_sync to clk_seq  request and acknowledge handshake
+reset state of a FIFO side   both ways            two-flop synchronizer
+reset release                port to each clock   reset synchronizer
+============================ ==================== ==================================
+
+4 Clock trunk and regional halt gates
+=====================================
+
+The clk_seq trunk is a balanced binary tree in the top band, centred on the
+four gate points rather than on the row. A gate point lies directly below
+the clk_seq pin of its partition, which is placed on the bottom edge at the
+foot of the cell column beside the SRAM stack, 872 um from the left edge of
+the partition. With the first floorplan (section 5.2) the trunk points are
+those of the following table.
+
+================= ============================ ==================================
+Point             x (um)                       Feeds
+================= ============================ ==================================
+root buffer       at the clk_seq port          middle split
+middle split      2,377                        both pair splits, top leaves
+pair split 0      1,387                        gate points 0 and 1
+pair split 1      3,367                        gate points 2 and 3
+gate point k      892, 1,882, 2,872, 3,862     regional gate k, top leaves, the
+                                               strip branch of domain k
+================= ============================ ==================================
+
+Each pair split is 990 um from the middle split and feeds two arms of
+495 um, so each path from the middle split to a gate is 1,485 um long. The
+paths have the same number of repeaters, at about every 400 um, and the same
+load, which balances the four trunk arrivals by construction. Horizontal
+runs use Metal5 and vertical runs TopMetal1, both at double width and double
+spacing.
+
+The clk_seq registers of the top are fed ungated from the middle split and
+from the four gate points, so the sync controller keeps its clock while
+domains are halted. Top leaf taps hang on these points through equal
+buffers. From each gate point an ungated branch also runs up the channel to
+the right of its partition (for partition 3, the die margin) to the
+formatter strip, where it clocks the copy of q_k described in section 5.7.
+The channels hold no cells, so this branch runs unbuffered on TopMetal1 for
+about 1,400 um.
+
+Each regional gate is a seq_clock_gate wrapper around sg13g2_slgcp_1, with
+GATE driven by the run enable en_k and SCE by scan_en, followed by a clock
+buffer that drives the clk_seq pin of the partition. The latch in the gate
+is open while the clock is low, so the enable is taken before each rising
+edge.
+
+The halt scheme is the one described in "Debugging of Systems-on-a-Chip",
+section III-C, in which halt requests are latched into the clock gates so
+that communicating domains stop on a common edge. Here all four gate enables
+come from one decision register in one cycle, so a halt decision reaches
+every gate before the same rising edge. A halt passes through the registers
+in the following table. Each step is a one-cycle path with no timing
+exception, and the behaviour of each register is given in the Interface
+Datasheet, section 10.
+
+==== ================================ ================================= =============================
+Edge Register                         Place                             Path into it
+==== ================================ ================================= =============================
+E0   match register                   partition k, response compare     inside the partition
+E1   evt_match output register        partition k, beside its bottom    inside the partition
+                                      pin
+E2   match capture register           top, sync controller              partition output, section 5.6
+E3   halt condition register H        top, sync controller              inside the sync controller
+E4   halt decision register D, one    top, beside the middle split      inside the band
+     bit per regional gate
+E4   cmd_halt port register           partition k, beside its bottom    partition input, section 5.6
+                                      pin
+==== ================================ ================================= =============================
+
+E4 is four cycles after E0, within the limit of five. It is the last edge
+that a halted domain receives, and the same edge in all four domains. The
+enable path from D to the gates is budgeted in section 5.3. The taps of the
+top into a partition and its captures from it are qualified by en_k and q_k
+as the Interface Datasheet, section 11, states, so no transfer is lost or
+repeated across a halted boundary.
+
+5 Derivations
+=============
+
+5.1 Partition outline
+---------------------
+
+The partition outline follows from the utilization target of 52%, counted as
+standard cells and macros over the core. The areas are given in the
+following table.
+
+=========================================== ====== ================ ===========
+Content                                     Count  Size (um)        Area (um2)
+=========================================== ====== ================ ===========
+RM_IHPSG13_1P_256x64_c2_bm_bist             2      784.48 x 118.78  186,361
+RM_IHPSG13_2P_256x32_c2_bm_bist             1      702.83 x 136.97   96,267
+standard cells after scan, tree and repair                          410,000
+Total                                                               692,628
+=========================================== ====== ================ ===========
+
+At 52% this needs 1,331,976 um2 of core. The outline is 960 by 1,390 um
+(1,334,400 um2), which gives 51.9%. The width is the widest SRAM (784.48 um)
+plus the cell column of about 170 um that carries vertical buses past the
+stack, because the SRAMs block Metal1 to Metal4. The three SRAMs with their
+channels of about 60 um take about 555 um of the height. The standard-cell
+area is a plan estimate and is replaced by the area of the first synthesis,
+from which the outline is recomputed.
+
+5.2 Die
+-------
+
+Four partitions of 960 um with three channels of 30 um take 3,930 um, and a
+margin of 20 um at each end gives a die width of 3,970 um. Partition k then
+starts at x = 20 + 990 k um, and its clk_seq pin places gate point k at x =
+892 + 990 k um. The pair splits lie midway between gate points 0 and 1 and
+between 2 and 3, and the middle split midway between the pair splits. The
+farthest gate is 1,485 um, about 1.5 mm, from the middle split, where the
+sync controller, the decision register and the two table SRAMs are placed.
+
+The height is the band of about 250 um, the partitions' 1,390 um and the
+formatter strip of about 25 um, so the die is about 3,970 by 1,670 um (plan
+estimate). At the partition average of about 27 um2 a cell, the 11,000 cells
+of the top take about 300,000 um2, and with the table SRAMs' 186,361 um2 the
+band is about 49% full. About 400 wires run along the band, against about
+900 horizontal tracks (plan estimate).
+
+5.3 Gate-enable budget
+----------------------
+
+The path from the decision register D to each gate enable is one cycle
+across the full row, with no timing exception. D is a top leaf, while the
+gate is clocked at trunk level, earlier by dL, the leaf arrival less the
+gate arrival. dL therefore comes straight out of the period. The budget for
+the farthest gate is given in the following table.
+
+=============================================================== ========
+Item                                                            ns
+=============================================================== ========
+period                                                             7.518
+setup uncertainty                                                 -0.226
+dL, leaf arrival less gate arrival (at most)                      -2.400
+OCV on the clock paths that launch and capture do not share       -0.180
+clock-to-output of D and setup of the gate                        -0.600
+left for the wire from the middle split to the gate                4.112
+=============================================================== ========
+
+dL is the latest top leaf, about 3.6 ns (section 5.4), less the trunk
+arrival at the gate, about 1.3 ns, and is planned at no more than 2.4 ns.
+The OCV line is 5% of about 3.5 ns of clock path below the middle split. Up
+to 1.5 mm of buffered wire needs about 1.0 ns, which leaves about 3.1 ns of
+slack at the slow corner (plan estimate). Hold is not at risk on this path,
+because D is clocked later than the gate.
+
+5.4 Insertion delay and skew
+----------------------------
+
+The planned clk_seq arrivals, measured from the clk_seq port, are given in
+the following table.
+
+================================================= =============
+Segment                                           Plan (ns)
+================================================= =============
+trunk, port to gate point                         about 1.3
+regional gate and its buffer                      0.4
+partition tree, pin to formatter output registers at most 1.3
+partition tree, pin to its latest leaf            at most 1.9
+total to the latest partition leaf                about 3.6
+================================================= =============
+
+This is well inside the limit of 5.9 ns. An allowance of 2.0 ns for the
+partition tree, about 3.7 ns in all, would break the skew limit. The arrival
+cap on the formatter output registers (section 5.7) and the skew limit of
+0.6 ns inside a partition hold the latest leaf to 3.0 + 0.6 = 3.6 ns,
+because pin decode (P4) feeds the formatter output registers (P5). The
+formatter output registers lie at the top edge, about 1.3 mm from the
+clk_seq pin, so their branch sets the latency of the partition tree, and the
+rest of the tree is balanced to within 0.6 ns of it.
+
+Top leaves are balanced to the partition leaf arrival given by the timing
+views of the partition, which keeps the skew on paths across a partition
+boundary within 0.8 ns. The copy of q_k in the strip is a top register and
+is held within 0.6 ns of the decision register that feeds it.
+
+5.5 SRAM read path
+------------------
+
+The SRAMs' clock-to-output at the slow corner is 5.15 to 5.40 ns, from the
+kit's slow-corner Liberty. The read data of each SRAM therefore goes
+straight into a capture register beside the macro's pins, with no logic in
+between. Of 7.518 - 0.226 - 5.40 = 1.892 ns, about 1.2 ns is left after the
+register's setup, the short wire and the clock difference between the macro
+and its register (plan estimate).
+
+5.6 Partition port budgets
+--------------------------
+
+The partition is built against the port budgets in the following table. Each
+is an external delay measured from the mean clock arrival at the partition
+registers, and the inside share is the period less setup uncertainty
+(7.292 ns) less the outside budget.
+
+=============================================== ==== ======== ======== ========
+Ports                                           Dir  Outside  Minimum  Inside
+                                                     (ns)     (ns)     (ns)
+=============================================== ==== ======== ======== ========
+fmt_pin_code, fmt_tset, fmt_valid               out  3.4      0        3.892
+fmt_cmp_data                                    in   4.2      0.3      3.092
+vq_*, cmd_*, fail_pop, rst_n                    in   4.5      0.3      2.792
+evt_*, fail_valid, fail_data, fail_last         out  4.5      0        2.792
+=============================================== ==== ======== ======== ========
+
+The scan ports scan_in and scan_out carry the budgets of the bottom-edge
+inputs and outputs. The outside budgets are derived in the following table.
+The formatter ports carry the delays of the chip, and the bottom-edge ports
+allow for the longest wire in the band.
+
+========================================= ============================================== ==========
+Ports                                     Outside the partition (ns)                     Needs (ns)
+========================================= ============================================== ==========
+fmt_pin_code, fmt_tset, fmt_valid         chip output delay 2.6, strip buffers and the   3.4
+                                          fmtk_valid AND 0.8
+fmt_cmp_data                              chip input delay 3.4, strip buffers 0.8        4.2
+vq_*, cmd_*, fail_pop, rst_n              top tap clock-to-output 0.5, up to 1.5 mm of   2.3
+                                          buffered wire in the band 1.0, top leaf later
+                                          than the partition mean 0.8
+evt_*, fail_valid, fail_data, fail_last   up to 1.5 mm of buffered wire 1.0, capture     2.2
+                                          enable and setup 0.4, top leaf earlier than
+                                          the partition mean 0.8
+========================================= ============================================== ==========
+
+Inside, each partition port has a register beside its pin (Interface
+Datasheet, section 3). An output then needs the register's clock-to-output
+and a short wire, about 0.6 ns, and an input needs a short wire and the
+register's setup, about 0.3 ns. A port register may also see its clock up to
+0.3 ns off the mean. The smallest inside share, 2.792 ns, therefore leaves
+about 1.9 ns over what a port needs. rst_n is the exception, because it is
+timed as recovery at every register that it resets. Its inside share carries
+the reset buffer tree of the partition, about 1.5 to 2.0 ns at the slow
+corner, and leaves 0.3 to 0.8 ns (plan estimate).
+
+The minimum of 0.3 ns on inputs covers a port register that is clocked up to
+0.3 ns after the mean. A top tap clocked at a leaf balanced to the partition
+mean arrival meets it through its clock-to-output and wire, and the top adds
+hold delay where a tap falls short at the fast corner. The minimum of 0 on
+outputs only asks that an output change after the partition clock edge. A
+top capture register clocked later than the partition leaves gets hold delay
+at the top.
+
+5.7 Formatter outputs at the chip edge
+--------------------------------------
+
+The partition budgets are measured from the partition clock, but the chip
+output delay is measured from the edge at the clk_seq port. An output is due
+at its port 7.518 - 0.226 - 2.6 = 4.692 ns after that edge. From a formatter
+output register the path needs about 0.5 ns of clock-to-output and 0.8 ns
+through the strip, and OCV on about 3.0 ns of clock path adds 0.15 ns. The
+clk_seq arrival at the formatter output registers (fmt_pin_code, fmt_tset
+and fmt_valid) is therefore capped at about 3.0 ns from the clk_seq port,
+which leaves about 0.25 ns. At the 3.6 ns of the latest partition leaf the
+outputs would miss by about 0.4 ns.
+
+fmtk_valid is fmt_valid AND q_k (Interface Datasheet, section 11). A q_k
+register in the band would be about 1,390 um below the formatter port, too
+far for this budget. A copy of q_k is therefore placed in the strip above
+its partition, beside the AND gate, and is clocked from the ungated strip
+branch (section 4) under the same cap. Both copies load en_k at each clk_seq
+edge, so they agree. en_k reaches the strip from D along the band and up the
+channel, up to about 4 mm with about 1.4 mm in a channel that holds no
+repeaters. That path has about 5.9 ns after uncertainty, skew, OCV and
+register overheads, against about 2.5 ns of wire (plan estimate).
+
+The following are layout requirements, checked by flat timing of the
+formatter ports:
+
+- The clk_seq arrival at the formatter output registers of each partition
+  is at most about 3.0 ns from the clk_seq port, at the slow corner.
+- The q_k copy for fmtk_valid is placed in the strip above its partition,
+  on the ungated strip branch, with the same arrival cap.
+
+Whether the layout meets them is open until the clock tree is built.
+
+5.8 Compare data at the fast corner
+-----------------------------------
+
+fmtk_cmp_data has a minimum input delay of 0 at the chip edge, while the
+partition needs the data no earlier than 0.3 ns after its mean clock
+arrival. At the fast corner that arrival is about 1.5 ns after the edge at
+the clk_seq port, about half the slow figure, so without repair the hold
+check at the partition input registers fails by about 1.5 ns on all 128
+compare inputs. The strip therefore carries about five delay cells
+(sg13g2_dlygate4sd3_1) on each fmtk_cmp_data bit in place of its buffers.
+
+A delay cell takes about 0.3 ns at the fast corner and 0.7 ns at the slow
+corner. A chain long enough for hold therefore brings the data to the
+partition pin about 4.3 to 4.7 ns after the mean partition clock arrival at
+the slow corner, past the 4.2 ns budget (plan estimate). The input register
+beside the pin needs only about 0.6 ns of the 3.092 ns inside share, so flat
+timing still keeps about 2 ns of setup slack. The top is closed against the
+timing views of the partition and by flat timing, which see the input
+register's real setup. The budget of 4.2 ns is kept until flat timing of the
+first routed top gives the real figure. Whether both corners close is open
+until the clock tree and the top's hold repair are built.
+
+6 Floorplan and power
+=====================
+
+The die is a rectangle with the four partitions in a row, a band of top
+logic and SRAMs along the bottom edge, and a strip of formatter port cells
+along the top edge. The 30 um channels between partitions hold no cells.
+They carry the strip branches of the clock, en_k for the strip copies of
+q_k, and supply wiring.
+
+Inside a partition the three SRAMs are stacked at the bottom, flush with the
+left edge, in R0 or MX only. Their pins face cell channels of about 60 um
+that hold each SRAM's capture and address registers. Vertical buses pass the
+stack in the cell column on its right, at whose foot the clk_seq pin is
+placed. Fill ports on the bottom edge lead straight into the banks, and the
+playback, decode and compare logic lies between the SRAMs and the formatter
+pins on the top edge.
+
+In the band, the host and sync interfaces sit at the left end next to their
+pins. The two table SRAMs sit side by side under the trunk's middle split,
+pins facing up, with the sync controller and the decision register above
+them. The distribution buses run the length of the band, and the trunk runs
+above the SRAMs. The strip holds the formatter port buffers, the fmtk_valid
+AND gates, the q_k copies and the compare-data delay cells, about 240 cells
+above each partition (plan estimate).
+
+The pin edges are given in the following table.
+
+============= ==================================================== ==========================
+Level         Ports                                                Edge
+============= ==================================================== ==========================
+seq_domain    fmt_*                                                top
+seq_domain    clk_seq, rst_n, vq_*, cmd_*, evt_*, fail_*, scan_*   bottom
+olesno_seq    clk_seq                                              lower-left corner
+olesno_seq    clk_host, clk_sync, rst_*, host_*, sync_*            left
+olesno_seq    fmtk_* (k = 0 to 3)                                  top, above partition k
+olesno_seq    scan_en, scan_in, scan_out                           bottom
+============= ==================================================== ==========================
+
+The routing layers and the power grid are given in the following table.
+
+============= ============================ ===================================================
+Level         Signal routing               Power grid
+============= ============================ ===================================================
+seq_domain    Metal1 to Metal5             Metal1 rails, Metal5 stripes across the SRAMs'
+                                           Metal4 supply pins, TopMetal1 stripes carrying the
+                                           partition's supply pins
+olesno_seq    Metal1 to TopMetal1, with    Metal1 rails in the band and the strip, and
+              the trunk on Metal5 and      TopMetal2 stripes, power only, joining the
+              TopMetal1                    partitions' TopMetal1 pins and carrying the supply
+                                           pins of the top
+============= ============================ ===================================================
+
+The static IR-drop limit of 3% per rail is shared out as 2.0% inside a
+partition and 1.0% at the top, because the two drops add. Current density in
+the grid, the trunk and the strip branches is held to the DC limits of the
+technology LEF, measured by a project script.
+
+7 Scan
+======
+
+Every flip-flop is replaced by a scan flip-flop after the floorplan, and the
+chains are stitched by location after a first global placement. Shift runs
+at 25 MHz with the regional gates held open. The chains are given in the
+following table, and their port numbers in the Interface Datasheet, section
+2.
+
+============= ======= =========================================
+Level         Chains  Clock
+============= ======= =========================================
+seq_domain    4       clk_seq at the partition pin
+olesno_seq    2       clk_seq, ungated
+olesno_seq    1       clk_host
+olesno_seq    1       clk_sync
+============= ======= =========================================
+
+No chain crosses a partition boundary, and each chain holds registers of one
+clock only. All scan ports lie on the bottom edge of their level. No chain
+ends on the first stage of a synchronizer, because the wire to the scan-out
+port would load that stage and shorten the time it has to settle.
+
+8 Sign-off
+==========
+
+Each level is signed off by the installed sign-off command, with the
+configurations signoff/seq_domain.toml and signoff/olesno_seq.toml. These
+include the locked limits signoff/seq_domain.limits.toml and
+signoff/olesno_seq.limits.toml. The partition is run whole first, then the
+top. The partition is tested where it stands by the top's testbench, and the
+top is timed with the timing views of the partition.
+
+The command checks the groups in the following table.
+
+=========== ======================================================================
+Group       Checks
+=========== ======================================================================
+function    testbench on the RTL and the netlists, coverage, mutants
+logic       size, equivalence, netlist structure, clock-domain crossings
+timing      setup, hold, recovery and removal in both modes at the slow and fast
+            corners with extracted parasitics and 5% OCV, port budgets and skew
+            at port registers, slew, capacitance and fanout, exceptions
+layout      placement, macros, routing, antennas, power grid, power, static IR
+            drop
+decks       DRC and LVS with the kit's decks
+project     locked limits, hardened levels, goals, the run record
+=========== ======================================================================
+
+The command does not time the hierarchy flat, and at the top its clock
+figures count only registers of the top. The project scripts measure the
+targets in the following table on the routed levels, at both corners, and
+each fails when it cannot run. None of them has been written yet.
+
+============================================= ================================== ==============
+Measure                                       Limit                              Section
+============================================= ================================== ==============
+clk_seq insertion delay from the port         at most 5.9 ns                     5.4
+skew within a partition, within the top       at most 0.6 ns                     5.4
+skew on paths across a partition boundary     at most 0.8 ns                     5.4
+trunk arrival spread at the four gates        at most 0.25 ns                    4
+flat timing of the whole row                  setup and hold met in both modes   5.3, 5.7, 5.8
+                                              at both corners, with no
+                                              exception on a gate enable
+partition utilization                         52%                                5.1
+channel width between partitions              at most 30 um                      6
+current density                               technology LEF DC limits           6
+scan shift simulation                         each chain shifts a pattern        7
+                                              through unchanged
+four-state reset simulation                   no control output unknown after    3
+                                              reset
+============================================= ================================== ==============
+
+The testbench's workload run prints the figure lines in the following table,
+which the top's limits hold as goals.
+
+============================================= ==================================================== =========
+Figure line                                   Meaning                                              Goal
+============================================= ==================================================== =========
+FIGURE play_cycles_per_bank N                 clk_seq cycles from the first to the last vector     at most
+                                              of a full bank at a formatter port, worst of four    256
+                                              domains playing at once at a period of 1.0 from
+                                              preloaded banks
+FIGURE refill_stall_cycles N                  clk_host cycles with host_rx_valid 1 and             0
+                                              host_rx_ready 0 during a sustained load into free
+                                              banks
+FIGURE halt_latency_cycles N                  cycles from the registered match to the last edge    at most 5
+                                              delivered, worst domain, with all four stopping
+                                              on the same edge
+============================================= ==================================================== =========
+
+The testbench runs are selected by plusargs and listed in the following
+table.
+
+================== ================================================================
+Plusarg            Run
+================== ================================================================
+test=workload      throughput, refill stalls, halt latency and power activity
+test=halt_traffic  halts during a fill, a configuration write, a fail read and
+                   consecutive matches
+test=reset_host    rst_host_n alone in mid-traffic, then an access in the first
+                   cycle after it
+test=reset_sync    rst_sync_n alone in mid-traffic, then an access in the first
+                   cycle after it
+test=reset_seq     rst_seq_n alone in mid-traffic, then an access in the first
+                   cycle after it
+test=link_block    one domain halted while the host loads another, then resumed
+                   over the link
+test=resume        halt on a match at a non-trivial round trip, rollback and restart
+                   against the model
+test=underrun      an underrun provoked and counted
+test=sequencer     sequencer instructions and configuration registers
+================== ================================================================
+
+Until one run of the full build gives SIGNOFF PASS at both levels and these
+scripts pass, each miss stands in signoff/pending with its figure.
