@@ -414,7 +414,7 @@ E0   match register                                   partition
 E1   evt_match output register                        partition
 E2   match capture register                           top
 E3   halt condition H                                 top
-E4   halt decision D, and the partition's hold flag   top, partition
+E4   halt decision D, and the cmd_halt port register  top, partition
 ==== ================================================ ================
 
 The partition registers cmd_halt at E4, the last edge it receives, and sets
