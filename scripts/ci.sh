@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# ===========================================================================
+# ci.sh : landing checks, one line each, with a pass/fail count
+# ===========================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+run_step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" >"$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name  ($((SECONDS - start)) s)"
+    tail -n 30 "$log_dir/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# verdict of a signoff run: PASS, OPEN or PARTIAL are accepted, FAIL and ERROR are not
+signoff_step() {
+  local log=$1
+  shift
+  signoff "$@" >"$log" 2>&1
+  local status=$?
+  tail -n 1 "$log"
+  [ $status -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
+}
+
+steps=${CI_STEPS:-"lock design flow early floorplan"}
+
+for step in $steps; do
+  case $step in
+    lock)
+      run_step lock_seq_domain signoff_step "$log_dir/lock_seq_domain.out" run signoff/seq_domain.toml --only lock --out build/signoff/ci_lock_seq_domain
+      ;;
+    design)
+      run_step bench_seq_domain signoff_step "$log_dir/bench_seq_domain.out" run signoff/seq_domain.toml --only "${CI_FUNCTION_CHECKS:-design,bench}" --out build/signoff/ci_bench_seq_domain
+      run_step bench_olesno_seq signoff_step "$log_dir/bench_olesno_seq.out" run signoff/olesno_seq.toml --only "${CI_FUNCTION_CHECKS:-design,bench}" --out build/signoff/ci_bench_olesno_seq
+      ;;
+    flow)
+      run_step flow_seq_domain make ci-flow
+      ;;
+    early)
+      run_step early_seq_domain make ci-early-seq_domain
+      run_step early_olesno_seq make ci-early-olesno_seq
+      ;;
+    floorplan)
+      run_step floorplan_check make ci-floorplan
+      ;;
+  esac
+done
+
+echo
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]

@@ -1,0 +1,43 @@
+# ===========================================================================
+# seq_domain.toml : sign-off configuration of the domain partition
+# ===========================================================================
+
+include = "signoff/seq_domain.limits.toml"
+design  = "designs/seq_domain.json"
+
+[files]
+synth = "build/seq_domain/synth/seq_domain.v"
+def   = "build/seq_domain/final/seq_domain.def"
+gds   = "build/seq_domain/final/seq_domain.gds"
+
+# ---------------------------------------------------------------------------
+# Memories
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/seq_domain.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/seq_domain.shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
