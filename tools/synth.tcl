@@ -64,4 +64,4 @@ report_cell_usage   > $reports/synth_cells.txt
 report_design_area  > $reports/synth_area.txt
 report_estimate     > $reports/synth_estimate.txt
 report_checks -path_count 4 > $reports/synth_paths.txt
-write_netlist $results/synth.v
+write_netlist $results/$top.v
