@@ -1,0 +1,213 @@
+# ===========================================================================
+# flow.mk : stages of both levels, redone when their inputs change
+# ===========================================================================
+
+B        = build
+KIT      = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDLIB   = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_1P  = RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_2P  = RM_IHPSG13_2P_256x32_c2_bm_bist
+sram_lef = $(KIT)/sg13g2_sram/lef/$(1).lef
+sram_lib = $(KIT)/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib
+
+LEVELS   = seq_domain olesno_seq
+STAGES   = floorplan scan_replaced grid global_placed stitched placed
+
+# ---------------------------------------------------------------------------
+# Levels
+# ---------------------------------------------------------------------------
+
+design_files = $(shell jq -r '.files[]' designs/$(1).json 2>/dev/null)
+
+seq_domain_RTL       ?= $(call design_files,seq_domain)
+seq_domain_LEFS       = $(call sram_lef,$(SRAM_1P)) $(call sram_lef,$(SRAM_2P))
+seq_domain_LIBS       = $(call sram_lib,$(SRAM_1P)) $(call sram_lib,$(SRAM_2P))
+seq_domain_BLACKBOXES =
+seq_domain_RESETS     = rst_n
+seq_domain_CLOCKS     = clk_seq
+
+olesno_seq_RTL       ?= $(call design_files,olesno_seq)
+olesno_seq_LEFS       = $(call sram_lef,$(SRAM_1P)) $(B)/seq_domain/views/seq_domain.lef
+olesno_seq_LIBS       = $(call sram_lib,$(SRAM_1P)) $(B)/seq_domain/views/seq_domain_slow.lib
+olesno_seq_BLACKBOXES = seq_domain
+olesno_seq_RESETS     = rst_seq_n rst_host_n rst_sync_n
+olesno_seq_CLOCKS     = clk_seq clk_host clk_sync
+
+# Latches, clock gates, three-state and probe cells stay where the RTL puts
+# them. Synthesis leaves scan flops and delay cells to later steps.
+DONT_USE       = sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 \
+                 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_sdfbbp_1
+DONT_USE_SYNTH = $(DONT_USE) sg13g2_sdf* sg13g2_dlygate*
+
+.SECONDEXPANSION:
+
+# ---------------------------------------------------------------------------
+# Hash stamps
+# ---------------------------------------------------------------------------
+
+# A stamp holds the hashes of a stage's inputs and is rewritten only when
+# they change, so a stage is redone for new content and never for a date.
+define hash_inputs
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
+stage_env = LEVEL=$(1) STAGE=$(2) RESULTS_DIR=$(B)/$(1)/layout REPORTS_DIR=$(B)/$(1)/reports \
+            NETLIST=$(B)/$(1)/synth/$(1).v \
+            SDC_FILE=constraints/$(1).func.sdc MACRO_LEFS="$($(1)_LEFS)" MACRO_LIBS="$($(1)_LIBS)" \
+            DONT_USE="$(DONT_USE)" PNR_HOOK="$(PNR_HOOK)"
+
+constraints_of = constraints/$(1).func.sdc constraints/$(1).ports.sdc
+common_of      = flow/load.tcl flow/$(1).tcl $(call constraints_of,$(1)) $($(1)_LEFS) $($(1)_LIBS)
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+define synth_rules
+$(B)/$(1)/stamps/synth: $$($(1)_RTL) $(call constraints_of,$(1)) $($(1)_LIBS) \
+                        tools/synth.tcl tools/tools.mk flow/flow.mk FORCE
+	$$(hash_inputs)
+
+$(B)/$(1)/synth/$(1).v: $(B)/$(1)/stamps/synth
+	@mkdir -p $(B)/$(1)/synth $(B)/$(1)/reports $(B)/$(1)/logs
+	@test -n "$$($(1)_RTL)" || { echo "no RTL files for $(1)"; exit 1; }
+	$$(call stage_env,$(1),synth) RESULTS_DIR=$(B)/$(1)/synth DESIGN=$(1) RTL_FILES="$$($(1)_RTL)" DONT_USE="$$(DONT_USE_SYNTH)" \
+	    BLACKBOXES="$$($(1)_BLACKBOXES)" RESET_INPUTS="$$($(1)_RESETS)" SYNTH_THREADS=$$(THREADS) \
+	    $$(SYNTH_RUN) > $(B)/$(1)/logs/synth.log 2>&1 || { tail -20 $(B)/$(1)/logs/synth.log; exit 1; }
+endef
+
+# ---------------------------------------------------------------------------
+# Layout stages
+# ---------------------------------------------------------------------------
+
+# $(1) level, $(2) stage, $(3) script, $(4) input of the stage
+define layout_stage
+$(B)/$(1)/stamps/$(2): $(B)/$(1)/$(4) $(3) $(call common_of,$(1)) tools/tools.mk $$(PNR_HOOK) FORCE
+	$$(hash_inputs)
+
+$(B)/$(1)/layout/$(2).odb: $(B)/$(1)/stamps/$(2)
+	@mkdir -p $(B)/$(1)/layout $(B)/$(1)/reports $(B)/$(1)/logs
+	$$(call stage_env,$(1),$(2)) STAGE_IN=$(if $(filter %.odb,$(4)),$(B)/$(1)/$(4)) \
+	    $$(PNR_RUN) $(3) > $(B)/$(1)/logs/$(2).log 2>&1 || { tail -20 $(B)/$(1)/logs/$(2).log; exit 1; }
+endef
+
+define level_rules
+$(call synth_rules,$(1))
+$(call layout_stage,$(1),floorplan,flow/floorplan_$(1).tcl,synth/$(1).v)
+$(call layout_stage,$(1),scan_replaced,flow/scan_replace.tcl,layout/floorplan.odb)
+$(call layout_stage,$(1),grid,flow/pdn_$(1).tcl,layout/scan_replaced.odb)
+$(call layout_stage,$(1),global_placed,flow/global_place.tcl,layout/grid.odb)
+$(call layout_stage,$(1),stitched,flow/scan_stitch.tcl,layout/global_placed.odb)
+$(call layout_stage,$(1),placed,flow/detail_place.tcl,layout/stitched.odb)
+
+.PHONY: $(1)-synth $(foreach stage,$(STAGES),$(1)-$(stage))
+$(1)-synth: $(B)/$(1)/synth/$(1).v
+$(foreach stage,$(STAGES),$(1)-$(stage): $(B)/$(1)/layout/$(stage).odb
+)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# ---------------------------------------------------------------------------
+# Partition views
+# ---------------------------------------------------------------------------
+
+$(B)/seq_domain/stamps/views: $(B)/seq_domain/layout/placed.odb flow/abstract.tcl \
+                              $(call common_of,seq_domain) FORCE
+	$(hash_inputs)
+
+$(B)/seq_domain/views/seq_domain.lef $(B)/seq_domain/views/seq_domain_slow.lib &: $(B)/seq_domain/stamps/views
+	$(call stage_env,seq_domain,abstract) STAGE_IN=$(B)/seq_domain/layout/placed.odb \
+	    VIEWS_DIR=$(B)/seq_domain/views \
+	    $(PNR_RUN) flow/abstract.tcl > $(B)/seq_domain/logs/abstract.log 2>&1 \
+	    || { tail -20 $(B)/seq_domain/logs/abstract.log; exit 1; }
+
+.PHONY: seq_domain-views
+seq_domain-views: $(B)/seq_domain/views/seq_domain.lef $(B)/seq_domain/views/seq_domain_slow.lib
+
+# ---------------------------------------------------------------------------
+# Pictures
+# ---------------------------------------------------------------------------
+
+# The router draws no pictures, so the open tool draws them from the DEF.
+IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -threads $(THREADS) -exit
+
+doc/images/%_placed.png: $(B)/%/layout/placed.odb flow/image.tcl
+	@mkdir -p $(B)/$*/images
+	MACRO_LEFS="$($*_LEFS)" IMAGE_DEF=$(B)/$*/layout/placed.def IMAGE_WIDTH=600 \
+	    IMAGE_FILE=$(B)/$*/images/placed.png $(IMAGE_RUN) flow/image.tcl > $(B)/$*/logs/image.log 2>&1
+	convert $(B)/$*/images/placed.png -colors 16 PNG8:$@
+
+.PHONY: images
+images: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png)
+
+# ---------------------------------------------------------------------------
+# Floorplan and scan targets
+# ---------------------------------------------------------------------------
+
+check_floorplan = scripts/check_floorplan $(1) $(B)/$(1)/layout/$(2).def \
+                  --lef "$($(1)_LEFS)" > $(B)/$(1)/reports/check_floorplan.txt \
+                  || { cat $(B)/$(1)/reports/check_floorplan.txt; exit 1; }
+
+.PHONY: $(foreach level,$(LEVELS),$(level)-check)
+$(foreach level,$(LEVELS),$(level)-check): %-check: $(B)/%/layout/placed.odb
+	$(call check_floorplan,$*,placed)
+	@tail -1 $(B)/$*/reports/check_floorplan.txt
+
+# The check must reject a floorplan that breaks its targets.
+.PHONY: test-check-floorplan
+test-check-floorplan:
+	@if scripts/check_floorplan seq_domain tests/cases/check_floorplan/seq_domain_bad.def \
+	        --lef "$(seq_domain_LEFS)" > $(B)/check_floorplan_bad.txt; then \
+	    echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	@grep -c '^FAIL' $(B)/check_floorplan_bad.txt | sed 's/$$/ targets broken in the bad case, as planned/'
+
+# ---------------------------------------------------------------------------
+# Equivalence of the last netlist of the CI flow
+# ---------------------------------------------------------------------------
+
+$(B)/%/stamps/equiv: $(B)/%/layout/stitched.odb $(B)/%/synth/%.v tools/equiv.sh FORCE
+	$(hash_inputs)
+
+$(B)/%/equiv/passed: $(B)/%/stamps/equiv
+	RTL_FILES="$($*_RTL)" LIBS="$(STDLIB) $($*_LIBS)" CLOCKS="$($*_CLOCKS)" \
+	    EQUIV_THREADS=$(THREADS) EQUIV_BUDGET=$(EQUIV_BUDGET) \
+	    $(EQUIV_RUN) $* $(B)/$*/layout/stitched.v $(B)/$*/synth/$(SYNTH_STAGES) $(B)/$*/equiv \
+	    > $(B)/$*/logs/equiv.log 2>&1 || { tail -20 $(B)/$*/logs/equiv.log; exit 1; }
+	@touch $@
+
+# ---------------------------------------------------------------------------
+# Early sign-off
+# ---------------------------------------------------------------------------
+
+# Each level is judged on the DEF that the flow placed, or where CI places
+# nothing, on its synthesized netlist.
+early_input_seq_domain = $(B)/seq_domain/layout/stitched.def
+early_input_olesno_seq = $(B)/olesno_seq/synth/olesno_seq.v
+
+$(B)/%/stamps/early: $$(early_input_$$*) signoff/%.toml signoff/%.limits.toml designs/%.json \
+                     $$(call constraints_of,$$*) constraints/%.shift.sdc FORCE
+	$(hash_inputs)
+
+$(B)/%/early/passed: $(B)/%/stamps/early
+	@mkdir -p $(@D)
+	signoff run signoff/$*.toml --early $(early_input_$*) > $(B)/$*/early/signoff.log 2>&1; \
+	    status=$$?; tail -1 $(B)/$*/early/signoff.log; test $$status -eq 0
+	@grep -Eq '^SIGNOFF (PASS|PARTIAL)' $(B)/$*/early/signoff.log
+	@touch $@
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+.PHONY: ci-flow ci-floorplan $(foreach level,$(LEVELS),ci-early-$(level))
+ci-flow: $(B)/seq_domain/equiv/passed $(B)/seq_domain/early/passed $(B)/olesno_seq/early/passed
+$(foreach level,$(LEVELS),ci-early-$(level)): ci-early-%: $(B)/%/early/passed
+ci-floorplan: $(B)/seq_domain/layout/placed.odb
+	$(call check_floorplan,seq_domain,placed)
+	@tail -1 $(B)/seq_domain/reports/check_floorplan.txt

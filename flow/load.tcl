@@ -1,0 +1,151 @@
+# ===========================================================================
+# load.tcl : libraries, design and constraints of one stage
+# ===========================================================================
+
+set kit     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set level   $::env(LEVEL)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+# ---------------------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------------------
+
+set site_name   CoreSite
+set row_height  3.78
+set site_width  0.48
+
+# Scan twin of each flop that synthesis may use.
+set scan_twins {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
+# ---------------------------------------------------------------------------
+# Views, slow corner
+# ---------------------------------------------------------------------------
+
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach lib $::env(MACRO_LIBS) {
+    read_liberty $lib
+}
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+
+if {$::env(STAGE_IN) eq ""} {
+    read_verilog $::env(NETLIST)
+    link_design $level
+} else {
+    read_db $::env(STAGE_IN)
+}
+
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_dont_use $::env(DONT_USE)
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$tech getDbUnitsPerMicron]
+set db    [ord::get_db]
+
+source flow/$level.tcl
+
+# A hook of the tool in use may add its own checks to the stage.
+if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
+    source $::env(PNR_HOOK)
+}
+
+# ---------------------------------------------------------------------------
+# Helpers
+# ---------------------------------------------------------------------------
+
+proc microns {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+# Cells added by a stage join the supply nets before the stage is saved.
+proc save_stage {name} {
+    check_macros
+    if {[$::block findNet VDD] ne "NULL"} {
+        check_supplies
+    }
+    write_db  $::results/$name.odb
+    write_def $::results/$name.def
+}
+
+proc check_supplies {} {
+    global_connect
+    set open {}
+    foreach inst [$::block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend open [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    if {[llength $open] > 0} {
+        error "[llength $open] supply pins are on no net, first [lindex $open 0]"
+    }
+}
+
+# A macro must be fixed inside the core, on the manufacturing grid, in an
+# allowed orientation and clear of every other macro.
+proc check_macros {} {
+    set grid  [$::tech getManufacturingGrid]
+    set core  [$::block getCoreArea]
+    set boxes {}
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [$inst getName]
+        if {![$inst isFixed]} {
+            error "macro $name is not fixed"
+        }
+        if {[$inst getOrient] ni $::macro_orientations} {
+            error "macro $name stands in [$inst getOrient]"
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macro $name leaves the core"
+        }
+        if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+            error "macro $name is off the manufacturing grid"
+        }
+        foreach {other other_box} $boxes {
+            if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax]
+                && [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+                error "macros $name and $other overlap"
+            }
+        }
+        lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+proc check_constrained {} {
+    if {![check_setup -unconstrained_endpoints]} {
+        error "unconstrained endpoints"
+    }
+}
+
+proc report_stage {name} {
+    report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} \
+        -digits 3 > $::reports/$name.setup.txt
+    report_checks -path_delay max -format end -group_path_count 50 \
+        > $::reports/$name.endpoints.txt
+    report_worst_slack -max -digits 3 >  $::reports/$name.summary.txt
+    report_tns -max -digits 3         >> $::reports/$name.summary.txt
+    report_design_area                >> $::reports/$name.summary.txt
+}

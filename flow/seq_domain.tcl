@@ -1,0 +1,63 @@
+# ===========================================================================
+# seq_domain.tcl : layout settings of the domain partition
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+set target_utilization 0.52
+set column_width       170.0
+set channel_height     60.0
+set core_margin        {3.78 3.78 0.0 0.48}
+
+# The clock tree and timing repair add 15 to 20% to the placed cell area,
+# so the outline is sized for the scan netlist plus this share.
+set repair_growth      0.18
+
+# SRAMs from the bottom up: master, index among its kind, orientation and
+# the channel left below it. Pins lie on the bottom edge in R0.
+set sram_stack {
+    {RM_IHPSG13_1P_256x64_c2_bm_bist 0 R0 60.0}
+    {RM_IHPSG13_1P_256x64_c2_bm_bist 1 MX  0.0}
+    {RM_IHPSG13_2P_256x32_c2_bm_bist 0 MX 60.0}
+}
+set sram_halo          2.0
+set macro_orientations {R0 MX}
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+set pins_top    {fmt_*}
+set pins_bottom {vq_* cmd_* evt_* fail_* rst_n scan_*}
+set pin_layer_vertical   Metal2
+set pin_layer_horizontal Metal3
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+set rail_width         0.44
+set top_stripe_width   2.2
+set top_stripe_pitch   75.6
+set sram_stripe_width  2.0
+set sram_stripe_pitch  20.0
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set signal_layers      Metal2-Metal5
+set place_density      0.60
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+# One entry per clock: clock, scan ports by chain.
+set scan_chains {
+    {clk_seq {0 1 2 3}}
+}
+set synchronizer_first_stages {}
+set scan_port_buffer          sg13g2_buf_2
