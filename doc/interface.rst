@@ -387,8 +387,18 @@ Address   Register        Bits   Reset            Function
 ========= =============== ====== ================ ========================
 
 A CFG write takes effect at the partition edge at which its command register
-is read. A vector issued at that edge uses the old value, and later vectors
-the new one. ROUND_TRIP must only be changed while the domain is idle.
+is read. A vector issued at that edge uses the old value of TSET_PERIOD,
+PIN_ENABLE and CMP_MASK, and later vectors the new one. MATCH_MASK,
+MATCH_VALUE and MATCH_ENABLE apply to the compares made from the next edge
+on, whichever vector they belong to. ROUND_TRIP must only be changed while
+the domain is idle.
+
+START ends the wait of the oldest gated segment in the ring that has not
+started. A START that arrives before that segment reaches the head of the
+ring is kept for it, and a START with no such segment in the ring is
+dropped. A segment that has started keeps that mark, so a replay after
+rollback does not wait again. ROLLBACK always comes before RESTART; the
+sequencer never sends RESTART alone.
 
 10 Halt and resume
 ==================
