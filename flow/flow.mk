@@ -138,7 +138,7 @@ seq_domain-views: $(B)/seq_domain/views/seq_domain.lef $(B)/seq_domain/views/seq
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -threads $(THREADS) -exit
 
 doc/images/%_placed.png: $(B)/%/layout/placed.odb flow/image.tcl
-	@mkdir -p $(B)/$*/images
+	@mkdir -p $(B)/$*/images doc/images
 	MACRO_LEFS="$($*_LEFS)" IMAGE_DEF=$(B)/$*/layout/placed.def IMAGE_WIDTH=600 \
 	    IMAGE_FILE=$(B)/$*/images/placed.png $(IMAGE_RUN) flow/image.tcl > $(B)/$*/logs/image.log 2>&1
 	convert $(B)/$*/images/placed.png -colors 16 PNG8:$@

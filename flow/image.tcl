@@ -11,10 +11,11 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# Signal wires and pins hide the floorplan, so only cells, macros and the
-# supply stripes are drawn.
+# Signal wires and the TopMetal2 stripes hide the floorplan, so only cells,
+# macros and the lower supply stripes are drawn.
 save_image -width $::env(IMAGE_WIDTH) \
     -display_option {Nets/Signal false} \
     -display_option {Nets/Clock false} \
-    -display_option {Misc/Labels false} \
+    -display_option {Layers/TopMetal2 false} \
+    -display_option {Layers/TopVia2 false} \
     $::env(IMAGE_FILE)

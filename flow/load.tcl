@@ -145,7 +145,22 @@ proc report_stage {name} {
         -digits 3 > $::reports/$name.setup.txt
     report_checks -path_delay max -format end -group_path_count 50 \
         > $::reports/$name.endpoints.txt
-    report_worst_slack -max -digits 3 >  $::reports/$name.summary.txt
-    report_tns -max -digits 3         >> $::reports/$name.summary.txt
-    report_design_area                >> $::reports/$name.summary.txt
+
+    set cells 0
+    set cell_area 0.0
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && ![$master isFiller]} {
+            incr cells
+            set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        }
+    }
+    set summary [open $::reports/$name.summary.txt w]
+    puts $summary [format "%-12s %10.3f ns" setup_wns [expr {min(0.0, [sta::worst_slack -max])}]]
+    puts $summary [format "%-12s %10.3f ns" setup_worst [sta::worst_slack -max]]
+    puts $summary [format "%-12s %10.3f ns" setup_tns [sta::total_negative_slack -max]]
+    puts $summary [format "%-12s %10.3f ns" hold_worst [sta::worst_slack -min]]
+    puts $summary [format "%-12s %10d" cells $cells]
+    puts $summary [format "%-12s %10.0f um2" cell_area $cell_area]
+    close $summary
 }

@@ -9,7 +9,7 @@
 set target_utilization 0.52
 set column_width       170.0
 set channel_height     60.0
-set core_margin        {3.78 3.78 0.0 0.48}
+set core_margin        {3.78 3.78 0.96 0.48}
 
 # The clock tree and timing repair add 15 to 20% to the placed cell area,
 # so the outline is sized for the scan netlist plus this share.

@@ -1,0 +1,68 @@
+# ===========================================================================
+# olesno_seq.tcl : layout settings of the top level
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+set target_utilization 0.52
+set partition_channel  30.0
+set strip_height       25.0
+set table_channel      60.0
+set table_gap          10.0
+set core_margin        {3.78 3.78 20.16 20.16}
+
+# The clock tree and timing repair add 15 to 20% to the placed cell area,
+# so the band is sized for the scan netlist plus this share.
+set repair_growth      0.18
+
+set partition_master   seq_domain
+set table_master       RM_IHPSG13_1P_256x64_c2_bm_bist
+set gate_master        sg13g2_slgcp_1
+set macro_orientations {R0 MX}
+set macro_halo         2.0
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+set pins_left   {clk_host clk_sync rst_* host_* sync_*}
+set pins_bottom {scan_*}
+set pin_layer_vertical   Metal2
+set pin_layer_horizontal Metal3
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+set rail_width         0.44
+set top_stripe_width   2.2
+set top_stripe_pitch   75.6
+set channel_stripe_width   6.0
+set channel_stripe_spacing 4.0
+set power_stripe_width 4.0
+set power_stripe_pitch 60.0
+set sram_stripe_width  2.0
+set sram_stripe_pitch  20.0
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set signal_layers      Metal2-TopMetal1
+set place_density      0.60
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+# One entry per clock: clock, scan ports by chain. Chains 0 to 15 are the
+# partitions' own.
+set scan_chains {
+    {clk_seq  {16 17}}
+    {clk_host {18}}
+    {clk_sync {19}}
+}
+set synchronizer_first_stages {*stage1*}
+set scan_port_buffer          sg13g2_buf_2
