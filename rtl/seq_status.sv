@@ -1,0 +1,136 @@
+// ===========================================================================
+// seq_status.sv : domain counters and STATUS words
+// ===========================================================================
+
+module seq_status (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [3:0]  dropped,
+  input  logic [3:0]  underrun,
+  input  logic [3:0]  fail_sent,
+  input  logic [3:0]  fail_lost,
+  input  logic [3:0]  fail_unsent,
+  input  logic        lost_valid,
+  input  logic [1:0]  lost_domain,
+  input  logic [3:0]  match,
+  input  logic [3:0]  status_request,
+  output logic        status_valid,
+  output logic [63:0] status_word,
+  input  logic        status_taken
+);
+
+  localparam int COUNTERS = 5;
+
+  // ---------------------------------------------------------------------------
+  // Saturating counters
+  // ---------------------------------------------------------------------------
+
+  logic [3:0][COUNTERS-1:0][31:0] count;
+  logic [3:0][COUNTERS-1:0][1:0]  increment;
+  logic [3:0][COUNTERS-1:0][32:0] sum;
+  logic [3:0]                     host_lost;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_lost <= 4'd0;
+    end else begin
+      host_lost <= lost_valid ? (4'd1 << lost_domain) : 4'd0;
+    end
+  end
+
+  // lost records come from the partition FIFO and from the egress link
+  for (genvar k = 0; k < 4; k++) begin : g_increment
+    assign increment[k][0] = {1'b0, dropped[k]};
+    assign increment[k][1] = {1'b0, underrun[k]};
+    assign increment[k][2] = {1'b0, fail_sent[k]};
+    assign increment[k][3] = {1'b0, fail_lost[k]} + {1'b0, host_lost[k]} + {1'b0, fail_unsent[k]};
+    assign increment[k][4] = {1'b0, match[k]};
+
+    for (genvar n = 0; n < COUNTERS; n++) begin : g_sum
+      assign sum[k][n] = {1'b0, count[k][n]} + {31'd0, increment[k][n]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        for (int n = 0; n < COUNTERS; n++) begin
+          count[k][n] <= sum[k][n][32] ? 32'hFFFF_FFFF : sum[k][n][31:0];
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // STATUS words
+  // ---------------------------------------------------------------------------
+
+  logic [3:0] pending;
+  logic       active;
+  logic [1:0] domain;
+  logic [2:0] number;
+  logic [1:0] pick;
+  logic [1:0] word_domain;
+  logic [2:0] word_number;
+  logic [31:0] word_value;
+  logic [31:0] selected;
+
+  // number never passes 4
+  always_comb begin
+    case (number)
+      3'd0:    selected = count[domain][0];
+      3'd1:    selected = count[domain][1];
+      3'd2:    selected = count[domain][2];
+      3'd3:    selected = count[domain][3];
+      default: selected = count[domain][4];
+    endcase
+  end
+
+  assign status_word = {4'h7, word_domain, 2'd0, 1'b0, word_number, 20'd0, word_value};
+
+  always_comb begin
+    pick = 2'd0;
+    for (int k = 3; k >= 0; k--) begin
+      if (pending[k]) begin
+        pick = 2'(k);
+      end
+    end
+  end
+
+  // a request for a domain whose words are still waiting merges with it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending      <= 4'd0;
+      active       <= 1'b0;
+      domain       <= 2'd0;
+      number       <= 3'd0;
+      status_valid <= 1'b0;
+      word_domain  <= 2'd0;
+      word_number  <= 3'd0;
+      word_value   <= 32'd0;
+    end else begin
+      if (!active && (pending != 4'd0)) begin
+        pending <= (pending & ~(4'd1 << pick)) | status_request;
+        active  <= 1'b1;
+        domain  <= pick;
+        number  <= 3'd0;
+      end else begin
+        pending <= pending | status_request;
+      end
+
+      if (status_valid && status_taken) begin
+        status_valid <= 1'b0;
+        number       <= number + 3'd1;
+        active       <= number != 3'(COUNTERS - 1);
+      end else if (active && !status_valid) begin
+        status_valid <= 1'b1;
+        word_domain  <= domain;
+        word_number  <= number;
+        word_value   <= selected;
+      end
+    end
+  end
+
+endmodule

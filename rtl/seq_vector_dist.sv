@@ -1,0 +1,268 @@
+// ===========================================================================
+// seq_vector_dist.sv : bank fill, configuration and fail collection
+// ===========================================================================
+
+module seq_vector_dist (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             request_valid,
+  input  logic [2:0]       request_kind,
+  input  logic [1:0]       request_domain,
+  input  logic             request_bank,
+  input  logic [7:0]       request_addr,
+  input  logic [63:0]      request_data,
+  input  logic [3:0]       gate_enable,
+  input  logic [3:0]       halt_condition,
+  input  logic [3:0]       resuming,
+  input  logic             host_down,
+  input  logic [3:0]       command_valid,
+  input  logic [3:0][3:0]  command_op,
+  input  logic [3:0]       command_stop_mode,
+  output logic [3:0]       command_taken,
+  input  logic [3:0]       play_valid,
+  input  logic [3:0][47:0] play_arg,
+  output logic [3:0]       play_taken,
+  input  logic [3:0]       bank_report,
+  output logic [7:0]       bank_full,
+  output logic [3:0]       slot_free,
+  output logic [3:0]       ready,
+  output logic [3:0]       underrun,
+  output logic [3:0]       fail_lost,
+  output logic [3:0]       dropped,
+  output logic [3:0]       vq_valid,
+  output logic [3:0]       vq_bank,
+  output logic [3:0][7:0]  vq_addr,
+  output logic [3:0][63:0] vq_data,
+  output logic [3:0]       cmd_valid,
+  output logic [3:0][3:0]  cmd_op,
+  output logic [3:0][47:0] cmd_arg,
+  output logic [3:0]       fail_pop,
+  input  logic [3:0]       evt_slot_free,
+  input  logic [3:0]       evt_bank_free,
+  input  logic [3:0]       evt_bank_id,
+  input  logic [3:0]       evt_ready,
+  input  logic [3:0]       evt_underrun,
+  input  logic [3:0]       evt_fail_lost,
+  input  logic [3:0]       fail_valid,
+  input  logic [3:0][31:0] fail_data,
+  input  logic [3:0]       fail_last,
+  output logic             bank_valid,
+  output logic [63:0]      bank_word,
+  input  logic             bank_taken,
+  output logic [3:0]       record_valid,
+  output logic [3:0][63:0] record_data,
+  input  logic [3:0]       record_taken
+);
+
+  localparam logic [2:0] KIND_VLOAD = 3'd1;
+  localparam logic [2:0] KIND_DCFG  = 3'd2;
+  localparam logic [2:0] KIND_CUT   = 3'd7;
+
+  // ---------------------------------------------------------------------------
+  // Accept or drop
+  // ---------------------------------------------------------------------------
+
+  logic [7:0][8:0] fill_pointer;
+  logic [2:0]      request_bank_index;
+  logic [8:0]      request_pointer;
+  logic [3:0]      blocked;
+  logic            request_blocked;
+  logic            vload;
+  logic            dcfg;
+  logic            cut;
+  logic            vload_accept;
+  logic            dcfg_accept;
+  logic [3:0]      config_valid;
+  logic [3:0]      config_taken;
+  logic            request_queue_full;
+
+  // D is never set without H, so H covers a halted domain too
+  assign blocked            = halt_condition | resuming;
+  assign request_bank_index = {request_domain, request_bank};
+  assign request_pointer    = fill_pointer[request_bank_index];
+  assign request_blocked    = blocked[request_domain];
+  assign request_queue_full = config_valid[request_domain] && !config_taken[request_domain];
+
+  assign vload = request_valid && (request_kind == KIND_VLOAD);
+  assign dcfg  = request_valid && (request_kind == KIND_DCFG);
+  assign cut   = request_valid && (request_kind == KIND_CUT);
+
+  // a word continues the fill of a bank that is not FULL, or is dropped
+  assign vload_accept = vload
+                     && !request_blocked
+                     && !request_pointer[8]
+                     && (request_addr == request_pointer[7:0]);
+
+  // a DCFG that finds the domain's entry still waiting is dropped too
+  assign dcfg_accept = dcfg && !request_blocked && !request_queue_full;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped <= 4'd0;
+    end else begin
+      dropped <= ((vload && !vload_accept) || (dcfg && !dcfg_accept) || cut)
+               ? (4'd1 << request_domain)
+               : 4'd0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bank states
+  // ---------------------------------------------------------------------------
+
+  logic [3:0] bank_free;
+  logic [3:0] bank_id;
+  logic [8:0] next_pointer;
+
+  // one word is accepted a cycle, so the banks share one incrementer
+  assign next_pointer = request_pointer + 9'd1;
+
+  // the pointer alone gives the state: 0 FREE, 1 to 255 FILLING, 256 FULL
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_pointer <= '0;
+    end else begin
+      for (int index = 0; index < 8; index++) begin
+        if (bank_free[index / 2] && (bank_id[index / 2] == index[0])) begin
+          fill_pointer[index] <= 9'd0;
+        end else if (vload_accept && (request_bank_index == 3'(index))) begin
+          fill_pointer[index] <= next_pointer;
+        end
+      end
+    end
+  end
+
+  for (genvar index = 0; index < 8; index++) begin : g_full
+    assign bank_full[index] = fill_pointer[index][8];
+  end
+
+  // ---------------------------------------------------------------------------
+  // BANK reports
+  // ---------------------------------------------------------------------------
+
+  logic [7:0] report_pending;
+  logic [7:0] report_set;
+  logic [2:0] report_pick;
+  logic [8:0] report_pointer;
+  logic [1:0] report_state;
+  logic       host_down_last;
+
+  // every bank after reset, after the host side leaves reset, after a resume
+  // and for STATUS, and a bank that the partition released
+  always_comb begin
+    report_set = 8'd0;
+    for (int index = 0; index < 8; index++) begin
+      report_set[index] = bank_report[index / 2]
+                       || (bank_free[index / 2] && (bank_id[index / 2] == index[0]))
+                       || (host_down_last && !host_down);
+    end
+  end
+
+  always_comb begin
+    report_pick = 3'd0;
+    for (int index = 7; index >= 0; index--) begin
+      if (report_pending[index]) begin
+        report_pick = 3'(index);
+      end
+    end
+  end
+
+  assign report_pointer = fill_pointer[report_pick];
+  assign report_state   = report_pointer[8] ? 2'd2 : ((report_pointer == 9'd0) ? 2'd0 : 2'd1);
+  assign bank_valid     = report_pending != 8'd0;
+  assign bank_word      = {4'h3, report_pick[2:1], 9'd0, report_pick[0], report_state, 37'd0, report_pointer};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      report_pending <= 8'hFF;
+      host_down_last <= 1'b0;
+    end else begin
+      host_down_last <= host_down;
+      report_pending <= (report_pending & ~((bank_taken ? 8'd1 : 8'd0) << report_pick)) | report_set;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Fill and configuration
+  // ---------------------------------------------------------------------------
+
+  logic [3:0]       fill_load;
+  logic [3:0][47:0] config_arg;
+
+  // An accepted word goes straight to its tap on the broadcast bus. It is
+  // accepted only while the domain's gate is open and H is 0, which is
+  // exactly when the tap loads.
+  assign fill_load = vload_accept ? (4'd1 << request_domain) : 4'd0;
+
+  // One waiting DCFG per domain, behind a sequencer command in the same cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_valid <= 4'd0;
+      config_arg   <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (dcfg_accept && (request_domain == 2'(k))) begin
+          config_valid[k] <= 1'b1;
+          config_arg[k]   <= {request_addr, request_data[39:0]};
+        end else if (config_taken[k]) begin
+          config_valid[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Partition boundaries
+  // ---------------------------------------------------------------------------
+
+  for (genvar k = 0; k < 4; k++) begin : g_port
+    seq_partition_port u_port (
+      .clk               (clk),
+      .rst_n             (rst_n),
+      .gate_enable       (gate_enable[k]),
+      .halt_condition    (halt_condition[k]),
+      .host_down         (host_down),
+      .fill_load         (fill_load[k]),
+      .fill_bank         (request_bank),
+      .fill_addr         (request_addr),
+      .fill_data         (request_data),
+      .command_valid     (command_valid[k]),
+      .command_op        (command_op[k]),
+      .command_stop_mode (command_stop_mode[k]),
+      .command_taken     (command_taken[k]),
+      .config_valid      (config_valid[k]),
+      .config_arg        (config_arg[k]),
+      .config_taken      (config_taken[k]),
+      .play_valid        (play_valid[k]),
+      .play_arg          (play_arg[k]),
+      .play_taken        (play_taken[k]),
+      .vq_valid          (vq_valid[k]),
+      .vq_bank           (vq_bank[k]),
+      .vq_addr           (vq_addr[k]),
+      .vq_data           (vq_data[k]),
+      .cmd_valid         (cmd_valid[k]),
+      .cmd_op            (cmd_op[k]),
+      .cmd_arg           (cmd_arg[k]),
+      .fail_pop          (fail_pop[k]),
+      .evt_slot_free     (evt_slot_free[k]),
+      .evt_bank_free     (evt_bank_free[k]),
+      .evt_bank_id       (evt_bank_id[k]),
+      .evt_ready         (evt_ready[k]),
+      .evt_underrun      (evt_underrun[k]),
+      .evt_fail_lost     (evt_fail_lost[k]),
+      .fail_valid        (fail_valid[k]),
+      .fail_data         (fail_data[k]),
+      .fail_last         (fail_last[k]),
+      .slot_free         (slot_free[k]),
+      .bank_free         (bank_free[k]),
+      .bank_id           (bank_id[k]),
+      .ready             (ready[k]),
+      .underrun          (underrun[k]),
+      .fail_lost         (fail_lost[k]),
+      .record_valid      (record_valid[k]),
+      .record_data       (record_data[k]),
+      .record_taken      (record_taken[k])
+    );
+  end
+
+endmodule
