@@ -2,7 +2,6 @@
 # synth.tcl : synthesis of one level at the slow corner
 # ===========================================================================
 
-set kit     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set top     $::env(DESIGN)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -14,14 +13,14 @@ set_thread_count $::env(SYNTH_THREADS)
 # ---------------------------------------------------------------------------
 
 # The standard cells come first because the first library sets the units.
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(CELL_LIB)
 foreach lib $::env(MACRO_LIBS) {
     read_liberty $lib
 }
 
 # Wires come from the LEF, so no wire-load model is taken.
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
