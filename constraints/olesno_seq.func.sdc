@@ -30,21 +30,19 @@ set_clock_uncertainty -hold  0.050 [get_clocks clk_sync]
 # Crossings
 # ---------------------------------------------------------------------------
 
-# The three clocks are asynchronous. Every crossing goes through a
-# synchronizer, a Gray-coded pointer or a handshake, so each is bounded at
-# the shorter of its two periods, which keeps the bits of a Gray word within
-# one cycle of each other, and has no hold check.
+# The three clocks are asynchronous, and every crossing goes through a
+# synchronizer, a Gray-coded pointer or a handshake in clk_seq. Each is
+# bounded at one clk_seq period, the shorter of its two, which keeps the
+# bits of a Gray word within one cycle of each other, and has no hold check.
+# clk_host and clk_sync never meet directly.
 set_max_delay 7.518 -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_seq]
 set_max_delay 7.518 -ignore_clock_latency -from [get_clocks clk_seq]  -to [get_clocks clk_host]
 set_max_delay 7.518 -ignore_clock_latency -from [get_clocks clk_sync] -to [get_clocks clk_seq]
 set_max_delay 7.518 -ignore_clock_latency -from [get_clocks clk_seq]  -to [get_clocks clk_sync]
-set_max_delay 10.0  -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_sync]
-set_max_delay 10.0  -ignore_clock_latency -from [get_clocks clk_sync] -to [get_clocks clk_host]
 
 # Crossing paths have no hold relation between asynchronous clocks.
-set_false_path -hold -from [get_clocks clk_host] -to [get_clocks {clk_seq clk_sync}]
-set_false_path -hold -from [get_clocks clk_seq]  -to [get_clocks {clk_host clk_sync}]
-set_false_path -hold -from [get_clocks clk_sync] -to [get_clocks {clk_seq clk_host}]
+set_false_path -hold -from [get_clocks {clk_host clk_sync}] -to [get_clocks clk_seq]
+set_false_path -hold -from [get_clocks clk_seq] -to [get_clocks {clk_host clk_sync}]
 
 # ---------------------------------------------------------------------------
 # Mode

@@ -17,16 +17,14 @@ set_clock_uncertainty -hold  0.050 [get_clocks {clk_seq clk_host clk_sync}]
 # ---------------------------------------------------------------------------
 
 # The clocks stay asynchronous while shifting, and no chain mixes them. The
-# functional crossings keep their bound, now one shift period, and have no
-# hold check.
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks {clk_seq clk_sync}]
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_seq]  -to [get_clocks {clk_host clk_sync}]
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_sync] -to [get_clocks {clk_seq clk_host}]
+# functional crossings, all through clk_seq, keep their bound, now one
+# shift period, and have no hold check.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks {clk_host clk_sync}] -to [get_clocks clk_seq]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_seq] -to [get_clocks {clk_host clk_sync}]
 
 # Crossing paths have no hold relation between asynchronous clocks.
-set_false_path -hold -from [get_clocks clk_host] -to [get_clocks {clk_seq clk_sync}]
-set_false_path -hold -from [get_clocks clk_seq]  -to [get_clocks {clk_host clk_sync}]
-set_false_path -hold -from [get_clocks clk_sync] -to [get_clocks {clk_seq clk_host}]
+set_false_path -hold -from [get_clocks {clk_host clk_sync}] -to [get_clocks clk_seq]
+set_false_path -hold -from [get_clocks clk_seq] -to [get_clocks {clk_host clk_sync}]
 
 # ---------------------------------------------------------------------------
 # Mode

@@ -6,8 +6,7 @@
 # Drivers and loads at the top level
 # ---------------------------------------------------------------------------
 
-set data_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl

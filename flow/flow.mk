@@ -4,11 +4,31 @@
 
 B        = build
 KIT      = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-STDLIB   = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# Sign-off reads the platform's views, whose via rules differ from the
+# kit's, so the flow takes them too and the kit's only where the platform
+# has none.
+view     = $(firstword $(wildcard $(PLATFORM)/$(1)) $(KIT)/$(2))
+TECH_LEF = $(call view,lef/sg13g2_tech.lef,sg13g2_stdcell/lef/sg13g2_tech.lef)
+CELL_LEF = $(call view,lef/sg13g2_stdcell.lef,sg13g2_stdcell/lef/sg13g2_stdcell.lef)
 SRAM_1P  = RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_2P  = RM_IHPSG13_2P_256x32_c2_bm_bist
-sram_lef = $(KIT)/sg13g2_sram/lef/$(1).lef
-sram_lib = $(KIT)/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib
+sram_lef = $(call view,lef/$(1).lef,sg13g2_sram/lef/$(1).lef)
+
+# Liberty by corner: the layout is timed at the slow one, and the partition
+# gets a view of each.
+CORNERS       = slow typ fast
+cells_slow    = slow_1p08V_125C
+cells_typ     = typ_1p20V_25C
+cells_fast    = fast_1p32V_m40C
+srams_slow    = slow_1p08V_125C
+srams_typ     = typ_1p20V_25C
+srams_fast    = fast_1p32V_m55C
+cell_lib_at   = $(call view,lib/sg13g2_stdcell_$(cells_$(1)).lib,sg13g2_stdcell/lib/sg13g2_stdcell_$(cells_$(1)).lib)
+sram_lib_at   = $(call view,lib/$(1)_$(srams_$(2)).lib,sg13g2_sram/lib/$(1)_$(srams_$(2)).lib)
+STDLIB        = $(call cell_lib_at,slow)
+sram_lib      = $(call sram_lib_at,$(1),slow)
 
 LEVELS   = seq_domain olesno_seq
 STAGES   = floorplan scan_replaced grid global_placed stitched placed
@@ -17,7 +37,10 @@ STAGES   = floorplan scan_replaced grid global_placed stitched placed
 # Levels
 # ---------------------------------------------------------------------------
 
-design_files = $(shell jq -r '.files[]' designs/$(1).json 2>/dev/null)
+# The RTL of each level is the file list of its design description.
+DESIGNS        ?= designs
+SIGNOFF_CONFIGS ?= signoff
+design_files    = $(shell jq -r '.files[]' $(DESIGNS)/$(1).json 2>/dev/null)
 
 seq_domain_RTL       ?= $(call design_files,seq_domain)
 seq_domain_LEFS       = $(call sram_lef,$(SRAM_1P)) $(call sram_lef,$(SRAM_2P))
@@ -32,6 +55,8 @@ olesno_seq_LIBS       = $(call sram_lib,$(SRAM_1P)) $(B)/seq_domain/views/seq_do
 olesno_seq_BLACKBOXES = seq_domain
 olesno_seq_RESETS     = rst_seq_n rst_host_n rst_sync_n
 olesno_seq_CLOCKS     = clk_seq clk_host clk_sync
+olesno_seq_VIEWS      = $(B)/seq_domain/views/seq_domain.lef \
+                        $(foreach corner,slow typ fast,$(B)/seq_domain/views/seq_domain_$(corner).lib)
 
 # Latches, clock gates, three-state and probe cells stay where the RTL puts
 # them. Synthesis leaves scan flops and delay cells to later steps.
@@ -56,20 +81,25 @@ endef
 FORCE:
 .PHONY: FORCE
 
+# Stamps and stage results stay after the run that needed them.
+.SECONDARY:
+
 stage_env = LEVEL=$(1) STAGE=$(2) RESULTS_DIR=$(B)/$(1)/layout REPORTS_DIR=$(B)/$(1)/reports \
+            TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) CELL_LIB=$(STDLIB) \
             NETLIST=$(B)/$(1)/synth/$(1).v \
             SDC_FILE=constraints/$(1).func.sdc MACRO_LEFS="$($(1)_LEFS)" MACRO_LIBS="$($(1)_LIBS)" \
             DONT_USE="$(DONT_USE)" PNR_HOOK="$(PNR_HOOK)"
 
 constraints_of = constraints/$(1).func.sdc constraints/$(1).ports.sdc
-common_of      = flow/load.tcl flow/$(1).tcl $(call constraints_of,$(1)) $($(1)_LEFS) $($(1)_LIBS)
+common_of      = flow/load.tcl flow/$(1).tcl $(call constraints_of,$(1)) $($(1)_LEFS) $($(1)_LIBS) \
+                 $(TECH_LEF) $(CELL_LEF) $(STDLIB)
 
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
 
 define synth_rules
-$(B)/$(1)/stamps/synth: $$($(1)_RTL) $(call constraints_of,$(1)) $($(1)_LIBS) \
+$(B)/$(1)/stamps/synth: $$($(1)_RTL) $(call constraints_of,$(1)) $($(1)_LIBS) $(STDLIB) $(TECH_LEF) \
                         tools/synth.tcl tools/tools.mk flow/flow.mk FORCE
 	$$(hash_inputs)
 
@@ -121,14 +151,19 @@ $(B)/seq_domain/stamps/views: $(B)/seq_domain/layout/placed.odb flow/abstract.tc
                               $(call common_of,seq_domain) FORCE
 	$(hash_inputs)
 
-$(B)/seq_domain/views/seq_domain.lef $(B)/seq_domain/views/seq_domain_slow.lib &: $(B)/seq_domain/stamps/views
+# Each corner's view is written in a session of its own, and the abstract
+# with the slow one.
+$(B)/seq_domain/views/seq_domain_%.lib: $(B)/seq_domain/stamps/views
 	$(call stage_env,seq_domain,abstract) STAGE_IN=$(B)/seq_domain/layout/placed.odb \
-	    VIEWS_DIR=$(B)/seq_domain/views \
-	    $(PNR_RUN) flow/abstract.tcl > $(B)/seq_domain/logs/abstract.log 2>&1 \
-	    || { tail -20 $(B)/seq_domain/logs/abstract.log; exit 1; }
+	    VIEWS_DIR=$(B)/seq_domain/views CORNER=$* CELL_LIB=$(call cell_lib_at,$*) \
+	    MACRO_LIBS="$(foreach sram,$(SRAM_1P) $(SRAM_2P),$(call sram_lib_at,$(sram),$*))" \
+	    $(PNR_RUN) flow/abstract.tcl > $(B)/seq_domain/logs/abstract_$*.log 2>&1 \
+	    || { tail -20 $(B)/seq_domain/logs/abstract_$*.log; exit 1; }
+
+$(B)/seq_domain/views/seq_domain.lef: $(B)/seq_domain/views/seq_domain_slow.lib
 
 .PHONY: seq_domain-views
-seq_domain-views: $(B)/seq_domain/views/seq_domain.lef $(B)/seq_domain/views/seq_domain_slow.lib
+seq_domain-views: $(foreach corner,$(CORNERS),$(B)/seq_domain/views/seq_domain_$(corner).lib)
 
 # ---------------------------------------------------------------------------
 # Pictures
@@ -139,7 +174,7 @@ IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -threads $(TH
 
 doc/images/%_placed.png: $(B)/%/layout/placed.odb flow/image.tcl
 	@mkdir -p $(B)/$*/images doc/images
-	MACRO_LEFS="$($*_LEFS)" IMAGE_DEF=$(B)/$*/layout/placed.def IMAGE_WIDTH=600 \
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$($*_LEFS)" IMAGE_DEF=$(B)/$*/layout/placed.def IMAGE_WIDTH=600 \
 	    IMAGE_FILE=$(B)/$*/images/placed.png $(IMAGE_RUN) flow/image.tcl > $(B)/$*/logs/image.log 2>&1
 	convert $(B)/$*/images/placed.png -colors 16 PNG8:$@
 
@@ -151,7 +186,7 @@ images: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png)
 # ---------------------------------------------------------------------------
 
 check_floorplan = scripts/check_floorplan $(1) $(B)/$(1)/layout/$(2).def \
-                  --lef "$($(1)_LEFS)" > $(B)/$(1)/reports/check_floorplan.txt \
+                  --lef "$(CELL_LEF) $($(1)_LEFS)" > $(B)/$(1)/reports/check_floorplan.txt \
                   || { cat $(B)/$(1)/reports/check_floorplan.txt; exit 1; }
 
 .PHONY: $(foreach level,$(LEVELS),$(level)-check)
@@ -163,7 +198,7 @@ $(foreach level,$(LEVELS),$(level)-check): %-check: $(B)/%/layout/placed.odb
 .PHONY: test-check-floorplan
 test-check-floorplan:
 	@if scripts/check_floorplan seq_domain tests/cases/check_floorplan/seq_domain_bad.def \
-	        --lef "$(seq_domain_LEFS)" > $(B)/check_floorplan_bad.txt; then \
+	        --lef "$(CELL_LEF) $(seq_domain_LEFS)" > $(B)/check_floorplan_bad.txt; then \
 	    echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	@grep -c '^FAIL' $(B)/check_floorplan_bad.txt | sed 's/$$/ targets broken in the bad case, as planned/'
 
@@ -171,7 +206,7 @@ test-check-floorplan:
 # Equivalence of the last netlist of the CI flow
 # ---------------------------------------------------------------------------
 
-$(B)/%/stamps/equiv: $(B)/%/layout/stitched.odb $(B)/%/synth/%.v tools/equiv.sh FORCE
+$(B)/%/stamps/equiv: $(B)/%/layout/stitched.odb $(B)/%/synth/$$*.v $$($$*_RTL) $(EQUIV_RUN) FORCE
 	$(hash_inputs)
 
 $(B)/%/equiv/passed: $(B)/%/stamps/equiv
@@ -185,18 +220,14 @@ $(B)/%/equiv/passed: $(B)/%/stamps/equiv
 # Early sign-off
 # ---------------------------------------------------------------------------
 
-# Each level is judged on the DEF that the flow placed, or where CI places
-# nothing, on its synthesized netlist.
-early_input_seq_domain = $(B)/seq_domain/layout/stitched.def
-early_input_olesno_seq = $(B)/olesno_seq/synth/olesno_seq.v
-
-$(B)/%/stamps/early: $$(early_input_$$*) signoff/%.toml signoff/%.limits.toml designs/%.json \
+# Each level is judged on the DEF of its scan-stitched placement.
+$(B)/%/stamps/early: $(B)/%/layout/stitched.odb $$($$*_VIEWS) $(SIGNOFF_CONFIGS)/%.toml signoff/%.limits.toml $(DESIGNS)/%.json \
                      $$(call constraints_of,$$*) constraints/%.shift.sdc FORCE
 	$(hash_inputs)
 
 $(B)/%/early/passed: $(B)/%/stamps/early
 	@mkdir -p $(@D)
-	signoff run signoff/$*.toml --early $(early_input_$*) > $(B)/$*/early/signoff.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIGS)/$*.toml --early $(B)/$*/layout/stitched.def > $(B)/$*/early/signoff.log 2>&1; \
 	    status=$$?; tail -1 $(B)/$*/early/signoff.log; test $$status -eq 0
 	@grep -Eq '^SIGNOFF (PASS|PARTIAL)' $(B)/$*/early/signoff.log
 	@touch $@

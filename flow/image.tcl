@@ -2,10 +2,8 @@
 # image.tcl : layout picture of a placed level
 # ===========================================================================
 
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }

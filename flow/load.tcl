@@ -2,7 +2,6 @@
 # load.tcl : libraries, design and constraints of one stage
 # ===========================================================================
 
-set kit     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set level   $::env(LEVEL)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -27,13 +26,13 @@ set scan_twins {
 # Views, slow corner
 # ---------------------------------------------------------------------------
 
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(CELL_LIB)
 foreach lib $::env(MACRO_LIBS) {
     read_liberty $lib
 }
