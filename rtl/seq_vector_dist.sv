@@ -145,16 +145,15 @@ module seq_vector_dist (
   logic [2:0] report_pick;
   logic [8:0] report_pointer;
   logic [1:0] report_state;
-  logic       host_down_last;
 
-  // every bank after reset, after the host side leaves reset, after a resume
-  // and for STATUS, and a bank that the partition released
+  // every bank after reset and while the host side is in reset, after a
+  // resume and for STATUS, and a bank that the partition released
   always_comb begin
     report_set = 8'd0;
     for (int index = 0; index < 8; index++) begin
       report_set[index] = bank_report[index / 2]
                        || (bank_free[index / 2] && (bank_id[index / 2] == index[0]))
-                       || (host_down_last && !host_down);
+                       || host_down;
     end
   end
 
@@ -175,9 +174,7 @@ module seq_vector_dist (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       report_pending <= 8'hFF;
-      host_down_last <= 1'b0;
     end else begin
-      host_down_last <= host_down;
       report_pending <= (report_pending & ~((bank_taken ? 8'd1 : 8'd0) << report_pick)) | report_set;
     end
   end
