@@ -145,6 +145,14 @@ proc report_stage {name} {
     report_checks -path_delay max -format end -group_path_count 50 \
         > $::reports/$name.endpoints.txt
 
+    # The regional gate enables carry no exception, so their paths get a
+    # report of their own.
+    if {[info exists ::gate_master]} {
+        set enables [get_pins -of_objects [get_cells -filter "ref_name == $::gate_master" *] -filter "name == GATE"]
+        report_checks -path_delay max -to $enables -group_path_count 4 -digits 3 \
+            > $::reports/$name.gates.txt
+    }
+
     set cells 0
     set cell_area 0.0
     foreach inst [$::block getInsts] {
