@@ -56,7 +56,7 @@ module seq_egress_mux (
   // still counted, so the host can tell from the counter.
   seq_event_queue #(
     .WIDTH (41),
-    .DEPTH (4)
+    .INDEX (2)
   ) u_match_queue (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -70,7 +70,7 @@ module seq_egress_mux (
 
   seq_event_queue #(
     .WIDTH (37),
-    .DEPTH (4)
+    .INDEX (2)
   ) u_halted_queue (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -84,7 +84,7 @@ module seq_egress_mux (
 
   seq_event_queue #(
     .WIDTH (8),
-    .DEPTH (4)
+    .INDEX (2)
   ) u_token_queue (
     .clk        (clk),
     .rst_n      (rst_n),

@@ -4,7 +4,7 @@
 
 module seq_event_queue #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int INDEX = 2
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -16,7 +16,7 @@ module seq_event_queue #(
   output logic             full
 );
 
-  localparam int INDEX = $clog2(DEPTH);
+  localparam int DEPTH = 1 << INDEX;
 
   logic [DEPTH-1:0][WIDTH-1:0] entry;
   logic [INDEX-1:0]            read_index;
