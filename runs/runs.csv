@@ -1,0 +1,8 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
+r01_standin,seq_domain,placed,0.241,0.000,n/a,0.0984,n/a,n/a,n/a,uncommitted
+r02_snapshot_rtl,seq_domain,placed,0.499,0.000,n/a,n/a,n/a,n/a,n/a,uncommitted
+r03_top_grid,olesno_seq,scan_replaced,n/a,n/a,n/a,n/a,n/a,n/a,n/a,uncommitted
+r04_early_signoff,seq_domain,stitched,n/a,n/a,n/a,n/a,n/a,n/a,n/a,uncommitted
+r04_early_signoff,olesno_seq,stitched,n/a,n/a,n/a,n/a,n/a,n/a,n/a,uncommitted
+r05_committed_rtl,seq_domain,placed,0.439,0.000,-0.718,0.0989,n/a,556613,25074,6be499c
+r05_committed_rtl,olesno_seq,placed,1.080,0.000,-0.685,0.0999,n/a,631072,30352,6be499c
