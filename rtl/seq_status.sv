@@ -26,8 +26,8 @@ module seq_status (
   // ---------------------------------------------------------------------------
 
   logic [3:0][COUNTERS-1:0][31:0] count;
+  logic [3:0][COUNTERS-1:0]       settled;
   logic [3:0][COUNTERS-1:0][1:0]  increment;
-  logic [3:0][COUNTERS-1:0][32:0] sum;
   logic [3:0]                     host_lost;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -39,27 +39,21 @@ module seq_status (
   end
 
   // lost records come from the partition FIFO and from the egress link
-  for (genvar k = 0; k < 4; k++) begin : g_increment
+  for (genvar k = 0; k < 4; k++) begin : g_domain
     assign increment[k][0] = {1'b0, dropped[k]};
     assign increment[k][1] = {1'b0, underrun[k]};
     assign increment[k][2] = {1'b0, fail_sent[k]};
     assign increment[k][3] = {1'b0, fail_lost[k]} + {1'b0, host_lost[k]} + {1'b0, fail_unsent[k]};
     assign increment[k][4] = {1'b0, match[k]};
 
-    for (genvar n = 0; n < COUNTERS; n++) begin : g_sum
-      assign sum[k][n] = {1'b0, count[k][n]} + {31'd0, increment[k][n]};
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      count <= '0;
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        for (int n = 0; n < COUNTERS; n++) begin
-          count[k][n] <= sum[k][n][32] ? 32'hFFFF_FFFF : sum[k][n][31:0];
-        end
-      end
+    for (genvar n = 0; n < COUNTERS; n++) begin : g_counter
+      seq_counter u_counter (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .increment (increment[k][n]),
+        .value     (count[k][n]),
+        .settled   (settled[k][n])
+      );
     end
   end
 
@@ -76,15 +70,31 @@ module seq_status (
   logic [2:0] word_number;
   logic [31:0] word_value;
   logic [31:0] selected;
+  logic        selected_settled;
 
   // number never passes 4
   always_comb begin
     case (number)
-      3'd0:    selected = count[domain][0];
-      3'd1:    selected = count[domain][1];
-      3'd2:    selected = count[domain][2];
-      3'd3:    selected = count[domain][3];
-      default: selected = count[domain][4];
+      3'd0: begin
+        selected         = count[domain][0];
+        selected_settled = settled[domain][0];
+      end
+      3'd1: begin
+        selected         = count[domain][1];
+        selected_settled = settled[domain][1];
+      end
+      3'd2: begin
+        selected         = count[domain][2];
+        selected_settled = settled[domain][2];
+      end
+      3'd3: begin
+        selected         = count[domain][3];
+        selected_settled = settled[domain][3];
+      end
+      default: begin
+        selected         = count[domain][4];
+        selected_settled = settled[domain][4];
+      end
     endcase
   end
 
@@ -124,7 +134,7 @@ module seq_status (
         status_valid <= 1'b0;
         number       <= number + 3'd1;
         active       <= number != 3'(COUNTERS - 1);
-      end else if (active && !status_valid) begin
+      end else if (active && !status_valid && selected_settled) begin
         status_valid <= 1'b1;
         word_domain  <= domain;
         word_number  <= number;
