@@ -4,3 +4,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+
+.PHONY: ci
+ci:
+	scripts/ci.sh
