@@ -2,9 +2,6 @@
 # ===========================================================================
 # equiv.sh : layout netlist against the RTL, scan held off
 # ===========================================================================
-#
-# Arguments: the level, the netlist, the stages folder of its synthesis and
-# the work folder. RTL_FILES, LIBS, CLOCKS and EQUIV_THREADS come from make.
 
 set -euo pipefail
 
