@@ -46,14 +46,38 @@ module seq_status (
     assign increment[k][3] = {1'b0, fail_lost[k]} + {1'b0, host_lost[k]} + {1'b0, fail_unsent[k]};
     assign increment[k][4] = {1'b0, match[k]};
 
+    // The carry out of the low half reaches the high half one cycle later,
+    // which keeps each carry chain at 16 bits. The value is exact whenever
+    // no carry is pending, and the STATUS word waits for that.
     for (genvar n = 0; n < COUNTERS; n++) begin : g_counter
-      seq_counter u_counter (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .increment (increment[k][n]),
-        .value     (count[k][n]),
-        .settled   (settled[k][n])
-      );
+      logic [15:0] low;
+      logic [15:0] high;
+      logic        carry;
+      logic [16:0] low_sum;
+      logic        overflow;
+      logic        full;
+
+      assign low_sum          = {1'b0, low} + {15'd0, increment[k][n]};
+      assign overflow         = carry && (high == 16'hFFFF);
+      assign full             = (high == 16'hFFFF) && (low == 16'hFFFF);
+      assign count[k][n]      = {high, low};
+      assign settled[k][n]    = !carry;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          low   <= 16'd0;
+          high  <= 16'd0;
+          carry <= 1'b0;
+        end else if (overflow) begin
+          low   <= 16'hFFFF;
+          high  <= 16'hFFFF;
+          carry <= 1'b0;
+        end else if (!full) begin
+          low   <= low_sum[15:0];
+          high  <= high + {15'd0, carry};
+          carry <= low_sum[16];
+        end
+      end
     end
   end
 
