@@ -624,3 +624,47 @@ with evt_bank_id). The halt point is therefore always in a slot that is
 still in the ring, in a bank that is not released. Port B is read only by
 ROLLBACK, while playback is stopped, so the two ports never meet on one
 address.
+
+16 Queues, order and limits
+===========================
+
+The top's queues and the order in which it serves them are given in the
+following table. A word that finds its queue full is handled as the table
+states, and the counters stay exact in every case.
+
+================ ======= ==================================================
+Queue            Entries When full
+================ ======= ==================================================
+MATCH words      4       the MATCH words of that cycle are not sent; the
+                         matches are still counted
+HALTED words     4       not reached in use (one per halt decision)
+TOKEN words      4       the received token is dropped
+RESUMED word     1       the next resume waits
+DONE, STATUS     1 each  requests of one domain are merged
+BANK words       1 each  one pending flag per bank; the word carries the
+                         bank's state at the time it is sent
+DCFG entry       1 each  a DCFG that finds its domain's entry full is
+                         dropped and counted
+================ ======= ==================================================
+
+Egress words other than fail records are served in the order HALTED,
+RESUMED, TOKEN, DONE, BANK, STATUS, MATCH. Fail records alternate with that
+group when both wait, and are collected from the domains in turn. The
+fail-records counter counts records written to the egress FIFO, so a
+record later flushed by rst_host_n is counted both as sent and as lost.
+
+At each partition's command tap, sequencer commands come first, then DCFG,
+then PLAY. A RUN or STOP from the host for a domain that is halted or
+resuming waits and is applied after its RESTART, the latest one winning. A
+halted domain's sequencer executes nothing; a table fetch already in flight
+completes, and a START that falls due during the halt is sent after the
+RESTART. A CALL inside a subroutine saves its own address, and RET returns
+to that address plus one, in the branch table.
+
+The halt token sent on the sync bus is 0x10 plus the union of the halting
+groups. It goes ahead of TOKEN packets, and a TOKEN packet that is already
+waiting when another arrives is dropped.
+
+A command that reaches a partition at its last edge before a halt (E4)
+takes effect at R+1, the edge at which the hold flag is set. Both happen:
+the command acts and the partition is frozen from R+1 on.
