@@ -50,6 +50,9 @@ set sram_stripe_pitch  20.0
 # Placement
 # ---------------------------------------------------------------------------
 
+set sram_pattern       RM_IHPSG13_*
+set sram_channel       $table_channel
+
 set signal_layers      Metal2-TopMetal1
 set place_density      0.60
 

@@ -48,6 +48,9 @@ set sram_stripe_pitch  20.0
 # Placement
 # ---------------------------------------------------------------------------
 
+set sram_pattern       RM_IHPSG13_*
+set sram_channel       $channel_height
+
 set signal_layers      Metal2-Metal5
 set place_density      0.60
 
