@@ -6,3 +6,5 @@ r04_early_signoff,seq_domain,stitched,n/a,n/a,n/a,n/a,n/a,n/a,n/a,uncommitted
 r04_early_signoff,olesno_seq,stitched,n/a,n/a,n/a,n/a,n/a,n/a,n/a,uncommitted
 r05_committed_rtl,seq_domain,placed,0.439,0.000,-0.718,0.0989,n/a,556613,25074,6be499c
 r05_committed_rtl,olesno_seq,placed,1.080,0.000,-0.685,0.0999,n/a,631072,30352,6be499c
+r06_sram_channels,seq_domain,placed,0.368,0.000,-0.666,0.0974,n/a,566545,25489,7da2966
+r06_sram_channels,olesno_seq,placed,0.737,0.000,-0.694,0.0978,n/a,638623,30894,7da2966
