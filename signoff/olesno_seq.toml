@@ -48,3 +48,18 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ---------------------------------------------------------------------------
+# Scan ports and the shift mode, beyond the locked functional budgets
+# ---------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]

@@ -41,3 +41,22 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ---------------------------------------------------------------------------
+# Port budgets, derived in the specification (partition port budgets)
+# ---------------------------------------------------------------------------
+
+[[timing.port]]
+name     = "fmt_cmp_data*"
+input_ns = [0.3, 4.2]
+
+[[timing.port]]
+name      = "fmt_*"
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name      = "*"
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+input_ns  = [0.3, 4.5]
+output_ns = [0.0, 4.5]
