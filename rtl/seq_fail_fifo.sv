@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module seq_fail_fifo #(
-  parameter int FAIL_DEPTH = 32
+  parameter int FAIL_DEPTH = 16
 ) (
   input  logic        clk_seq,
   input  logic        rst_n,

@@ -8,3 +8,5 @@ r05_committed_rtl,seq_domain,placed,0.439,0.000,-0.718,0.0989,n/a,556613,25074,6
 r05_committed_rtl,olesno_seq,placed,1.080,0.000,-0.685,0.0999,n/a,631072,30352,6be499c
 r06_sram_channels,seq_domain,placed,0.368,0.000,-0.666,0.0974,n/a,566545,25489,7da2966
 r06_sram_channels,olesno_seq,placed,0.737,0.000,-0.694,0.0978,n/a,638623,30894,7da2966
+r07_fail_depth,seq_domain,placed,0.450,0.000,-0.677,n/a,n/a,448534,19195,uncommitted
+r07_fail_depth,olesno_seq,placed,0.930,0.000,-0.678,n/a,n/a,637727,30941,uncommitted
