@@ -605,7 +605,8 @@ fmt_cmp_data in cycle n + ROUND_TRIP. Its compare-fail bits are
 
 over the 32 comparator bits. A vector whose fail bits are not all 0 makes a
 fail record of its vector number and fail bits, which enters the fail FIFO
-of FAIL_DEPTH records. When the FIFO is full the record is lost and
+of FAIL_DEPTH records (16, set in the specification). When the FIFO is full
+the record is lost and
 evt_fail_lost pulses.
 
 A response matches when MATCH_ENABLE is 1 and

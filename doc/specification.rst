@@ -119,7 +119,7 @@ Total              71,000           14
 =========== ====== ================ ==========================================
 
 The size parameter is FAIL_DEPTH, the number of records in each domain's
-fail FIFO. It is planned at 32 and may be set from 16 to 40. It is set once,
+fail FIFO. It was planned at 32, may be set from 16 to 40, and is 16. It is set once,
 at the first placed run, to the value that brings the design nearest 71,000
 cells in all. At that point neither the clock trees nor the hold repair
 exist, so the count used is the placed cells plus the estimate in the

@@ -1,12 +1,12 @@
 run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
-r01_standin,seq_domain,placed,0.241,0.000,n/a,0.0984,n/a,n/a,n/a,uncommitted
-r02_snapshot_rtl,seq_domain,placed,0.499,0.000,n/a,n/a,n/a,n/a,n/a,uncommitted
-r03_top_grid,olesno_seq,scan_replaced,n/a,n/a,n/a,n/a,n/a,n/a,n/a,uncommitted
-r04_early_signoff,seq_domain,stitched,n/a,n/a,n/a,n/a,n/a,n/a,n/a,uncommitted
-r04_early_signoff,olesno_seq,stitched,n/a,n/a,n/a,n/a,n/a,n/a,n/a,uncommitted
+r01_standin,seq_domain,placed,0.241,0.000,n/a,0.0984,n/a,n/a,n/a,c0cd5ef
+r02_snapshot_rtl,seq_domain,placed,0.499,0.000,n/a,n/a,n/a,n/a,n/a,c0cd5ef
+r03_top_grid,olesno_seq,scan_replaced,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0cd5ef
+r04_early_signoff,seq_domain,stitched,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0cd5ef
+r04_early_signoff,olesno_seq,stitched,n/a,n/a,n/a,n/a,n/a,n/a,n/a,c0cd5ef
 r05_committed_rtl,seq_domain,placed,0.439,0.000,-0.718,0.0989,n/a,556613,25074,6be499c
 r05_committed_rtl,olesno_seq,placed,1.080,0.000,-0.685,0.0999,n/a,631072,30352,6be499c
 r06_sram_channels,seq_domain,placed,0.368,0.000,-0.666,0.0974,n/a,566545,25489,7da2966
 r06_sram_channels,olesno_seq,placed,0.737,0.000,-0.694,0.0978,n/a,638623,30894,7da2966
-r07_fail_depth,seq_domain,placed,0.450,0.000,-0.677,n/a,n/a,448534,19195,uncommitted
-r07_fail_depth,olesno_seq,placed,0.930,0.000,-0.678,n/a,n/a,637727,30941,uncommitted
+r07_fail_depth,seq_domain,placed,0.450,0.000,-0.677,n/a,n/a,448534,19195,c0cd5ef
+r07_fail_depth,olesno_seq,placed,0.930,0.000,-0.678,n/a,n/a,637727,30941,c0cd5ef
