@@ -36,7 +36,7 @@ signoff_step() {
   [ $status -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
 }
 
-steps=${CI_STEPS:-"lock design flow early floorplan"}
+steps=${CI_STEPS:-"lock design flow floorplan"}
 
 for step in $steps; do
   case $step in
@@ -48,11 +48,8 @@ for step in $steps; do
       run_step bench_olesno_seq signoff_step "$log_dir/bench_olesno_seq.out" run signoff/olesno_seq.toml --only "${CI_FUNCTION_CHECKS:-design,bench}" --out build/signoff/ci_bench_olesno_seq
       ;;
     flow)
-      run_step flow_seq_domain make ci-flow
-      ;;
-    early)
-      run_step early_seq_domain make ci-early-seq_domain
-      run_step early_olesno_seq make ci-early-olesno_seq
+      # partition through global placement, equivalence, early sign-off of both levels
+      run_step flow_equiv_early make ci-flow
       ;;
     floorplan)
       run_step floorplan_check make ci-floorplan
