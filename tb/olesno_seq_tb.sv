@@ -170,6 +170,9 @@ module olesno_seq_tb;
   bit          dropped_uncertain[4];
   int unsigned expected_lost[4];
   bit          fail_counter_range[4];
+  int unsigned expected_done[4];
+  int          tx_token_must_from;
+  int          rx_token_must_from;
 
   // stimulus at the comparator inputs
   int unsigned fail_per_mille[4];
@@ -177,6 +180,7 @@ module olesno_seq_tb;
   bit          match_once[4][int unsigned];
   int unsigned fail_from[4];
   int unsigned fail_to[4];
+  int unsigned fail_period[4];
   bit          idle_match[4];
 
   // link and egress records
@@ -271,9 +275,11 @@ module olesno_seq_tb;
       dropped_uncertain[k] = 1'b0;
       expected_lost[k] = 0;
       fail_counter_range[k] = 1'b0;
+      expected_done[k] = 0;
       fail_per_mille[k] = 0;
       fail_from[k] = 0;
       fail_to[k] = 0;
+      fail_period[k] = 0;
       idle_match[k] = 1'b0;
       status_words[k] = 0;
       bank_words[k] = 0;
@@ -293,6 +299,8 @@ module olesno_seq_tb;
     halt_on_match = '0;
     sync_tx_on_halt = 1'b0;
     refill_enable = 1'b0;
+    tx_token_must_from = 0;
+    rx_token_must_from = 0;
     rx_gap_per_mille = 0;
     rx_words_sent = 0;
     stall_cycles = 0;
@@ -489,6 +497,8 @@ module olesno_seq_tb;
       sync_token_seen(sync_tx_token);
 
   function automatic void sync_token_seen(logic [7:0] token);
+    if (trace)
+      $display("%0.3f ns: sync transmit %h", $realtime, token);
     foreach (halt_tokens_expected[index])
       if (halt_tokens_expected[index] == token) begin
         halt_tokens_expected.delete(index);
@@ -604,6 +614,8 @@ module olesno_seq_tb;
       fail_once[k].delete(vn);
     end
     if (vn >= fail_from[k] && vn < fail_to[k])
+      want_fail = 1'b1;
+    if (fail_period[k] > 0 && vn % fail_period[k] == 0)
       want_fail = 1'b1;
     if (want_fail && compared != 0) begin
       logic [31:0] left;
@@ -978,6 +990,8 @@ module olesno_seq_tb;
           segments[index].seamless = 1'b1;
         model[k].load_segments(segments);
         model[k].start_run();
+        if (program_model.reached_stop)
+          expected_done[k]++;
       end
     send_command(mask, CMD_RUN);
   endtask
@@ -1173,6 +1187,9 @@ module olesno_seq_tb;
         end
         check_counter(k, CNT_MATCHES, model[k].committed_matches.size(), "match");
         check_banks(k);
+        if (done_words[k] != expected_done[k])
+          fail($sformatf("domain %0d sent %0d DONE words, its programs reached STOP %0d times",
+                         k, done_words[k], expected_done[k]));
         for (int b = 0; b < 2; b++)
           if (free_reports[k][b] < model[k].releases_played[b])
             fail($sformatf("domain %0d bank %0d was released %0d times and reported free %0d times",
@@ -1182,6 +1199,8 @@ module olesno_seq_tb;
       fail($sformatf("%0d expected halts were never reported", expected_halts.size()));
     if (halt_tokens_expected.size() != 0)
       fail($sformatf("halt token %h was not sent on the sync bus", halt_tokens_expected[0]));
+    check_token_order("sync transmit", tx_tokens_sent, tx_tokens_seen, tx_token_must_from);
+    check_token_order("sync receive", rx_tokens_sent, token_words, rx_token_must_from);
   endtask
 
   // Tokens seen must be tokens sent, in order, each at most once. Tokens
@@ -1413,7 +1432,7 @@ module olesno_seq_tb;
         code.push_back(ins_play(0, 0, 0, 0, 255, 6, 0));
         code.push_back(ins_play(0, 0, 1, 0, 255, 1, 0));
       end else
-        code.push_back(ins_play(0, 0, 0, 0, 255, 12, 0));
+        code.push_back(ins_play(0, 0, 0, 0, 255, 16, 0));
       code.push_back(ins_stop());
       write_code(0, 32 * k, code);
       set_top(TOP_START_PC + k, 40'(32 * k));
@@ -1499,17 +1518,6 @@ module olesno_seq_tb;
     end
     $display("configuration writes next to a halt: %0d of 4 took effect", landed_rounds);
 
-    // halt command while domain 2 reads back a run of fail records
-    fail_from[2] = model[2].next_vn + 30;
-    fail_to[2] = fail_from[2] + 24;
-    wait_vector(2, fail_from[2] + 9);
-    send_command(4'h4, CMD_HALT);
-    expect_halt(4'h4);
-    wait_halted(++halts);
-    wait_seq(20);
-    resume_domains(4'h4);
-    wait_vector(2, fail_to[2] + 40);
-
     // consecutive matches in domain 3: one halt, the rest recorded only
     begin
       int unsigned first;
@@ -1523,6 +1531,25 @@ module olesno_seq_tb;
       if (halted_words != halts)
         fail("a recorded-only match halted domain 3 again after resume");
     end
+
+    // Halt commands while domain 2 reads back fail records. A run of 12
+    // fails, shorter than the smallest fail FIFO, is followed by one fail in
+    // every 14 vectors, which keeps the two-beat read busy without filling
+    // the FIFO; each halt then meets the read at another phase.
+    fail_from[2] = model[2].next_vn + 30;
+    fail_to[2] = fail_from[2] + 12;
+    wait_vector(2, fail_from[2] + 7);
+    fail_period[2] = 14;
+    for (int round = 0; round < 14; round++) begin
+      send_command(4'h4, CMD_HALT);
+      expect_halt(4'h4);
+      wait_halted(++halts);
+      wait_seq(10 + round);
+      resume_domains(4'h4);
+      wait_vector(2, model[2].next_vn + 31 + 2 * round);
+    end
+    fail_period[2] = 0;
+    wait_vector(2, model[2].next_vn + 200);
 
     wait_finished(4'hF);
     wait_done(4'hF, 1);
@@ -1597,9 +1624,9 @@ module olesno_seq_tb;
       queue_vload(1, 1, fill, 256 - fill, 0);
     end
 
-    // A record is delivered or counted lost, never both and never neither.
-    // Whether the counter of sent records includes the flushed ones is not
-    // stated, so it is held between the two readings.
+    // A record is delivered or counted lost. A record flushed from the
+    // egress FIFO was counted as sent when it was written, and is counted
+    // as lost too.
     wait_finished(4'h3);
     wait_done(4'h3, 1);
     fail_counter_range[0] = 1'b1;
@@ -1607,7 +1634,8 @@ module olesno_seq_tb;
     if (model[0].committed_fails.size() == model[0].received_fails.size())
       fail("no fail record was queued when rst_host_n came, so the test proves nothing");
     check_counter(1, CNT_LOST, 0, "lost record");
-    check_token_order("sync transmit", tx_tokens_sent, tx_tokens_seen, 0);
+    if (status_value[0][CNT_FAILS] == model[0].received_fails.size())
+      fail("no fail record was flushed from the egress FIFO by rst_host_n, so the test proves nothing");
   endtask
 
   // =========================================================================
@@ -1677,8 +1705,10 @@ module olesno_seq_tb;
     rx_must_from = rx_tokens_sent.size() + 11;
     for (int index = 0; index < 30; index++)
       sync_rx_queue.push_back(8'h60 + 8'(index));
+    rx_token_must_from = rx_must_from;
     wait_seq(60);
     tx_must_from = tx_tokens_sent.size();
+    tx_token_must_from = tx_must_from;
     for (int index = 0; index < 6; index++)
       send_token(8'h80 + 8'(index));
 
@@ -1704,9 +1734,6 @@ module olesno_seq_tb;
     wait_finished(4'h7);
     wait_done(4'h7, 1);
     final_checks(4'h7);
-
-    check_token_order("sync transmit", tx_tokens_sent, tx_tokens_seen, tx_must_from);
-    check_token_order("sync receive", rx_tokens_sent, token_words, rx_must_from);
   endtask
 
   // =========================================================================
@@ -1762,6 +1789,7 @@ module olesno_seq_tb;
         free_reports[k][b] = 0;
       end
       done_words[k] = 0;
+      expected_done[k] = 0;
     end
     dropped_uncertain[2] = 1'b1;
     for (int k = 0; k < 4; k++) begin
@@ -1868,7 +1896,21 @@ module olesno_seq_tb;
     send(dcfg_word(0, REG_PIN_ENABLE, 40'h0F0F));
     expected_dropped[0] += 1;
     queue_vload(2, 1, 0, 256, 0);
-    resume_domains(4'h1);
+
+    // a fill word decoded right behind the RESUME meets a resuming domain
+    resume_domains(4'h1, 1'b0);
+    rx_queue.push_back(vload_header(0, 1, 0, 1));
+    rx_queue.push_back(model[0].content(1, 0, 0));
+    expected_dropped[0] += 1;
+    begin
+      int cycles;
+      cycles = 0;
+      while (!model[0].restarted) begin
+        @(negedge clk_seq);
+        if (++cycles > 4000)
+          timeout("domain 0 to restart");
+      end
+    end
 
     wait_finished(4'h7);
     wait_done(4'h7, 1);
@@ -2281,8 +2323,6 @@ module olesno_seq_tb;
     wait_done(4'hF, 1);
     tx_backpressure_per_mille = 0;
     final_checks(4'hF);
-    check_token_order("sync transmit", tx_tokens_sent, tx_tokens_seen, 0);
-    check_token_order("sync receive", rx_tokens_sent, token_words, 0);
   endtask
 
   // =========================================================================
