@@ -84,7 +84,7 @@ package seq_model_pkg;
   int unsigned error_total = 0;
   int unsigned error_print_limit = 40;
 
-  // Errors are printed, not raised, so that one run shows every miss; the
+  // Errors are printed, not raised, so that one run shows every miss. The
   // bench raises a single $error when it ends.
   function automatic void report_error(string message);
     error_total++;
@@ -676,13 +676,13 @@ package seq_model_pkg;
       period.restart();
     endfunction
 
-    // RUN: vector numbers restart at 0 and the period generator at phase 0
+    // vector numbers from 0 and the period generator at phase 0 after RUN
     function void start_run();
       commit_all();
       clear_run();
     endfunction
 
-    // STOP from the host: nothing more may play until the next RUN
+    // nothing more plays after a STOP from the host until the next RUN
     function void stop_run();
       commit_all();
       while (stream.size() > next_vn)
@@ -837,7 +837,7 @@ package seq_model_pkg;
     // Halt and resume
     // ---------------------------------------------------------------------
 
-    // Oldest vector whose compare result was not stored by edge e4: its
+    // Oldest vector whose compare result was not stored by edge e4. Its
     // response reaches the port register at launch + round trip + 1 and the
     // compare register one edge later.
     function int unsigned halt_point(longint e4);

@@ -72,13 +72,11 @@ module olesno_seq_tb;
     forever #(sync_period_ns / 2.0) clk_sync = ~clk_sync;
   end
 
+  // A vector seen at a falling edge of clk_seq was launched at edge
+  // seq_edge.
   longint seq_edge = 0;
-  longint host_edge = 0;
-  longint sync_edge = 0;
 
   always @(posedge clk_seq) seq_edge <= seq_edge + 1;
-  always @(posedge clk_host) host_edge <= host_edge + 1;
-  always @(posedge clk_sync) sync_edge <= sync_edge + 1;
 
   // =========================================================================
   // Design
@@ -200,7 +198,6 @@ module olesno_seq_tb;
   int unsigned done_words[4];
   logic [3:0]  resumed_masks[$];
   logic [7:0]  token_words[$];
-  longint      token_word_edges[$];
   bit          fail_v_pending;
   int          fail_v_domain;
   logic [31:0] fail_v_vn;
@@ -209,7 +206,6 @@ module olesno_seq_tb;
   // sync bus
   logic [7:0]  sync_rx_queue[$];
   logic [7:0]  rx_tokens_sent[$];
-  longint      rx_token_edges[$];
   logic [7:0]  tx_tokens_sent[$];
   logic [7:0]  tx_tokens_seen[$];
   logic [7:0]  halt_tokens_expected[$];
@@ -256,7 +252,6 @@ module olesno_seq_tb;
   bit          xcheck_on;
   bit          seq_in_reset;
   bit          host_in_reset;
-  bit          sync_in_reset;
   bit          shown[4];
   logic [63:0] shown_pin_code[4];
   logic [3:0]  shown_tset[4];
@@ -315,7 +310,6 @@ module olesno_seq_tb;
     xcheck_on = 1'b0;
     seq_in_reset = 1'b1;
     host_in_reset = 1'b1;
-    sync_in_reset = 1'b1;
     tx_waiting = 1'b0;
   end
 
@@ -339,7 +333,7 @@ module olesno_seq_tb;
 
   always @(posedge clk_host) begin
     if (host_rx_valid === 1'b1 && host_rx_ready === 1'b1) begin
-      if (trace && host_rx_data[63:60] != PKT_VLOAD && host_rx_data[63:60] != 4'h0)
+      if (trace)
         $display("%0.3f ns: ingress %h", $realtime, host_rx_data);
       void'(rx_queue.pop_front());
       rx_words_sent++;
@@ -430,10 +424,8 @@ module olesno_seq_tb;
           status_value[domain][word[55:52]] = word[31:0];
         status_words[domain]++;
       end
-      EGR_TOKEN: begin
+      EGR_TOKEN:
         token_words.push_back(word[7:0]);
-        token_word_edges.push_back(sync_edge);
-      end
       EGR_DONE:
         done_words[domain]++;
       default:
@@ -481,10 +473,8 @@ module olesno_seq_tb;
         load_bytes_left--;
       else if (sync_rx_queue[0] == 8'hF0)
         load_bytes_left = 4;
-      else if (sync_rx_queue[0][7:4] != 4'h1) begin
+      else if (sync_rx_queue[0][7:4] != 4'h1)
         rx_tokens_sent.push_back(sync_rx_queue[0]);
-        rx_token_edges.push_back(sync_edge + 1);
-      end
       void'(sync_rx_queue.pop_front());
     end else begin
       sync_rx_valid <= 1'b0;
@@ -595,7 +585,7 @@ module olesno_seq_tb;
   endfunction
 
   // A pass response drives the expected levels on compared bits and noise
-  // elsewhere. Fails flip compared bits; masked bits are flipped freely.
+  // elsewhere. Fails flip compared bits, and masked bits are flipped freely.
   function automatic logic [31:0] choose_response(int k, int unsigned vn, logic [31:0] expected, logic [31:0] care);
     logic [31:0] response;
     logic [31:0] compared;
@@ -978,7 +968,7 @@ module olesno_seq_tb;
   endtask
 
   // RUN with the program model's stream. Segments before seamless_upto
-  // follow each other without a gap; later boundaries may underrun.
+  // follow each other without a gap, and later boundaries may underrun.
   task automatic run_domains(logic [3:0] mask, int seamless_upto = 0, int max_segments = 64);
     segment_t segments[$];
     for (int k = 0; k < 4; k++)
@@ -1281,7 +1271,6 @@ module olesno_seq_tb;
     rst_seq_n = 1'b1;
     seq_in_reset = 1'b0;
     host_in_reset = 1'b0;
-    sync_in_reset = 1'b0;
     wait_seq(4);
     xcheck_on = 1'b1;
 
@@ -1535,7 +1524,7 @@ module olesno_seq_tb;
     // Halt commands while domain 2 reads back fail records. A run of 12
     // fails, shorter than the smallest fail FIFO, is followed by one fail in
     // every 14 vectors, which keeps the two-beat read busy without filling
-    // the FIFO; each halt then meets the read at another phase.
+    // the FIFO. Each halt then meets the read at another phase.
     fail_from[2] = model[2].next_vn + 30;
     fail_to[2] = fail_from[2] + 12;
     wait_vector(2, fail_from[2] + 7);
@@ -1646,7 +1635,6 @@ module olesno_seq_tb;
     logic [63:0] code[$];
     logic [31:0] target;
     real         start_ns;
-    real         release_ns;
     int          rx_must_from;
     int          tx_must_from;
     int          halts;
@@ -1692,13 +1680,10 @@ module olesno_seq_tb;
     repeat (30) @(posedge clk_sync);
     #(rng_test.below(15) + 0.21);
     rst_sync_n = 1'b0;
-    sync_in_reset = 1'b1;
     time_loaded = 1'b0;
     sync_rx_queue.delete();
     #(5 * sync_period_ns);
     rst_sync_n = 1'b1;
-    sync_in_reset = 1'b0;
-    release_ns = $realtime;
 
     // first cycle after the reset
     sync_rx_queue.push_back(8'h3C);
@@ -1799,7 +1784,7 @@ module olesno_seq_tb;
     halt_on_match = '0;
     forget_bank_reports();
     #(4 * seq_period_ns);
-    // egress words already on their way are still taken
+    // records already on their way out belong to the run before the reset
     for (int k = 0; k < 4; k++)
       model[k].received_fails.delete();
     #(300.0 + rng_test.below(100));
@@ -1949,7 +1934,7 @@ module olesno_seq_tb;
     end
     wait_host_idle();
 
-    // fails around the halt point; only the first playing of each fails
+    // fails around the halt point, on the first playing only
     match_vn = 150;
     match_once[0][match_vn] = 1'b1;
     for (int offset = -4; offset < 12; offset++) begin
