@@ -1360,12 +1360,14 @@ module olesno_seq_tb;
       set_top(TOP_START_PC + k, 40'(16 * k));
     end
     wait_host_idle();
-    stall_cycles = 0;
 
     // halt of all four on a match of domain 0 inside bank 0
     match_once[0][100] = 1'b1;
     run_domains(4'hF, 6);
     wait_halted(1);
+    if (!halt_latency_measured)
+      fail("halt latency was not measured");
+    $display("FIGURE halt_latency_cycles %0d", halt_latency_worst);
     wait_seq(30);
     resume_domains(4'hF);
 
@@ -1382,16 +1384,13 @@ module olesno_seq_tb;
       if (bank_cycles > worst_bank_cycles)
         worst_bank_cycles = bank_cycles;
     end
-    if (!halt_latency_measured)
-      fail("halt latency was not measured");
+    $display("FIGURE play_cycles_per_bank %0d", worst_bank_cycles);
     for (int k = 0; k < 4; k++)
       if (model[k].underruns == 0)
         fail($sformatf("domain %0d never waited for a refilled bank, so the load was not sustained", k));
 
-    final_checks(4'hF);
-    $display("FIGURE play_cycles_per_bank %0d", worst_bank_cycles);
     $display("FIGURE refill_stall_cycles %0d", stall_cycles);
-    $display("FIGURE halt_latency_cycles %0d", halt_latency_worst);
+    final_checks(4'hF);
   endtask
 
   // =========================================================================
@@ -1863,7 +1862,6 @@ module olesno_seq_tb;
       set_top(TOP_START_PC + k, 40'(8 * k));
     end
     wait_host_idle();
-    stall_cycles = 0;
     run_domains(4'h7);
 
     wait_vector(0, 100);
