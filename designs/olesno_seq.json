@@ -88,7 +88,8 @@
       "+test=underrun",
       "+test=sequencer",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "macros": [

@@ -533,6 +533,11 @@ Op   Name        Action
                  otherwise goes on.
 ==== =========== ============================================================
 
+A PLAY checks only that its bank is FULL when it is sent. A program must
+therefore release a bank on the last segment that plays its content: a
+PLAY queued behind a segment that releases the same bank plays the old
+content, and may meet the refill that the release invites.
+
 Other opcodes go on to the next instruction. A program counter that passes
 255 wraps to 0. Domains whose WAIT_TIME instructions wait for the same time
 get their START on the same clk_seq edge. A domain that is halted does not

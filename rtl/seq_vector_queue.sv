@@ -91,8 +91,9 @@ module seq_vector_queue (
     .rdata  (bank_rdata[1])
   );
 
+  // judged only out of reset, so an unknown start state is no failure
   fill_play_apart : assert property (
-    @(posedge clk_seq)
+    @(posedge clk_seq) disable iff (!rst_n)
     !((fill_hit[0] && play_hit[0]) || (fill_hit[1] && play_hit[1]))
   );
 
