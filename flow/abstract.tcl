@@ -13,12 +13,20 @@ if {$::env(CORNER) eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
 
-# The model would count the clock port's driver into every arc, so the
-# clock is driven ideally here; the top times its own clock buffers.
-set_drive 0 [get_ports clk_seq]
-
 # One corner a session, as a view written with several corners loaded
-# takes the slow clock-to-output everywhere.
-estimate_parasitics -placement
+# takes the slow clock-to-output everywhere. A routed partition is timed on
+# its extracted wires.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 write_timing_model -cell_name $level -library_name ${level}_$::env(CORNER) \
     $views/${level}_$::env(CORNER).lib

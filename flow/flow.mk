@@ -15,6 +15,8 @@ CELL_LEF = $(call view,lef/sg13g2_stdcell.lef,sg13g2_stdcell/lef/sg13g2_stdcell.
 SRAM_1P  = RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_2P  = RM_IHPSG13_2P_256x32_c2_bm_bist
 sram_lef = $(call view,lef/$(1).lef,sg13g2_sram/lef/$(1).lef)
+sram_gds = $(call view,gds/$(1).gds,sg13g2_sram/gds/$(1).gds)
+CELL_GDS = $(call view,gds/sg13g2_stdcell.gds,sg13g2_stdcell/gds/sg13g2_stdcell.gds)
 
 # Liberty by corner: the layout is timed at the slow one, and the partition
 # gets a view of each.
@@ -28,10 +30,20 @@ srams_fast    = fast_1p32V_m55C
 cell_lib_at   = $(call view,lib/sg13g2_stdcell_$(cells_$(1)).lib,sg13g2_stdcell/lib/sg13g2_stdcell_$(cells_$(1)).lib)
 sram_lib_at   = $(call view,lib/$(1)_$(srams_$(2)).lib,sg13g2_sram/lib/$(1)_$(srams_$(2)).lib)
 STDLIB        = $(call cell_lib_at,slow)
+FASTLIB       = $(call cell_lib_at,fast)
 sram_lib      = $(call sram_lib_at,$(1),slow)
+sram_fast_lib = $(call sram_lib_at,$(1),fast)
 
 LEVELS   = seq_domain olesno_seq
-STAGES   = floorplan scan_replaced grid global_placed stitched placed
+STAGES   = floorplan scan_replaced grid global_placed stitched placed cts resized grouted routed final
+
+# From the tree on, both corners are loaded, and after it the constraints
+# count port budgets from the tree's mean arrival.
+TWO_CORNER_STAGES = trunk cts resized grouted routed final
+TREE_STAGES       = resized grouted routed final
+
+# The GDS is merged by KLayout's Python module.
+GDS_RUN  = $(or $(PYTHON_EXE),python3)
 
 # ---------------------------------------------------------------------------
 # Levels
@@ -45,6 +57,8 @@ design_files    = $(shell jq -r '.files[]' $(DESIGNS)/$(1).json 2>/dev/null)
 seq_domain_RTL       ?= $(call design_files,seq_domain)
 seq_domain_LEFS       = $(call sram_lef,$(SRAM_1P)) $(call sram_lef,$(SRAM_2P))
 seq_domain_LIBS       = $(call sram_lib,$(SRAM_1P)) $(call sram_lib,$(SRAM_2P))
+seq_domain_FAST_LIBS  = $(call sram_fast_lib,$(SRAM_1P)) $(call sram_fast_lib,$(SRAM_2P))
+seq_domain_GDS        = $(call sram_gds,$(SRAM_1P)) $(call sram_gds,$(SRAM_2P))
 seq_domain_BLACKBOXES =
 seq_domain_RESETS     = rst_n
 seq_domain_CLOCKS     = clk_seq
@@ -52,6 +66,8 @@ seq_domain_CLOCKS     = clk_seq
 olesno_seq_RTL       ?= $(call design_files,olesno_seq)
 olesno_seq_LEFS       = $(call sram_lef,$(SRAM_1P)) $(B)/seq_domain/views/seq_domain.lef
 olesno_seq_LIBS       = $(call sram_lib,$(SRAM_1P)) $(B)/seq_domain/views/seq_domain_slow.lib
+olesno_seq_FAST_LIBS  = $(call sram_fast_lib,$(SRAM_1P)) $(B)/seq_domain/views/seq_domain_fast.lib
+olesno_seq_GDS        = $(call sram_gds,$(SRAM_1P)) $(B)/seq_domain/final/seq_domain.gds
 olesno_seq_BLACKBOXES = seq_domain
 olesno_seq_RESETS     = rst_seq_n rst_host_n rst_sync_n
 olesno_seq_CLOCKS     = clk_seq clk_host clk_sync
@@ -88,11 +104,13 @@ stage_env = LEVEL=$(1) STAGE=$(2) RESULTS_DIR=$(B)/$(1)/layout REPORTS_DIR=$(B)/
             TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) CELL_LIB=$(STDLIB) \
             NETLIST=$(B)/$(1)/synth/$(1).v \
             SDC_FILE=constraints/$(1).func.sdc MACRO_LEFS="$($(1)_LEFS)" MACRO_LIBS="$($(1)_LIBS)" \
-            DONT_USE="$(DONT_USE)" PNR_HOOK="$(PNR_HOOK)"
+            DONT_USE="$(DONT_USE)" PNR_HOOK="$(PNR_HOOK)" \
+            $(if $(filter $(2),$(TWO_CORNER_STAGES)),FAST_CELL_LIB=$(FASTLIB) FAST_MACRO_LIBS="$($(1)_FAST_LIBS)") \
+            $(if $(filter $(2),$(TREE_STAGES)),CLOCK_TREE_BUILT=1)
 
 constraints_of = constraints/$(1).func.sdc constraints/$(1).ports.sdc
 common_of      = flow/load.tcl flow/$(1).tcl $(call constraints_of,$(1)) $($(1)_LEFS) $($(1)_LIBS) \
-                 $(TECH_LEF) $(CELL_LEF) $(STDLIB)
+                 $(TECH_LEF) $(CELL_LEF) $(STDLIB) $(if $(filter $(2),$(TWO_CORNER_STAGES)),$(FASTLIB) $($(1)_FAST_LIBS))
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -117,7 +135,7 @@ endef
 
 # $(1) level, $(2) stage, $(3) script, $(4) input of the stage
 define layout_stage
-$(B)/$(1)/stamps/$(2): $(B)/$(1)/$(4) $(3) $(call common_of,$(1)) tools/tools.mk $$(PNR_HOOK) FORCE
+$(B)/$(1)/stamps/$(2): $(B)/$(1)/$(4) $(3) $(call common_of,$(1),$(2)) tools/tools.mk $$(PNR_HOOK) FORCE
 	$$(hash_inputs)
 
 $(B)/$(1)/layout/$(2).odb: $(B)/$(1)/stamps/$(2)
@@ -134,12 +152,42 @@ $(call layout_stage,$(1),grid,flow/pdn_$(1).tcl,layout/scan_replaced.odb)
 $(call layout_stage,$(1),global_placed,flow/global_place.tcl,layout/grid.odb)
 $(call layout_stage,$(1),stitched,flow/scan_stitch.tcl,layout/global_placed.odb)
 $(call layout_stage,$(1),placed,flow/detail_place.tcl,layout/stitched.odb)
+$(call layout_stage,$(1),cts,flow/clock_tree_$(1).tcl,$($(1)_TREE_INPUT))
+$(call layout_stage,$(1),resized,flow/resize.tcl,layout/cts.odb)
+$(call layout_stage,$(1),grouted,flow/global_route.tcl,layout/resized.odb)
+$(call layout_stage,$(1),routed,flow/detail_route.tcl,layout/grouted.odb)
+$(call layout_stage,$(1),final,flow/finish.tcl,layout/routed.odb)
 
-.PHONY: $(1)-synth $(foreach stage,$(STAGES),$(1)-$(stage))
+$(B)/$(1)/final/$(1).def: $(B)/$(1)/layout/final.odb
+	@mkdir -p $$(@D)
+	cp $(B)/$(1)/layout/final.def $$@
+	cp $(B)/$(1)/layout/final.odb $(B)/$(1)/final/$(1).odb
+
+$(B)/$(1)/stamps/gds: $(B)/$(1)/final/$(1).def flow/stream_gds.py $(CELL_GDS) $$($(1)_GDS) \
+                      $(TECH_LEF) $(CELL_LEF) $($(1)_LEFS) FORCE
+	$$(hash_inputs)
+
+$(B)/$(1)/final/$(1).gds: $(B)/$(1)/stamps/gds
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$($(1)_LEFS)" \
+	    CELL_GDS="$(CELL_GDS) $$($(1)_GDS)" LAYER_MAP=$(PLATFORM)/sg13g2.map \
+	    $(GDS_RUN) flow/stream_gds.py $(B)/$(1)/final/$(1).def $$@ \
+	    > $(B)/$(1)/logs/gds.log 2>&1 || { tail -20 $(B)/$(1)/logs/gds.log; exit 1; }
+
+.PHONY: $(1)-synth $(foreach stage,$(STAGES),$(1)-$(stage)) $(1)-gds
 $(1)-synth: $(B)/$(1)/synth/$(1).v
 $(foreach stage,$(STAGES),$(1)-$(stage): $(B)/$(1)/layout/$(stage).odb
 )
+$(1)-gds: $(B)/$(1)/final/$(1).gds
 endef
+
+# The partition's tree starts from the placement, the top's from its
+# trunk, which is drawn first.
+seq_domain_TREE_INPUT = layout/placed.odb
+olesno_seq_TREE_INPUT = layout/trunk.odb
+
+$(eval $(call layout_stage,olesno_seq,trunk,flow/trunk_olesno_seq.tcl,layout/placed.odb))
+.PHONY: olesno_seq-trunk
+olesno_seq-trunk: $(B)/olesno_seq/layout/trunk.odb
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
@@ -147,14 +195,26 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # Partition views
 # ---------------------------------------------------------------------------
 
-$(B)/seq_domain/stamps/views: $(B)/seq_domain/layout/placed.odb flow/abstract.tcl \
+# The views come from the routed partition. CI, which stops at placement,
+# takes them from there with VIEW_STAGE=placed.
+VIEW_STAGE ?= final
+
+$(B)/seq_domain/stamps/views: $(B)/seq_domain/layout/$(VIEW_STAGE).odb flow/abstract.tcl \
                               $(call common_of,seq_domain) FORCE
 	$(hash_inputs)
 
+# The timing model would count the input driver into every arc, so the
+# views are written from the constraints without it.
+$(B)/seq_domain/views/seq_domain.views.sdc: $(call constraints_of,seq_domain)
+	@mkdir -p $(@D)
+	{ sed '/^source constraints/d' constraints/seq_domain.func.sdc; \
+	  sed '/set_driving_cell/d' constraints/seq_domain.ports.sdc; } > $@
+
 # Each corner's view is written in a session of its own, and the abstract
 # with the slow one.
-$(B)/seq_domain/views/seq_domain_%.lib: $(B)/seq_domain/stamps/views
-	$(call stage_env,seq_domain,abstract) STAGE_IN=$(B)/seq_domain/layout/placed.odb \
+$(B)/seq_domain/views/seq_domain_%.lib: $(B)/seq_domain/stamps/views $(B)/seq_domain/views/seq_domain.views.sdc
+	$(call stage_env,seq_domain,abstract) STAGE_IN=$(B)/seq_domain/layout/$(VIEW_STAGE).odb \
+	    SDC_FILE=$(B)/seq_domain/views/seq_domain.views.sdc CLOCK_TREE_BUILT=$(if $(filter placed,$(VIEW_STAGE)),0,1) \
 	    VIEWS_DIR=$(B)/seq_domain/views CORNER=$* CELL_LIB=$(call cell_lib_at,$*) \
 	    MACRO_LIBS="$(foreach sram,$(SRAM_1P) $(SRAM_2P),$(call sram_lib_at,$(sram),$*))" \
 	    $(PNR_RUN) flow/abstract.tcl > $(B)/seq_domain/logs/abstract_$*.log 2>&1 \
@@ -181,8 +241,16 @@ doc/images/%_placed.png: $(B)/%/layout/placed.odb flow/image.tcl
 	convert $(B)/$*/images/placed.png -colors 16 \
 	    -set comment "Generated by make images (flow/image.tcl) from run $(RUN), $*, placed" PNG8:$@
 
+# A routed level is drawn whole, wires included, from its final DEF.
+doc/images/%_routed.png: $(B)/%/final/%.def flow/image.tcl
+	@mkdir -p $(B)/$*/images doc/images
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$($*_LEFS)" IMAGE_DEF=$< IMAGE_WIDTH=480 \
+	    IMAGE_WIRES=1 IMAGE_FILE=$(B)/$*/images/routed.png $(IMAGE_RUN) flow/image.tcl > $(B)/$*/logs/image_routed.log 2>&1
+	convert $(B)/$*/images/routed.png -colors 16 \
+	    -set comment "Generated by make images (flow/image.tcl) from run $(RUN), $*, routed" PNG8:$@
+
 .PHONY: images
-images: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png)
+images: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png doc/images/$(level)_routed.png)
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan targets
@@ -243,3 +311,28 @@ $(B)/%/early/passed: $(B)/%/stamps/early
 ci-flow: $(B)/seq_domain/equiv/passed $(B)/seq_domain/early/passed $(B)/olesno_seq/early/passed
 $(foreach level,$(LEVELS),ci-early-$(level)): ci-early-%: $(B)/%/early/passed
 ci-floorplan: test-check-floorplan $(foreach level,$(LEVELS),$(level)-check)
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+# Both levels are built to their GDS and views, then judged whole, the
+# partition first and one run at a time. The project's own measurements
+# join MEASUREMENTS and run after both. Every step runs, and the target
+# fails if any of them failed.
+SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?= --record
+MEASUREMENTS  ?=
+SIGNOFF_BUILT  = $(B)/seq_domain/final/seq_domain.gds $(olesno_seq_VIEWS) $(B)/olesno_seq/final/olesno_seq.gds
+
+signoff_level = signoff run $(SIGNOFF_CONFIGS)/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+                    --out $(B)/signoff/$(1) > $(B)/$(1)/logs/signoff.log 2>&1; \
+                echo "$(1): $$(tail -1 $(B)/$(1)/logs/signoff.log)"
+
+.PHONY: signoff
+signoff: $(SIGNOFF_BUILT)
+	@failed=0; \
+	$(call signoff_level,seq_domain); grep -q '^SIGNOFF PASS' $(B)/seq_domain/logs/signoff.log || failed=1; \
+	$(call signoff_level,olesno_seq); grep -q '^SIGNOFF PASS' $(B)/olesno_seq/logs/signoff.log || failed=1; \
+	for step in $(MEASUREMENTS); do $(MAKE) --no-print-directory $$step || failed=1; done; \
+	exit $$failed

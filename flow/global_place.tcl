@@ -72,6 +72,34 @@ foreach sram [$block getInsts] {
 }
 
 # ---------------------------------------------------------------------------
+# Formatter strip
+# ---------------------------------------------------------------------------
+
+# The copy of q_k that qualifies fmtk_valid is held to the strip above
+# partition k, so that it stays beside the formatter port and on the strip
+# branch of the clock.
+if {[info exists strip_pattern]} {
+    set partitions {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $partition_master} {
+            lappend partitions [$inst getName]
+        }
+    }
+    foreach name [lsort -dictionary $partitions] k {0 1 2 3} {
+        set box [[$block findInst $name] getBBox]
+        set region [odb::dbRegion_create $block "strip_$k"]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region [$box xMin] [$box yMax] [$box xMax] [[$block getCoreArea] yMax]
+        set group [odb::dbGroup_create $region "strip_${k}_registers"]
+        foreach inst [$block getInsts] {
+            if {[string match [format $strip_pattern $k] [string map {\\ {}} [$inst getName]]]} {
+                $group addInst $inst
+            }
+        }
+    }
+}
+
+# ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
 

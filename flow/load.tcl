@@ -32,9 +32,23 @@ foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
 
-read_liberty $::env(CELL_LIB)
-foreach lib $::env(MACRO_LIBS) {
-    read_liberty $lib
+# From the clock tree on, hold is repaired at the fast corner too, so those
+# stages load both.
+if {[info exists ::env(FAST_CELL_LIB)]} {
+    define_corners slow fast
+    read_liberty -corner slow $::env(CELL_LIB)
+    foreach lib $::env(MACRO_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    read_liberty -corner fast $::env(FAST_CELL_LIB)
+    foreach lib $::env(FAST_MACRO_LIBS) {
+        read_liberty -corner fast $lib
+    }
+} else {
+    read_liberty $::env(CELL_LIB)
+    foreach lib $::env(MACRO_LIBS) {
+        read_liberty $lib
+    }
 }
 
 # ---------------------------------------------------------------------------
@@ -48,7 +62,16 @@ if {$::env(STAGE_IN) eq ""} {
     read_db $::env(STAGE_IN)
 }
 
+# Behind the tree the port budgets count from the mean arrival at the
+# registers, which the constraints find once this flag is set.
+set built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
+if {$built} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
+if {$built} {
+    set_propagated_clock [all_clocks]
+}
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_dont_use $::env(DONT_USE)
 
@@ -167,7 +190,27 @@ proc report_stage {name} {
     puts $summary [format "%-12s %10.3f ns" setup_worst [sta::worst_slack -max]]
     puts $summary [format "%-12s %10.3f ns" setup_tns [sta::total_negative_slack -max]]
     puts $summary [format "%-12s %10.3f ns" hold_worst [sta::worst_slack -min]]
+    if {[info exists ::env(FAST_CELL_LIB)]} {
+        puts $summary [format "%-12s %10.3f ns" hold_fast [sta::worst_slack -min -scene fast]]
+        report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 \
+            > $::reports/$name.hold_fast.txt
+    }
     puts $summary [format "%-12s %10d" cells $cells]
     puts $summary [format "%-12s %10.0f um2" cell_area $cell_area]
     close $summary
+}
+
+# Clock arrivals at the registers, and the clock path of the latest output
+# of each named group of ports.
+proc report_tree {name} {
+    set file $::reports/$name.clock.txt
+    report_clock_latency -digits 3 > $file
+    report_clock_skew -digits 3 >> $file
+    report_clock_skew -hold -digits 3 >> $file
+    foreach ports $::tree_reported_ports {
+        set outputs [get_ports -quiet $ports]
+        if {[llength $outputs] > 0} {
+            report_checks -to $outputs -path_delay max -format full_clock_expanded -digits 3 >> $file
+        }
+    }
 }

@@ -69,3 +69,69 @@ set scan_chains {
 }
 set synchronizer_first_stages {*stage1*}
 set scan_port_buffer          sg13g2_buf_2
+
+# ---------------------------------------------------------------------------
+# Trunk
+# ---------------------------------------------------------------------------
+
+# Horizontal runs lie this many rows below the partition row, and a
+# repeater stands about every repeater_pitch along each run.
+set trunk_rows_below   6
+set repeater_pitch     400.0
+set trunk_cell_master  sg13g2_buf_16
+set repeater_cell      sg13g2_buf_16
+set gate_buffer_cell   sg13g2_buf_8
+set tap_cell           sg13g2_buf_8
+set tap_offset         12.0
+set strip_pattern      {g_fmt?%d?.u_fmt_qualify.*}
+
+# ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+
+# Clock nets that reach no register, the trunk among them, route on the
+# upper layers.
+set clock_layers       Metal5-TopMetal1
+set tree_cluster_size  8
+set tree_skew          0.30
+set tree_buffers       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Taps are balanced to the partition leaves one buffer at a time.
+set balance_cell       sg13g2_buf_4
+set balance_step       0.12
+set balance_limit      20
+
+# The formatter outputs set the arrival cap on the strip.
+set tree_reported_ports {{fmt*_pin_code[*] fmt*_tset[*] fmt*_valid}}
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+# As in the partition, with the same hold margin for the table SRAMs.
+set setup_margin       0.20
+set hold_margin        0.10
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+set route_adjustments {
+    Metal2    0.65
+    Metal3    0.50
+    Metal4    0.15
+    Metal5    0.15
+    TopMetal1 0.15
+}
+set antenna_cell       sg13g2_antennanp
+set antenna_margin     10
+
+# The partitions' abstracts carry no antenna areas, so their pins get
+# diodes of their own before routing.
+set hardened_masters   [list $partition_master]
+
+# ---------------------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------------------
+
+set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

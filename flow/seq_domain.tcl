@@ -64,3 +64,44 @@ set scan_chains {
 }
 set synchronizer_first_stages {}
 set scan_port_buffer          sg13g2_buf_2
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+set tree_cluster_size  8
+set tree_skew          0.30
+set tree_buffers       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+# Setup reads worse on global routes than on the placement, so repair
+# behind the tree keeps a margin. Hold into the SRAMs fails at sign-off by
+# up to 0.1 ns more than the flow's estimate shows.
+set setup_margin       0.20
+set hold_margin        0.10
+
+# The formatter outputs set the latency of the tree.
+set tree_reported_ports {{fmt_pin_code[*] fmt_tset[*] fmt_valid} {evt_* fail_*}}
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# Capacity cut on each layer for global routing.
+set route_adjustments {
+    Metal2 0.65
+    Metal3 0.50
+    Metal4 0.15
+    Metal5 0.15
+}
+set antenna_cell       sg13g2_antennanp
+set antenna_margin     10
+
+# ---------------------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------------------
+
+set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

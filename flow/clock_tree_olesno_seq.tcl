@@ -1,0 +1,119 @@
+# ===========================================================================
+# clock_tree_olesno_seq.tcl : leaf trees of the top, balanced to the partitions
+# ===========================================================================
+
+source flow/load.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Leaf trees
+# ---------------------------------------------------------------------------
+
+# Only the taps of the trunk and the two other clocks get trees, so the
+# trunk stays as drawn.
+set tap_nets {}
+foreach net [$block getNets] {
+    if {[string match trunk_tap* [$net getName]]} {
+        lappend tap_nets [$net getName]
+    }
+}
+set tap_nets [lsort $tap_nets]
+clock_tree_synthesis -clk_nets [concat $tap_nets clk_host clk_sync] \
+    -sink_clustering_size $tree_cluster_size -max_skew $tree_skew -buf_list $tree_buffers
+detailed_placement
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Balance to the partition leaves
+# ---------------------------------------------------------------------------
+
+# Clock pins that a net reaches through the buffers of its tree.
+proc tree_leaves {net} {
+    set leaves {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output [$inst findITerm X]
+        if {$output ne "NULL" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend leaves {*}[tree_leaves [$output getNet]]
+        } else {
+            lappend leaves "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $leaves
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# The partition's view gives the delay of its own tree, from its clk_seq
+# pin to its registers.
+proc view_latency {} {
+    foreach lib $::env(MACRO_LIBS) {
+        if {[string match *$::partition_master* [file tail $lib]]} {
+            set text [read [set file [open $lib]]]
+            close $file
+            set values [regexp -all -inline {clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text]
+            set sum 0.0
+            set count 0
+            foreach {match value} $values {
+                set sum [expr {$sum + $value}]
+                incr count
+            }
+            return [expr {$count > 0 ? $sum / $count : 0.0}]
+        }
+    }
+    error "no timing view of $::partition_master"
+}
+
+set partition_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+        lappend partition_pins "[$inst getName]/clk_seq"
+    }
+}
+set target [expr {[mean_arrival $partition_pins] + [view_latency]}]
+
+# Each tap that comes early gets buffers behind its driver, one at a time,
+# until its leaves are within half a buffer of the partition leaves.
+set log [open $reports/balance.txt w]
+puts $log [format "%-22s %8.3f ns" "partition leaf target" $target]
+foreach tap_net $tap_nets {
+    foreach iterm [[$block findNet $tap_net] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    set tap [[$driver getInst] getName]
+    set leaves [tree_leaves [$block findNet $tap_net]]
+    set before [mean_arrival $leaves]
+    set added 0
+    set step $balance_step
+    while {$target - [mean_arrival $leaves] > $step / 2.0 && $added < $balance_limit} {
+        lassign [[$driver getInst] getLocation] x y
+        set buffer [insert_buffer -buffer_cell $balance_cell -net [[$driver getNet] getName] \\
+                        -location [list [microns $x] [microns $y]] -buffer_name ${tap}_delay]
+        set_dont_touch [get_full_name $buffer]
+        set driver [[$block findInst [get_full_name $buffer]] findITerm X]
+        detailed_placement
+        estimate_parasitics -placement
+        incr added
+    }
+    puts $log [format "%-22s %6d leaves %8.3f -> %8.3f ns, %2d buffers" $tap [llength $leaves] \\
+                   $before [mean_arrival $leaves] $added]
+}
+close $log
+
+check_placement
+estimate_parasitics -placement
+report_tree cts
+save_stage cts
