@@ -15,7 +15,7 @@ estimate_parasitics -placement
 # trunk stays as drawn.
 set tap_nets {}
 foreach net [$block getNets] {
-    if {[string match trunk_tap* [$net getName]]} {
+    if {[string match clk_seq_trunk_tap* [$net getName]]} {
         lappend tap_nets [$net getName]
     }
 }
@@ -62,7 +62,7 @@ proc view_latency {} {
         if {[string match *$::partition_master* [file tail $lib]]} {
             set text [read [set file [open $lib]]]
             close $file
-            set values [regexp -all -inline {clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text]
+            set values [regexp -all -inline {clock_tree_path;\s*cell_rise\([^)]*\)\s*\{[^\}]*?values\(\s*"([0-9.]+)} $text]
             set sum 0.0
             set count 0
             foreach {match value} $values {
@@ -85,6 +85,7 @@ set target [expr {[mean_arrival $partition_pins] + [view_latency]}]
 
 # Each tap that comes early gets buffers behind its driver, one at a time,
 # until its leaves are within half a buffer of the partition leaves.
+set balance_buffers {}
 set log [open $reports/balance.txt w]
 puts $log [format "%-22s %8.3f ns" "partition leaf target" $target]
 foreach tap_net $tap_nets {
@@ -100,18 +101,43 @@ foreach tap_net $tap_nets {
     set step $balance_step
     while {$target - [mean_arrival $leaves] > $step / 2.0 && $added < $balance_limit} {
         lassign [[$driver getInst] getLocation] x y
-        set buffer [insert_buffer -buffer_cell $balance_cell -net [[$driver getNet] getName] \\
+        set buffer [insert_buffer -buffer_cell $balance_cell -net [[$driver getNet] getName] \
                         -location [list [microns $x] [microns $y]] -buffer_name ${tap}_delay]
-        set_dont_touch [get_full_name $buffer]
+        lappend balance_buffers [get_full_name $buffer]
         set driver [[$block findInst [get_full_name $buffer]] findITerm X]
         detailed_placement
         estimate_parasitics -placement
         incr added
     }
-    puts $log [format "%-22s %6d leaves %8.3f -> %8.3f ns, %2d buffers" $tap [llength $leaves] \\
+    puts $log [format "%-22s %6d leaves %8.3f -> %8.3f ns, %2d buffers" $tap [llength $leaves] \
                    $before [mean_arrival $leaves] $added]
 }
+
+# The strip copies of q_k are held under the arrival cap of the formatter
+# registers and within the skew limit of the decision register, a balanced
+# leaf, so they come a set lead before the partition leaves.
+set strip_target [expr {min($target - $strip_lead, $strip_cap)}]
+puts $log [format "%-22s %8.3f ns" "strip target" $strip_target]
+foreach net [$block getNets] {
+    if {![string match clk_seq_trunk_strip* [$net getName]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set before [get_property [get_pins $pin] arrival_max_rise]
+        set added [delay_clock_pin $pin $strip_target $balance_cell $balance_step $balance_limit]
+        lappend balance_buffers {*}$added
+        puts $log [format "%-22s %8.3f -> %8.3f ns, %2d buffers" [$net getName] $before \
+                       [get_property [get_pins $pin] arrival_max_rise] [llength $added]]
+    }
+}
 close $log
+if {[llength $balance_buffers] > 0} {
+    set_dont_touch $balance_buffers
+}
 
 check_placement
 estimate_parasitics -placement

@@ -204,13 +204,38 @@ proc report_stage {name} {
 # of each named group of ports.
 proc report_tree {name} {
     set file $::reports/$name.clock.txt
-    report_clock_latency -digits 3 > $file
-    report_clock_skew -digits 3 >> $file
-    report_clock_skew -hold -digits 3 >> $file
+    set scenes {{}}
+    if {[info exists ::env(FAST_CELL_LIB)]} {
+        set scenes {slow fast}
+    }
+    puts -nonewline [set out [open $file w]] ""
+    close $out
+    foreach scene $scenes {
+        set only [expr {$scene eq "" ? {} : [list -scenes $scene]}]
+        report_clock_latency -digits 3 {*}$only >> $file
+        report_clock_skew -digits 3 {*}$only >> $file
+        report_clock_skew -hold -digits 3 {*}$only >> $file
+    }
     foreach ports $::tree_reported_ports {
         set outputs [get_ports -quiet $ports]
         if {[llength $outputs] > 0} {
             report_checks -to $outputs -path_delay max -format full_clock_expanded -digits 3 >> $file
         }
     }
+}
+
+# Buffers go in front of a clock pin, one at a time, until its arrival is
+# within half a step of the target. Returns the buffers added.
+proc delay_clock_pin {pin target cell step limit} {
+    set added {}
+    while {$target - [get_property [get_pins $pin] arrival_max_rise] > $step / 2.0
+           && [llength $added] < $limit} {
+        lassign [[$::block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]] getLocation] x y
+        set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+                        -location [list [microns $x] [microns $y]] -buffer_name clock_delay]
+        lappend added [get_full_name $buffer]
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    return $added
 }

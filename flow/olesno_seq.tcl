@@ -101,6 +101,11 @@ set balance_cell       sg13g2_buf_4
 set balance_step       0.12
 set balance_limit      20
 
+# The strip copies of q_k lead the partition leaves by this much, and stay
+# under the arrival cap of the formatter registers.
+set strip_lead         0.45
+set strip_cap          3.00
+
 # The formatter outputs set the arrival cap on the strip.
 set tree_reported_ports {{fmt*_pin_code[*] fmt*_tset[*] fmt*_valid}}
 

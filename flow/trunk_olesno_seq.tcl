@@ -46,11 +46,11 @@ set root_y    [expr {max([microns [$core yMin]], [microns [$port_box yMin]])}]
 # ---------------------------------------------------------------------------
 
 # A trunk cell stands on the row at or below y, as near to x as the sites
-# allow, and drives a net of its own name.
+# allow, and drives a net named after it.
 proc trunk_cell {name master x y input} {
     set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $::block $name]
+    set output [odb::dbNet_create $::block clk_seq_$name]
     $output setSigType CLOCK
     [$inst findITerm X] connect $output
     set width [microns [[$inst getMaster] getWidth]]
@@ -219,14 +219,19 @@ foreach inst $trunk_cells {
 }
 
 # The trunk runs at double width and spacing, and no repair may size or
-# move its cells.
+# move its cells. The taps stay free, since their trees are balanced
+# behind them.
 create_ndr -name trunk_rule -width *2 -spacing *2
 foreach net $trunk_nets {
     assign_ndr -ndr trunk_rule -net [$net getName]
 }
-set_dont_touch [lmap inst $trunk_cells {$inst getName}]
+foreach inst $trunk_cells {
+    if {![string match trunk_tap* [$inst getName]]} {
+        set_dont_touch [$inst getName]
+    }
+}
 foreach net $trunk_nets {
-    if {![string match trunk_tap* [$net getName]] && ![string match trunk_strip* [$net getName]]} {
+    if {![string match clk_seq_trunk_tap* [$net getName]] && ![string match clk_seq_trunk_strip* [$net getName]]} {
         set_dont_touch [$net getName]
     }
 }
