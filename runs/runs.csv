@@ -10,3 +10,5 @@ r06_sram_channels,seq_domain,placed,0.368,0.000,-0.666,0.0974,n/a,566545,25489,7
 r06_sram_channels,olesno_seq,placed,0.737,0.000,-0.694,0.0978,n/a,638623,30894,7da2966
 r07_fail_depth,seq_domain,placed,0.450,0.000,-0.677,n/a,n/a,448534,19195,c0cd5ef
 r07_fail_depth,olesno_seq,placed,0.930,0.000,-0.678,n/a,n/a,637727,30941,c0cd5ef
+r08_routed,seq_domain,final,0.176,0.000,0.064,39,0,463833,20416,0894b8a
+r08_routed,olesno_seq,final,0.414,0.000,-0.013,0,0,681006,34373,0894b8a
