@@ -674,3 +674,22 @@ waiting when another arrives is dropped.
 A command that reaches a partition at its last edge before a halt (E4)
 takes effect at R+1, the edge at which the hold flag is set. Both happen:
 the command acts and the partition is frozen from R+1 on.
+
+Across a reset the crossing units behave as follows.
+
+- A record's FAIL_V may reach the host without its FAIL_B when a reset
+  falls between them: rst_host_n just after the host took FAIL_V (the record
+  is counted lost), or rst_seq_n with FAIL_B still in the egress FIFO.
+- The lost-records count after rst_host_n may include up to two records
+  that the host took within the synchronizer delay before the reset.
+- A packet whose header was still in the ingress FIFO when rst_host_n
+  arrived is dropped without being counted. rst_seq_n counts no cut packet,
+  since it clears the counters.
+- host_rx_ready is a register, 1 while at least three ingress entries are
+  free and both sides are linked.
+- A time load sets the time to the loaded value in the clk_sync cycle after
+  the last byte is taken; clk_seq sees it valid some 75 ns later. Of several
+  loads waiting for one acknowledgement the newest wins. A byte 0xF0 inside
+  the four value bytes is data.
+- Tokens that arrive on the sync bus while either side is in reset are
+  dropped.

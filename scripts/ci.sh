@@ -36,16 +36,15 @@ signoff_step() {
   [ $status -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
 }
 
-steps=${CI_STEPS:-"lock design flow floorplan"}
+steps=${CI_STEPS:-"design flow floorplan"}
 
 for step in $steps; do
   case $step in
-    lock)
-      run_step lock_seq_domain signoff_step "$log_dir/lock_seq_domain.out" run signoff/seq_domain.toml --only lock --out build/signoff/ci_lock_seq_domain
-      ;;
     design)
-      run_step bench_seq_domain signoff_step "$log_dir/bench_seq_domain.out" run signoff/seq_domain.toml --only "${CI_FUNCTION_CHECKS:-design,bench}" --out build/signoff/ci_bench_seq_domain
-      run_step bench_olesno_seq signoff_step "$log_dir/bench_olesno_seq.out" run signoff/olesno_seq.toml --only "${CI_FUNCTION_CHECKS:-design,bench}" --out build/signoff/ci_bench_olesno_seq
+      # lock, design and bench (and mutants once listed in CI_FUNCTION_CHECKS) of each level
+      checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}
+      run_step function_seq_domain signoff_step "$log_dir/function_seq_domain.out" run signoff/seq_domain.toml --only "$checks" -j 8 --out build/signoff/ci_function_seq_domain
+      run_step function_olesno_seq signoff_step "$log_dir/function_olesno_seq.out" run signoff/olesno_seq.toml --only "$checks" -j 8 --out build/signoff/ci_function_olesno_seq
       ;;
     flow)
       # partition through global placement, equivalence, early sign-off of both levels
