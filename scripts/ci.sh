@@ -7,54 +7,67 @@ cd "$(dirname "$0")/.."
 
 log_dir=build/ci
 mkdir -p "$log_dir"
-passed=0
-failed=0
-failures=()
 
-run_step() {
+# Function checks of each level and the partition flow share no build
+# folder, so they run side by side; the floorplan check follows the flow.
+checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}
+
+step_function() {
+  local level=$1
+  signoff run "signoff/$level.toml" --only "$checks" -j 4 --out "build/signoff/ci_function_$level"
+  local status=$?
+  [ $status -eq 0 ] || return $status
+  tail -n 1 "$log_dir/function_$level.log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+step_flow() {
+  # partition through global placement, equivalence, early sign-off of both levels
+  make ci-flow
+}
+
+step_floorplan() {
+  make ci-floorplan
+}
+
+# ---------------------------------------------------------------------------
+# Runner
+# ---------------------------------------------------------------------------
+
+declare -A started
+declare -A pids
+
+launch() {
   local name=$1
   shift
-  local start=$SECONDS
-  if "$@" >"$log_dir/$name.log" 2>&1; then
+  started[$name]=$SECONDS
+  "$@" >"$log_dir/$name.log" 2>&1 &
+  pids[$name]=$!
+}
+
+passed=0
+failed=0
+
+collect() {
+  local name=$1
+  if wait "${pids[$name]}"; then
     passed=$((passed + 1))
-    echo "PASS  $name  ($((SECONDS - start)) s)"
+    echo "PASS  $name  ($((SECONDS - started[$name])) s)"
   else
     failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  $name  ($((SECONDS - start)) s)"
+    echo "FAIL  $name  ($((SECONDS - started[$name])) s)"
     tail -n 30 "$log_dir/$name.log" | sed 's/^/      /'
   fi
 }
 
-# verdict of a signoff run: PASS, OPEN or PARTIAL are accepted, FAIL and ERROR are not
-signoff_step() {
-  local log=$1
-  shift
-  signoff "$@" >"$log" 2>&1
-  local status=$?
-  tail -n 1 "$log"
-  [ $status -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
-}
+launch function_seq_domain step_function seq_domain
+launch function_olesno_seq step_function olesno_seq
+launch flow step_flow
 
-steps=${CI_STEPS:-"design flow floorplan"}
-
-for step in $steps; do
-  case $step in
-    design)
-      # lock, design and bench (and mutants once listed in CI_FUNCTION_CHECKS) of each level
-      checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}
-      run_step function_seq_domain signoff_step "$log_dir/function_seq_domain.out" run signoff/seq_domain.toml --only "$checks" -j 8 --out build/signoff/ci_function_seq_domain
-      run_step function_olesno_seq signoff_step "$log_dir/function_olesno_seq.out" run signoff/olesno_seq.toml --only "$checks" -j 8 --out build/signoff/ci_function_olesno_seq
-      ;;
-    flow)
-      # partition through global placement, equivalence, early sign-off of both levels
-      run_step flow_equiv_early make ci-flow
-      ;;
-    floorplan)
-      run_step floorplan_check make ci-floorplan
-      ;;
-  esac
-done
+collect flow
+launch floorplan step_floorplan
+collect floorplan
+collect function_seq_domain
+collect function_olesno_seq
 
 echo
 echo "ci: $passed passed, $failed failed"
