@@ -16,6 +16,7 @@ set stage_checks {
     resized        {placement clocked timed}
     grouted        {placement clocked timed}
     routed         {routed}
+    eco            {routed}
     final          {placement power_grid routed route_violations antennas clocked timed}
     abstract       {}
 }
