@@ -35,12 +35,12 @@ sram_lib      = $(call sram_lib_at,$(1),slow)
 sram_fast_lib = $(call sram_lib_at,$(1),fast)
 
 LEVELS   = seq_domain olesno_seq
-STAGES   = floorplan scan_replaced grid global_placed stitched placed cts resized grouted routed final
+STAGES   = floorplan scan_replaced grid global_placed stitched placed cts resized grouted routed eco final
 
 # From the tree on, both corners are loaded, and after it the constraints
 # count port budgets from the tree's mean arrival.
-TWO_CORNER_STAGES = trunk cts resized grouted routed final
-TREE_STAGES       = resized grouted routed final
+TWO_CORNER_STAGES = trunk cts resized grouted routed eco final
+TREE_STAGES       = resized grouted routed eco final
 
 # The GDS is merged by KLayout's Python module.
 GDS_RUN  = $(or $(PYTHON_EXE),python3)
@@ -156,7 +156,8 @@ $(call layout_stage,$(1),cts,flow/clock_tree_$(1).tcl,$($(1)_TREE_INPUT))
 $(call layout_stage,$(1),resized,flow/resize.tcl,layout/cts.odb)
 $(call layout_stage,$(1),grouted,flow/global_route.tcl,layout/resized.odb)
 $(call layout_stage,$(1),routed,flow/detail_route.tcl,layout/grouted.odb)
-$(call layout_stage,$(1),final,flow/finish.tcl,layout/routed.odb)
+$(call layout_stage,$(1),eco,flow/eco.tcl,layout/routed.odb)
+$(call layout_stage,$(1),final,flow/finish.tcl,layout/eco.odb)
 
 $(B)/$(1)/final/$(1).def: $(B)/$(1)/layout/final.odb
 	@mkdir -p $$(@D)
@@ -307,10 +308,16 @@ $(B)/%/early/passed: $(B)/%/stamps/early
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-.PHONY: ci-flow ci-floorplan $(foreach level,$(LEVELS),ci-early-$(level))
-ci-flow: $(B)/seq_domain/equiv/passed $(B)/seq_domain/early/passed $(B)/olesno_seq/early/passed
+# CI stops at placement, so the top is placed against views of the placed
+# partition.
+.PHONY: ci-flow ci-floorplan ci-flow-steps ci-floorplan-steps $(foreach level,$(LEVELS),ci-early-$(level))
+ci-flow:
+	$(MAKE) --no-print-directory VIEW_STAGE=placed ci-flow-steps
+ci-floorplan:
+	$(MAKE) --no-print-directory VIEW_STAGE=placed ci-floorplan-steps
+ci-flow-steps: $(B)/seq_domain/equiv/passed $(B)/seq_domain/early/passed $(B)/olesno_seq/early/passed
+ci-floorplan-steps: test-check-floorplan $(foreach level,$(LEVELS),$(level)-check)
 $(foreach level,$(LEVELS),ci-early-$(level)): ci-early-%: $(B)/%/early/passed
-ci-floorplan: test-check-floorplan $(foreach level,$(LEVELS),$(level)-check)
 
 # ---------------------------------------------------------------------------
 # Sign-off

@@ -72,7 +72,7 @@ estimate_parasitics -global_routing
 report_stage grouted_before_repair
 
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -117,6 +117,11 @@ set tree_reported_ports {{fmt*_pin_code[*] fmt*_tset[*] fmt*_valid}}
 set setup_margin       0.20
 set hold_margin        0.10
 
+# Sign-off reads capacitance 12% above the router's extraction, so load
+# and slew limits keep that much in hand.
+set cap_margin         15
+set slew_margin        15
+
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
@@ -140,3 +145,11 @@ set hardened_masters   [list $partition_master]
 # ---------------------------------------------------------------------------
 
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ---------------------------------------------------------------------------
+# ECO
+# ---------------------------------------------------------------------------
+
+# On extracted wires the estimates' margins are no longer needed.
+set eco_setup_margin   0.05
+set eco_hold_margin    0.05

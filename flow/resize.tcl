@@ -11,7 +11,7 @@ estimate_parasitics -placement
 
 # scan_en is held by case analysis in both modes, and only -case_ports
 # gives it a buffer tree.
-repair_design -case_ports
+repair_design -case_ports -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

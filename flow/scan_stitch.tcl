@@ -120,8 +120,13 @@ proc port_buffer {port_name input output} {
     set box [[$::block findBTerm $port_name] getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
+    lappend ::port_buffers $name
     return $buffer
 }
+
+# Repair takes out buffers that gain it no time, and a scan port would then
+# meet its flop directly. The port buffers are therefore kept.
+set port_buffers {}
 
 set log [open $reports/scan_chains.txt w]
 puts $log [format "%-6s %-10s %6s  %-30s %s" chain clock flops first last]
@@ -153,6 +158,7 @@ foreach entry $scan_chains {
     }
 }
 close $log
+set_dont_touch $port_buffers
 
 check_constrained
 write_verilog $results/stitched.v

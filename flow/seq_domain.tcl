@@ -83,6 +83,11 @@ set tree_buffers       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set setup_margin       0.20
 set hold_margin        0.10
 
+# Sign-off reads capacitance 12% above the router's extraction, so load
+# and slew limits keep that much in hand.
+set cap_margin         15
+set slew_margin        15
+
 # The formatter outputs set the latency of the tree.
 set tree_reported_ports {{fmt_pin_code[*] fmt_tset[*] fmt_valid} {evt_* fail_*}}
 
@@ -105,3 +110,11 @@ set antenna_margin     10
 # ---------------------------------------------------------------------------
 
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ---------------------------------------------------------------------------
+# ECO
+# ---------------------------------------------------------------------------
+
+# On extracted wires the estimates' margins are no longer needed.
+set eco_setup_margin   0.05
+set eco_hold_margin    0.05

@@ -1,0 +1,67 @@
+# ===========================================================================
+# eco.tcl : repair on the routed database and rerouting of its changes
+# ===========================================================================
+
+source flow/load.tcl
+
+set_routing_layers -signal $signal_layers
+if {[info exists clock_layers]} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+lassign [split $signal_layers -] bottom_layer top_layer
+set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+extract_parasitics -for_timing -ext_model_file $rules
+report_stage eco_before
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+# Each cell's master is noted, so that the nets of new and resized cells
+# can be found after the repair.
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+puts "eco: [dict size $touched] nets rerouted"
+
+# ---------------------------------------------------------------------------
+# Routing of the changes
+# ---------------------------------------------------------------------------
+
+detailed_route -output_drc $reports/eco_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+set antennas [check_antennas -report_file $reports/eco_antennas.txt]
+puts "antenna violations after the ECO: $antennas"
+
+save_stage eco
+
+extract_parasitics -for_timing -ext_model_file $rules
+report_stage eco
