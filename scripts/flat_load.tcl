@@ -2,14 +2,14 @@
 # flat_load.tcl : both levels linked flat for one corner
 # ===========================================================================
 
-foreach name {TOP PARTITION TOP_NETLIST TOP_SPEF PARTITION_NETLIST PARTITION_SPEF LIBS SDC CORNER} {
+foreach name {TOP PARTITION TOP_NETLIST TOP_SPEF PARTITION_NETLIST PARTITION_SPEF LIBS SDC LIMITS CORNER} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "ERROR: $name is not set"
         exit 1
     }
 }
 foreach file [concat $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(PARTITION_NETLIST) \
-                  $::env(PARTITION_SPEF) $::env(LIBS) $::env(SDC)] {
+                  $::env(PARTITION_SPEF) $::env(LIBS) $::env(SDC) $::env(LIMITS)] {
     if {![file exists $file]} {
         puts "ERROR: missing $file"
         exit 1
@@ -56,6 +56,16 @@ read_sdc $::env(SDC)
 if {$tree || ([info exists ::env(PROPAGATE)] && $::env(PROPAGATE))} {
     set_propagated_clock [all_clocks]
 }
+
+# The locked uncertainties and the 5% derates are applied over the
+# constraints, so the flat figures never rest on looser ones.
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set clocks [lmap clock [all_clocks] {get_full_name $clock}]
+if {[catch {exec scripts/locked_limits $::env(LIMITS) $mode $clocks} limits]} {
+    puts "ERROR: $limits"
+    exit 1
+}
+eval $limits
 
 # ---------------------------------------------------------------------------
 # Helpers

@@ -4,7 +4,6 @@
 
 source scripts/flat_load.tcl
 
-set mode   $::env(MODE)
 set result [open $::env(RESULT) w]
 puts $result "# [stage_label], mode $mode"
 puts $result [join {class check slack_ns endpoint startpoint} \t]

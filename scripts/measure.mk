@@ -43,12 +43,12 @@ endif
 measure_tree  = $(if $(filter $(MEASURE_STAGE),$(MEASURE_TREE_STAGES)),1,0)
 MS            = $(M)/$(or $(MEASURE_STAGE),none)
 
-# Liberty of a corner: all cells and SRAMs for the flat row, and the
-# partition's view where the top stands alone.
+# Liberty of a corner: all cells and SRAMs for the flat row and the
+# partition, and the partition's view where the top stands alone.
 flat_libs     = $(call cell_lib_at,$(1)) $(foreach sram,$(SRAM_1P) $(SRAM_2P),$(call sram_lib_at,$(sram),$(1)))
-top_libs      = $(call cell_lib_at,$(1)) $(call sram_lib_at,$(SRAM_1P),$(1)) $(B)/$(MEASURE_PARTITION)/views/$(MEASURE_PARTITION)_$(1).lib
-partition_libs = $(call cell_lib_at,$(1)) $(foreach sram,$(SRAM_1P) $(SRAM_2P),$(call sram_lib_at,$(sram),$(1)))
-level_libs    = $(if $(filter $(MEASURE_TOP),$(1)),$(call top_libs,$(2)),$(call partition_libs,$(2)))
+top_libs      = $(call cell_lib_at,$(1)) $(call sram_lib_at,$(SRAM_1P),$(1)) \
+                $(B)/$(MEASURE_PARTITION)/views/$(MEASURE_PARTITION)_$(1).lib
+level_libs    = $(if $(filter $(MEASURE_TOP),$(1)),$(call top_libs,$(2)),$(call flat_libs,$(2)))
 
 layout_env    = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) STAGE=$(MEASURE_STAGE) TREE=$(measure_tree)
 run_log       = > $(1) 2>&1 || { tail -20 $(1); rm -f $@; exit 1; }
@@ -67,10 +67,11 @@ $(MS)/$(1).v: $(B)/$(1)/layout/$(MEASURE_STAGE).def scripts/stage_parasitics.tcl
 endef
 $(foreach level,$(MEASURE_PARTITION) $(MEASURE_TOP),$(eval $(call measure_level,$(level))))
 
-stage_views = $(MS)/$(MEASURE_PARTITION).v $(MS)/$(MEASURE_TOP).v
+stage_views    = $(MS)/$(MEASURE_PARTITION).v $(MS)/$(MEASURE_TOP).v
+MEASURE_LIMITS = signoff/$(MEASURE_TOP).limits.toml
 
 flat_env = TOP=$(MEASURE_TOP) PARTITION=$(MEASURE_PARTITION) STAGE=$(MEASURE_STAGE) TREE=$(measure_tree) \
-           CORNER=$(1) LIBS="$(call flat_libs,$(1))" GATE_CELL=$(MEASURE_GATE_CELL) \
+           LIMITS=$(MEASURE_LIMITS) CORNER=$(1) LIBS="$(call flat_libs,$(1))" GATE_CELL=$(MEASURE_GATE_CELL) \
            TOP_NETLIST=$(MS)/$(MEASURE_TOP).v TOP_SPEF=$(MS)/$(MEASURE_TOP).$(1).spef \
            PARTITION_NETLIST=$(MS)/$(MEASURE_PARTITION).v PARTITION_SPEF=$(MS)/$(MEASURE_PARTITION).$(1).spef
 
@@ -79,7 +80,7 @@ flat_env = TOP=$(MEASURE_TOP) PARTITION=$(MEASURE_PARTITION) STAGE=$(MEASURE_STA
 # ---------------------------------------------------------------------------
 
 define flat_session
-$(MS)/flat/$(1)_$(2).tsv: $(stage_views) scripts/flat_timing.tcl scripts/flat_load.tcl \
+$(MS)/flat/$(1)_$(2).tsv: $(stage_views) scripts/flat_timing.tcl scripts/flat_load.tcl scripts/locked_limits $(MEASURE_LIMITS) \
                           constraints/$(MEASURE_TOP).$(1).sdc constraints/$(MEASURE_TOP).ports.sdc
 	@mkdir -p $$(@D)
 	$(call flat_env,$(2)) MODE=$(1) SDC=constraints/$(MEASURE_TOP).$(1).sdc RESULT=$$@ \
@@ -98,7 +99,7 @@ measure-flat-timing: $(flat_sessions)
 # ---------------------------------------------------------------------------
 
 define arrival_session
-$(MS)/arrivals/$(1).tsv: $(stage_views) scripts/clock_arrivals.tcl scripts/flat_load.tcl \
+$(MS)/arrivals/$(1).tsv: $(stage_views) scripts/clock_arrivals.tcl scripts/flat_load.tcl scripts/locked_limits $(MEASURE_LIMITS) \
                          constraints/$(MEASURE_TOP).func.sdc constraints/$(MEASURE_TOP).ports.sdc
 	@mkdir -p $$(@D)
 	$(call flat_env,$(1)) SDC=constraints/$(MEASURE_TOP).func.sdc RESULT=$$@ \
@@ -118,11 +119,13 @@ measure-clock-skew: $(MS)/arrivals/slow.tsv $(MS)/arrivals/fast.tsv
 # ---------------------------------------------------------------------------
 
 define trunk_session
-$(MS)/trunk/$(1).tsv: $(stage_views) scripts/trunk_arrivals.tcl constraints/$(MEASURE_TOP).func.sdc
+$(MS)/trunk/$(1).tsv: $(stage_views) scripts/trunk_arrivals.tcl scripts/locked_limits $(MEASURE_LIMITS) \
+                      constraints/$(MEASURE_TOP).func.sdc
 	@mkdir -p $$(@D)
 	$(layout_env) MACRO_LEFS="$($(MEASURE_TOP)_LEFS)" LIBS="$(call top_libs,$(1))" CORNER=$(1) \
 	    DEF=$(B)/$(MEASURE_TOP)/layout/$(MEASURE_STAGE).def SPEF=$(MS)/$(MEASURE_TOP).$(1).spef \
-	    SDC=constraints/$(MEASURE_TOP).func.sdc GATE_CELL=$(MEASURE_GATE_CELL) PARTITION=$(MEASURE_PARTITION) \
+	    SDC=constraints/$(MEASURE_TOP).func.sdc LIMITS=$(MEASURE_LIMITS) \
+	    GATE_CELL=$(MEASURE_GATE_CELL) PARTITION=$(MEASURE_PARTITION) \
 	    RESULT=$$@ $$(LAYOUT_RUN) scripts/trunk_arrivals.tcl $$(call run_log,$(MS)/trunk/$(1).log)
 endef
 $(foreach corner,slow typ fast,$(eval $(call trunk_session,$(corner))))
@@ -139,9 +142,9 @@ measure-trunk: $(foreach corner,slow typ fast,$(MS)/trunk/$(corner).tsv)
 # allowance for the tree and repair, and rounded to rows and sites. One
 # point either way (about 2% of the cell area) covers the rounding and the
 # error of the allowance; beyond it the outline must be recomputed.
-UTILIZATION_PCT    = 52
-UTILIZATION_BAND   = 1.0
-CHANNEL_MAX_UM     = 30
+UTILIZATION_PCT  = 52
+UTILIZATION_BAND = 1.0
+CHANNEL_MAX_UM   = 30
 
 .PHONY: measure-utilization measure-channels
 measure-utilization:

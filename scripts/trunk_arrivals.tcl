@@ -2,13 +2,13 @@
 # trunk_arrivals.tcl : clk_seq arrivals and places of the regional gates
 # ===========================================================================
 
-foreach name {DEF SPEF SDC CORNER GATE_CELL PARTITION RESULT} {
+foreach name {DEF SPEF SDC LIMITS CORNER GATE_CELL PARTITION RESULT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "ERROR: $name is not set"
         exit 1
     }
 }
-foreach file [list $::env(DEF) $::env(SPEF) $::env(SDC)] {
+foreach file [list $::env(DEF) $::env(SPEF) $::env(SDC) $::env(LIMITS)] {
     if {![file exists $file]} {
         puts "ERROR: missing $file"
         exit 1
@@ -32,6 +32,14 @@ if {$tree} {
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
+
+# Locked uncertainties and 5% derates, as in the flat sessions
+set clocks [lmap clock [all_clocks] {get_full_name $clock}]
+if {[catch {exec scripts/locked_limits $::env(LIMITS) func $clocks} limits]} {
+    puts "ERROR: $limits"
+    exit 1
+}
+eval $limits
 
 # The timing graph is built by the first report, and pin arrivals need it.
 report_worst_slack -max -digits 3
