@@ -11,7 +11,44 @@ if {[info exists clock_layers]} {
 lassign [split $signal_layers -] bottom_layer top_layer
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
-extract_parasitics -for_timing -ext_model_file $rules
+# Sign-off times the slow corner with 12% more capacitance than the
+# extraction rules give, and the fast corner with 12% less. The repair
+# reads the router's extraction scaled alike, one file for each corner.
+proc scale_spef {source target factor} {
+    set input  [open $source]
+    set output [open $target w]
+    set section ""
+    while {[gets $input line] >= 0} {
+        if {[string match {\*D_NET *} $line]} {
+            regsub {[0-9.eE+-]+\s*$} $line [scaled_value $line $factor] line
+        } elseif {[string match {\*CAP*} $line]} {
+            set section cap
+        } elseif {[string match {\**} $line]} {
+            set section ""
+        } elseif {$section eq "cap" && [regexp {[0-9.eE+-]+\s*$} $line]} {
+            regsub {[0-9.eE+-]+\s*$} $line [scaled_value $line $factor] line
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+}
+
+proc scaled_value {line factor} {
+    regexp {([0-9.eE+-]+)\s*$} $line match value
+    return [format %.6g [expr {$value * $factor}]]
+}
+
+proc read_signoff_parasitics {} {
+    extract_parasitics -ext_model_file $::rules
+    write_spef $::results/eco.spef
+    foreach {corner factor} $::signoff_capacitance {
+        scale_spef $::results/eco.spef $::results/eco_$corner.spef $factor
+        read_spef -corner $corner $::results/eco_$corner.spef
+    }
+}
+
+read_signoff_parasitics
 report_stage eco_before
 
 # ---------------------------------------------------------------------------
@@ -63,5 +100,5 @@ puts "antenna violations after the ECO: $antennas"
 
 save_stage eco
 
-extract_parasitics -for_timing -ext_model_file $rules
+read_signoff_parasitics
 report_stage eco

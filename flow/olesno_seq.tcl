@@ -153,3 +153,6 @@ set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # On extracted wires the estimates' margins are no longer needed.
 set eco_setup_margin   0.05
 set eco_hold_margin    0.05
+
+# Capacitance of sign-off's extraction against the rules, by corner.
+set signoff_capacitance {slow 1.12 fast 0.88}
