@@ -34,8 +34,8 @@ SIGNOFF_OUT       = $(B)/signoff
 
 # The latest stage that both levels have reached, unless named. From the
 # clock tree on, clocks are propagated and the port budgets follow the tree.
-MEASURE_ORDER       ?= final routed grouted resized cts placed
-MEASURE_TREE_STAGES ?= cts resized grouted routed final
+MEASURE_ORDER       ?= final eco routed grouted resized cts placed
+MEASURE_TREE_STAGES ?= cts resized grouted routed eco final
 both_built    = $(and $(wildcard $(B)/$(MEASURE_PARTITION)/layout/$(1).def),$(wildcard $(B)/$(MEASURE_TOP)/layout/$(1).def))
 ifeq ($(origin MEASURE_STAGE),undefined)
 MEASURE_STAGE := $(firstword $(foreach stage,$(MEASURE_ORDER),$(if $(call both_built,$(stage)),$(stage))))
