@@ -27,6 +27,15 @@ PNR_RUN         = laypnr --no-guess -no_splash -no_init -threads $(THREADS) -exi
 PNR_HOOK        = tools/stage_checks.tcl
 
 # ---------------------------------------------------------------------------
+# Simulation
+# ---------------------------------------------------------------------------
+
+# Called as $(call SIM_RUN,TOP,FILE_LIST,PLUSARGS); the simulator runs in
+# four states and exits non-zero on an error or a failed assertion.
+SIM_RUN         = poppy sim --threads $(THREADS) --top $(1) -f $(2) $(3)
+GATE_SIM_RUN    = poppy sim --threads $(THREADS) -nospecify --top $(1) -f $(2) $(3)
+
+# ---------------------------------------------------------------------------
 # Equivalence
 # ---------------------------------------------------------------------------
 
