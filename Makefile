@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/measure.mk
 
 .PHONY: ci
 ci:
