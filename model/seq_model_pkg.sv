@@ -989,6 +989,41 @@ package seq_model_pkg;
       end
       return matched;
     endfunction
+
+    // Runs that the next RUN cut short, given by where each starts in the
+    // stored and in the received records. A run's records that arrived are
+    // its first ones, in order, at least one, and the last run is complete.
+    // Records that RUN cleared are taken out of the stored list.
+    function void check_cut_runs(int unsigned stored_from[$], int unsigned received_from[$]);
+      fail_record_t kept[$];
+      fail_record_t stored;
+      fail_record_t received;
+      int unsigned  runs;
+      int unsigned  stored_count;
+      int unsigned  arrived;
+
+      runs = stored_from.size() - 1;
+      for (int unsigned index = 0; index < stored_from[0]; index++)
+        kept.push_back(committed_fails[index]);
+      for (int unsigned run = 0; run < runs; run++) begin
+        stored_count = stored_from[run + 1] - stored_from[run];
+        arrived = received_from[run + 1] - received_from[run];
+        if (arrived == 0 || arrived > stored_count || (run == runs - 1 && arrived != stored_count))
+          error($sformatf("run %0d of %0d: %0d of its %0d fail records arrived", run + 1, runs, arrived,
+                          stored_count));
+        for (int unsigned offset = 0; offset < arrived && offset < stored_count; offset++) begin
+          stored = committed_fails[stored_from[run] + offset];
+          received = received_fails[received_from[run] + offset];
+          if (received.vn != stored.vn || received.bits !== stored.bits) begin
+            error($sformatf("run %0d of %0d: fail record %0d is vector %0d bits %h, expected vector %0d bits %h",
+                            run + 1, runs, offset, received.vn, received.bits, stored.vn, stored.bits));
+            break;
+          end
+          kept.push_back(stored);
+        end
+      end
+      committed_fails = kept;
+    endfunction
   endclass
 
 endpackage

@@ -1557,6 +1557,7 @@ module olesno_seq_tb;
     configure_domain(0, 4, STYLE_COMPARE);
     configure_domain(1, 2, STYLE_MIXED);
     fail_per_mille[0] = 40;
+    fail_per_mille[1] = 40;
     queue_vload(0, 0, 0, 256, 0);
     queue_vload(1, 0, 0, 256, 0);
     code.delete();
@@ -1612,18 +1613,20 @@ module olesno_seq_tb;
       queue_vload(1, 1, fill, 256 - fill, 0);
     end
 
-    // A record is delivered or counted lost. A record flushed from the
-    // egress FIFO was counted as sent when it was written, and is counted
-    // as lost too.
+    // A record is delivered or counted lost by its own domain. A record
+    // flushed from the egress FIFO was counted as sent when it was written,
+    // and is counted as lost too.
     wait_finished(4'h3);
     wait_done(4'h3, 1);
     fail_counter_range[0] = 1'b1;
+    fail_counter_range[1] = 1'b1;
     final_checks(4'h3, 1'b1);
     if (model[0].committed_fails.size() == model[0].received_fails.size())
       fail("no fail record was queued when rst_host_n came, so the test proves nothing");
-    check_counter(1, CNT_LOST, 0, "lost record");
-    if (status_value[0][CNT_FAILS] == model[0].received_fails.size())
-      fail("no fail record was flushed from the egress FIFO by rst_host_n, so the test proves nothing");
+    for (int k = 0; k < 2; k++)
+      if (status_value[k][CNT_FAILS] == model[k].received_fails.size())
+        fail($sformatf("no fail record of domain %0d was flushed from the egress FIFO by rst_host_n, %s", k,
+                       "so the test proves nothing"));
   endtask
 
   // =========================================================================
@@ -1987,17 +1990,22 @@ module olesno_seq_tb;
   endtask
 
   // =========================================================================
-  // Test: underrun
+  // Test: underrun, longest round trip and RUN over a busy domain
   // =========================================================================
 
   task automatic test_underrun();
     logic [63:0] code[$];
+    int unsigned run_committed[$];
+    int unsigned run_received[$];
 
     configure_domain(0, 4, STYLE_MIXED);
     configure_domain(1, 2, STYLE_MIXED);
+    configure_domain(3, 31, STYLE_MIXED);
     set_register(1, REG_TSET_PERIOD + 0, 40'h2_0000);
+    fail_per_mille[3] = 30;
     queue_vload(0, 0, 0, 256, 0);
     queue_vload(1, 0, 0, 256, 0);
+    queue_vload(3, 0, 0, 256, 0);
     code.delete();
     code.push_back(ins_play(0, 0, 0, 0, 255, 1, 0));
     code.push_back(ins_play(0, 0, 1, 0, 255, 1, 0));
@@ -2009,20 +2017,70 @@ module olesno_seq_tb;
     code.push_back(ins_stop());
     write_code(0, 8, code);
     set_top(TOP_START_PC + 1, 40'd8);
+
+    // six segments at the longest round trip, so slots must come back
+    code.delete();
+    for (int segment = 0; segment < 6; segment++)
+      code.push_back(ins_play(0, 0, 0, 40 * segment, 40 * segment + 39, 1, 0));
+    code.push_back(ins_stop());
+    write_code(0, 16, code);
+    set_top(TOP_START_PC + 3, 40'd16);
     wait_host_idle();
-    run_domains(4'h3);
+    run_domains(4'hB);
 
     // the second bank arrives after the first has played out
     wait_vector(0, 200);
     queue_vload(0, 1, 0, 256, 0);
     wait_vector(1, 120);
     queue_vload(1, 1, 0, 256, 0);
-    wait_finished(4'h3);
-    wait_done(4'h3, 1);
+    wait_finished(4'hB);
+    wait_done(4'hB, 1);
     for (int k = 0; k < 2; k++)
       if (model[k].underruns < 50)
         fail($sformatf("domain %0d waited only %0d cycles for its bank", k, model[k].underruns));
-    final_checks(4'h3);
+    final_checks(4'hB);
+
+    // RUN while the compare delay line of domain 1 still holds the last
+    // vectors of its run. The new run numbers its vectors from 0 again.
+    set_register(1, REG_ROUND_TRIP, 40'd31);
+    code.delete();
+    code.push_back(ins_play(0, 0, 1, 0, 255, 1, 1));
+    code.push_back(ins_stop());
+    write_code(0, 24, code);
+    set_top(TOP_START_PC + 1, 40'd24);
+    wait_host_idle();
+    run_domains(4'h2);
+    wait_finished(4'h2);
+    for (int index = 0; index < 4; index++)
+      fail_once[1][7 + 30 * index] = 1'b1;
+    run_domains(4'h2);
+    wait_finished(4'h2);
+
+    // RUN while domain 0 still reads out the records of its last run, at
+    // ten phases of the two-beat read. Each run fails on its last 16
+    // vectors, whose records just fit the FIFO.
+    code.delete();
+    code.push_back(ins_play(0, 0, 0, 0, 63, 1, 1));
+    code.push_back(ins_stop());
+    write_code(0, 32, code);
+    set_top(TOP_START_PC + 0, 40'd32);
+    fail_from[0] = 48;
+    fail_to[0] = 64;
+    wait_host_idle();
+    for (int attempt = 0; attempt < 10; attempt++) begin
+      run_domains(4'h1);
+      run_committed.push_back(model[0].committed_fails.size());
+      wait_seq(50);
+      run_received.push_back(model[0].received_fails.size());
+      wait_finished(4'h1);
+      wait_seq(12 + attempt);
+    end
+    wait_quiet(200);
+    model[0].commit_all();
+    run_committed.push_back(model[0].committed_fails.size());
+    run_received.push_back(model[0].received_fails.size());
+    model[0].check_cut_runs(run_committed, run_received);
+    final_checks(4'hB);
   endtask
 
   // =========================================================================
