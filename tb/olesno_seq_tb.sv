@@ -2138,6 +2138,7 @@ module olesno_seq_tb;
 
     // domain 1: BR_MATCH taken and not taken, match mask and value
     configure_domain(1, 5, STYLE_MIXED);
+    set_register(1, REG_CMP_MASK, 40'h00C0_0000);
     set_register(1, REG_MATCH_MASK, 40'h0000_FF00);
     set_register(1, REG_MATCH_VALUE, 40'h0000_5A00);
     set_register(1, REG_MATCH_ENABLE, 40'h1);
@@ -2164,21 +2165,24 @@ module olesno_seq_tb;
     program_model.br_decisions.push_back(1'b1);
     program_model.br_decisions.push_back(1'b0);
 
-    // domains 2 and 3: WAIT_TIME on one target, pin decode and masks
+    // Domains 2 and 3: WAIT_TIME on one target, pin decode and masks.
+    // Domain 2 plays 63 vectors before its gated segment, and its last
+    // segment uses timing set 12.
     configure_domain(2, 3, STYLE_WALK);
     configure_domain(3, 3, STYLE_MIXED);
     set_register(2, REG_PIN_ENABLE, 40'h5AF3);
     set_register(2, REG_CMP_MASK, 40'h0F00_00F0);
+    set_register(2, REG_TSET_PERIOD + 12, 40'h1_4000);
     fail_per_mille[2] = 60;
     fail_per_mille[3] = 30;
     target = 32'h0001_0000 + 32'd400;
     code.delete();
-    code.push_back(ins_play(1, 0, 0, 0, 127, 1, 0));
+    code.push_back(ins_play(0, 0, 0, 0, 62, 1, 0));
+    code.push_back(ins_play(1, 0, 0, 63, 127, 1, 0));
     code.push_back(ins_wait_time(target));
-    code.push_back(ins_play(0, 0, 0, 128, 255, 1, 0));
+    code.push_back(ins_play(0, 0, 0, 128, 255, 1, 12));
     code.push_back(ins_stop());
     write_code(0, 8'h80, code);
-    set_top(TOP_START_PC + 2, 40'h80);
     code.delete();
     code.push_back(ins_play(1, 0, 0, 32, 95, 1, 0));
     code.push_back(ins_wait_time(target));
@@ -2187,7 +2191,21 @@ module olesno_seq_tb;
     code.push_back(ins_play(0, 0, 0, 96, 159, 1, 0));
     code.push_back(ins_stop());
     write_code(0, 8'h00, code);
+
+    // START_PC[3] goes first, so a later write that reached it would show
     set_top(TOP_START_PC + 3, 40'hFE);
+    set_top(TOP_START_PC + 2, 40'h80);
+
+    // a match of domain 2 alone, then matches of both in one cycle
+    set_register(2, REG_MATCH_MASK, 40'hFF00_0000);
+    set_register(2, REG_MATCH_VALUE, 40'h5A00_0000);
+    set_register(2, REG_MATCH_ENABLE, 40'h1);
+    set_register(3, REG_MATCH_MASK, 40'h0000_00FF);
+    set_register(3, REG_MATCH_VALUE, 40'h0000_00A5);
+    set_register(3, REG_MATCH_ENABLE, 40'h1);
+    match_once[2][30] = 1'b1;
+    match_once[2][63 + 20] = 1'b1;
+    match_once[3][20] = 1'b1;
 
     queue_vload(0, 0, 0, 256, 0);
     queue_vload(0, 1, 0, 256, 0);
@@ -2201,15 +2219,26 @@ module olesno_seq_tb;
     run_domains(4'hF);
     check_program(0, "40 48 16 16 64 16 32");
     check_program(1, "64 64 64 64 64 64 64");
-    check_program(2, "128 128");
+    check_program(2, "63 65 128");
     check_program(3, "64 64");
+
+    // Halt of domain 2 while it waits for START, with every vector
+    // compared. Its halt point is the first vector of the gated segment,
+    // which after the resume still waits for the time.
+    wait_vector(2, 63);
+    wait_seq(20);
+    send_command(4'h4, CMD_HALT);
+    expect_halt(4'h4);
+    wait_halted(1);
+    wait_seq(10);
+    resume_domains(4'h4);
 
     wait_finished(4'hF);
     wait_done(4'hF, 1);
-    if (model[2].segment_first_edge[0] != model[3].segment_first_edge[0])
+    if (model[2].segment_first_edge[1] != model[3].segment_first_edge[0])
       fail($sformatf("domains 2 and 3 started on edges %0d and %0d after one WAIT_TIME",
-                     model[2].segment_first_edge[0], model[3].segment_first_edge[0]));
-    check_start_time(2, target_ns);
+                     model[2].segment_first_edge[1], model[3].segment_first_edge[0]));
+    check_start_time(3, target_ns);
     final_checks(4'hF);
 
     // STOP from the host ends a looping program without DONE
@@ -2258,6 +2287,7 @@ module olesno_seq_tb;
     queue_vload(3, 1, 5, 4, 0);
     queue_vload(3, 1, 0, 10, 0);
     queue_vload(3, 0, 0, 3, 0);
+    queue_vload(2, 1, 7, 3, 0);
     wait_host_idle();
     final_checks(4'hF, 1'b1);
     received = model[3].check_fail_records(1'b1);
