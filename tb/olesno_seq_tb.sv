@@ -1924,10 +1924,16 @@ module olesno_seq_tb;
     set_top(TOP_HALT_ON_MATCH, 40'h1);
     set_top(TOP_HALT_GROUP + 0, 40'h7);
     set_top(TOP_SYNC_TX_ON_HALT, 40'h1);
+
+    // Domain 0 plays two words for 200 passes, so its halt point lies in
+    // pass 75 and its rollback restores a pass number above 63.
     preload(4'hF);
     for (int k = 0; k < 4; k++) begin
       code.delete();
-      code.push_back(ins_play(0, 0, 0, 0, 255, 2, 0));
+      if (k == 0)
+        code.push_back(ins_play(0, 0, 0, 0, 1, 200, 0));
+      else
+        code.push_back(ins_play(0, 0, 0, 0, 255, 2, 0));
       code.push_back(ins_play(0, 0, 1, 0, 255, 1, 0));
       code.push_back(ins_stop());
       write_code(0, 8 * k, code);
