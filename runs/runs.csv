@@ -12,3 +12,5 @@ r07_fail_depth,seq_domain,placed,0.450,0.000,-0.677,n/a,n/a,448534,19195,c0cd5ef
 r07_fail_depth,olesno_seq,placed,0.930,0.000,-0.678,n/a,n/a,637727,30941,c0cd5ef
 r08_routed,seq_domain,final,0.176,0.000,0.064,39,0,463833,20416,0894b8a
 r08_routed,olesno_seq,final,0.414,0.000,-0.013,0,0,681006,34373,0894b8a
+r09_first_signoff,seq_domain,signoff,0.062,0.000,0.035,39,0,463833,20416,0894b8a
+r09_first_signoff,olesno_seq,signoff,-0.205,-0.205,-0.032,0,0,681006,34373,0894b8a

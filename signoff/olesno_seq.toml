@@ -63,3 +63,45 @@ name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# ---------------------------------------------------------------------------
+# Clock-domain crossings, as the specification lists them
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_host_ingress.u_fifo.wr_gray", "u_host_ingress.u_fifo.rd_freed_gray",
+          "u_host_egress.u_fifo.wr_gray", "u_host_egress.u_fifo.rd_freed_gray",
+          "u_sync_port.u_rx_fifo.wr_gray", "u_sync_port.u_rx_fifo.rd_freed_gray",
+          "u_sync_port.u_tx_fifo.wr_gray", "u_sync_port.u_tx_fifo.rd_freed_gray"]
+reason = "Gray-coded pointers of the host and token FIFOs, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_host_ingress.u_fifo.u_rd_link.state", "u_host_ingress.u_fifo.u_wr_link.state",
+          "u_host_egress.u_fifo.u_rd_link.state", "u_host_egress.u_fifo.u_wr_link.state",
+          "u_sync_port.u_rx_fifo.u_rd_link.state", "u_sync_port.u_rx_fifo.u_wr_link.state",
+          "u_sync_port.u_tx_fifo.u_rd_link.state", "u_sync_port.u_tx_fifo.u_wr_link.state",
+          "u_sync_port.u_time_seq_link.state", "u_sync_port.u_time_sync_link.state"]
+reason = "reset state of each FIFO side and of the time handshake, a single bit into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sync_port.count_gray"]
+reason = "time base as a Gray-coded count through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sync_port.load_request", "u_sync_port.load_ack"]
+reason = "request and acknowledge of the time-load handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_host_ingress.u_fifo.mem", "u_host_egress.u_fifo.mem",
+          "u_sync_port.u_rx_fifo.mem", "u_sync_port.u_tx_fifo.mem"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_seq_n", "rst_host_n", "rst_sync_n"]
+reason = "each reset port asserts asynchronously and is released through the two-flop reset synchronizer of its clock"
