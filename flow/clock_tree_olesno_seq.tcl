@@ -29,32 +29,6 @@ estimate_parasitics -placement
 # Balance to the partition leaves
 # ---------------------------------------------------------------------------
 
-# Clock pins that a net reaches through the buffers of its tree.
-proc tree_leaves {net} {
-    set leaves {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set output [$inst findITerm X]
-        if {$output ne "NULL" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            lappend leaves {*}[tree_leaves [$output getNet]]
-        } else {
-            lappend leaves "[$inst getName]/[[$iterm getMTerm] getName]"
-        }
-    }
-    return $leaves
-}
-
-proc mean_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
-    }
-    return [expr {$sum / [llength $pins]}]
-}
-
 # The partition's view gives the delay of its own tree, from its clk_seq
 # pin to its registers.
 proc view_latency {} {
@@ -113,27 +87,10 @@ foreach tap_net $tap_nets {
                    $before [mean_arrival $leaves] $added]
 }
 
-# The strip copies of q_k are held under the arrival cap of the formatter
-# registers and within the skew limit of the decision register, a balanced
-# leaf, so they come a set lead before the partition leaves.
+# The strip copies of q_k come a set lead before the partition leaves.
 set strip_target [expr {min($target - $strip_lead, $strip_cap)}]
 puts $log [format "%-22s %8.3f ns" "strip target" $strip_target]
-foreach net [$block getNets] {
-    if {![string match clk_seq_trunk_strip* [$net getName]]} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        set before [get_property [get_pins $pin] arrival_max_rise]
-        set added [delay_clock_pin $pin $strip_target $balance_cell $balance_step $balance_limit]
-        lappend balance_buffers {*}$added
-        puts $log [format "%-22s %8.3f -> %8.3f ns, %2d buffers" [$net getName] $before \
-                       [get_property [get_pins $pin] arrival_max_rise] [llength $added]]
-    }
-}
+lappend balance_buffers {*}[balance_strips $strip_target $log]
 close $log
 if {[llength $balance_buffers] > 0} {
     set_dont_touch $balance_buffers

@@ -63,6 +63,26 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# The tree stage's estimates miss the long strip branches by up to 0.6 ns,
+# so these are balanced again on the extracted wires.
+if {[info exists strip_pattern]} {
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[string match clk_seq_trunk_tap* [$net getName]]} {
+            lappend leaves {*}[tree_leaves $net]
+        }
+    }
+    set target [expr {min([mean_arrival $leaves] - $strip_lead, $strip_cap)}]
+    set log [open $reports/eco_balance.txt w]
+    puts $log [format "%-22s %8.3f ns" "strip target" $target]
+    set added [balance_strips $target $log 0]
+    close $log
+    if {[llength $added] > 0} {
+        set_dont_touch $added
+    }
+}
+
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin

@@ -15,6 +15,22 @@ set_routing_layers -signal $signal_layers
 buffer_ports
 insert_buffer -buffer_cell sg13g2_buf_4 -net scan_en -buffer_name scan_en_port -net_name scan_en_buffered
 
+# Repair takes out a port buffer that gains it no time, and sign-off wants
+# one at every port, so these are kept as placed here.
+set port_buffers {}
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            lappend port_buffers [[$iterm getInst] getName]
+        }
+    }
+}
+set_dont_touch [lsort -unique $port_buffers]
+
 # ---------------------------------------------------------------------------
 # SRAM channels
 # ---------------------------------------------------------------------------

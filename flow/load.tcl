@@ -225,8 +225,9 @@ proc report_tree {name} {
 }
 
 # Buffers go in front of a clock pin, one at a time, until its arrival is
-# within half a step of the target. Returns the buffers added.
-proc delay_clock_pin {pin target cell step limit} {
+# within half a step of the target. Returns the buffers added. On extracted
+# wires the estimate is left out, which would replace them.
+proc delay_clock_pin {pin target cell step limit {estimate 1}} {
     set added {}
     while {$target - [get_property [get_pins $pin] arrival_max_rise] > $step / 2.0
            && [llength $added] < $limit} {
@@ -235,7 +236,55 @@ proc delay_clock_pin {pin target cell step limit} {
                         -location [list [microns $x] [microns $y]] -buffer_name clock_delay]
         lappend added [get_full_name $buffer]
         detailed_placement
-        estimate_parasitics -placement
+        if {$estimate} {
+            estimate_parasitics -placement
+        }
+    }
+    return $added
+}
+
+# Clock pins that a net reaches through the buffers of its tree.
+proc tree_leaves {net} {
+    set leaves {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output [$inst findITerm X]
+        if {$output ne "NULL" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend leaves {*}[tree_leaves [$output getNet]]
+        } else {
+            lappend leaves "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $leaves
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# The strip copies of q_k are held under the arrival cap of the formatter
+# registers and within the skew limit of the decision register, a balanced
+# leaf, so they come a set lead before the partition leaves.
+proc balance_strips {target log {estimate 1}} {
+    set added {}
+    foreach net [$::block getNets] {
+        if {![string match clk_seq_trunk_strip* [$net getName]]} {
+            continue
+        }
+        foreach pin [tree_leaves $net] {
+            set before [get_property [get_pins $pin] arrival_max_rise]
+            set buffers [delay_clock_pin $pin $target $::balance_cell $::balance_step $::balance_limit $estimate]
+            lappend added {*}$buffers
+            puts $log [format "%-22s %8.3f -> %8.3f ns, %2d buffers" [$net getName] $before \
+                           [get_property [get_pins $pin] arrival_max_rise] [llength $buffers]]
+        }
     }
     return $added
 }

@@ -103,7 +103,7 @@ set balance_limit      20
 
 # The strip copies of q_k lead the partition leaves by this much, and stay
 # under the arrival cap of the formatter registers.
-set strip_lead         0.45
+set strip_lead         0.20
 set strip_cap          3.00
 
 # The formatter outputs set the arrival cap on the strip.
