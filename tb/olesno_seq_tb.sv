@@ -969,7 +969,9 @@ module olesno_seq_tb;
 
   // RUN with the program model's stream. Segments before seamless_upto
   // follow each other without a gap, and later boundaries may underrun.
-  task automatic run_domains(logic [3:0] mask, int seamless_upto = 0, int max_segments = 64);
+  // Without send_run the RUN has already been sent.
+  task automatic run_domains(logic [3:0] mask, int seamless_upto = 0, int max_segments = 64,
+                             bit send_run = 1'b1);
     segment_t segments[$];
     for (int k = 0; k < 4; k++)
       if (mask[k]) begin
@@ -983,7 +985,8 @@ module olesno_seq_tb;
         if (program_model.reached_stop)
           expected_done[k]++;
       end
-    send_command(mask, CMD_RUN);
+    if (send_run)
+      send_command(mask, CMD_RUN);
   endtask
 
   // Resume of halted domains: every domain with something left to play
@@ -2046,20 +2049,37 @@ module olesno_seq_tb;
         fail($sformatf("domain %0d waited only %0d cycles for its bank", k, model[k].underruns));
     final_checks(4'hB);
 
-    // RUN while the compare delay line of domain 1 still holds the last
-    // vectors of its run. The new run numbers its vectors from 0 again.
+    // RUN while domain 1 plays at full rate, so its compare delay line is
+    // full. The old vectors stop at the edge at which RUN reaches the
+    // partition, and the new run numbers its vectors from 0 again.
     set_register(1, REG_ROUND_TRIP, 40'd31);
     code.delete();
-    code.push_back(ins_play(0, 0, 1, 0, 255, 1, 1));
+    code.push_back(ins_play(0, 0, 1, 0, 255, 16, 1));
     code.push_back(ins_stop());
     write_code(0, 24, code);
+    code.delete();
+    code.push_back(ins_play(0, 0, 0, 0, 255, 1, 1));
+    code.push_back(ins_stop());
+    write_code(0, 28, code);
     set_top(TOP_START_PC + 1, 40'd24);
     wait_host_idle();
     run_domains(4'h2);
-    wait_finished(4'h2);
+    wait_vector(1, 300);
+    set_top(TOP_START_PC + 1, 40'd28);
     for (int index = 0; index < 4; index++)
       fail_once[1][7 + 30 * index] = 1'b1;
-    run_domains(4'h2);
+    send_command(4'h2, CMD_RUN);
+    begin
+      int cycles;
+      cycles = 0;
+      while (seq_edge - model[1].last_edge < 4) begin
+        @(negedge clk_seq);
+        if (++cycles > 2000)
+          timeout("RUN to cut the run of domain 1");
+      end
+    end
+    model[1].stop_run();
+    run_domains(4'h2, 0, 64, 1'b0);
     wait_finished(4'h2);
 
     // RUN while domain 0 still reads out the records of its last run, at
