@@ -22,10 +22,10 @@ gates.
 What is seen at the ports and registers is given in the Olesno-SEQ Interface
 Datasheet. Timing figures in this document are for the slow corner (1.08 V,
 125 C) with 5% OCV unless a corner is named, and hold is also checked at the
-fast corner (1.32 V, -40 C). No synthesis, layout or sign-off run has been
-made yet, so each figure here is a plan estimate or a value taken from the
-kit. Measured figures, each with the run that made it, are recorded in
-runs/.
+fast corner (1.32 V, -40 C). The figures in this document are plan
+estimates or values taken from the kit, and are marked so where a measured
+figure differs. Measured figures, each with the run that made it, are
+recorded in runs/ and summarized in the README.
 
 The two levels are listed in the following table.
 
@@ -614,7 +614,8 @@ project     locked limits, hardened levels, goals, the run record
 The command does not time the hierarchy flat, and at the top its clock
 figures count only registers of the top. The project scripts measure the
 targets in the following table on the routed levels, at both corners, and
-each fails when it cannot run. None of them has been written yet.
+each fails when it cannot run. They are the targets of ``make measure``,
+and each is seen to fail on a bad input in tests/cases/.
 
 ============================================= ================================== ==============
 Measure                                       Limit                              Section
