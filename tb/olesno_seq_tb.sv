@@ -49,9 +49,20 @@ module olesno_seq_tb;
   logic clk_seq = 1'b0;
   logic clk_host = 1'b0;
   logic clk_sync = 1'b0;
-  logic rst_seq_n = 1'b0;
-  logic rst_host_n = 1'b0;
-  logic rst_sync_n = 1'b0;
+  logic rst_seq_n = 1'b1;
+  logic rst_host_n = 1'b1;
+  logic rst_sync_n = 1'b1;
+
+  // The resets fall at 1 ns, before the first edge of any clock, so that
+  // every asynchronous reset acts on an edge. Held at 0 from time 0, a
+  // two-state start state would meet the first clock edge unreset, at the
+  // edge where the assertions sample it.
+  initial begin
+    #1.0;
+    rst_seq_n = 1'b0;
+    rst_host_n = 1'b0;
+    rst_sync_n = 1'b0;
+  end
 
   // the three clocks start at unrelated phases
   initial begin
@@ -1263,9 +1274,6 @@ module olesno_seq_tb;
 
   task automatic power_on_reset();
     int cycles;
-    rst_seq_n = 1'b0;
-    rst_host_n = 1'b0;
-    rst_sync_n = 1'b0;
     #(60.0 + rng_test.below(40));
     rst_host_n = 1'b1;
     #(7.3 + rng_test.below(20));
