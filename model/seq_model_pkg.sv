@@ -751,6 +751,11 @@ package seq_model_pkg;
           return -1;
         end
         commit(vn);
+
+        // a release from the halt point on is played again
+        for (int unsigned index = vn; index < next_vn && index < stream.size(); index++)
+          if (stream[index].last && stream[index].release_bank)
+            releases_played[stream[index].bank]--;
         next_vn = vn;
         resume_pending = 1'b0;
         halted = 1'b0;

@@ -205,7 +205,6 @@ module olesno_seq_tb;
   int unsigned bank_words[4];
   int          bank_report_state[4][2];
   int          bank_report_fill[4][2];
-  int unsigned free_reports[4][2];
   int unsigned done_words[4];
   logic [3:0]  resumed_masks[$];
   logic [7:0]  token_words[$];
@@ -299,7 +298,6 @@ module olesno_seq_tb;
         releases_handled[k][b] = 0;
         bank_report_state[k][b] = -1;
         bank_report_fill[k][b] = -1;
-        free_reports[k][b] = 0;
       end
     end
     halt_on_match = '0;
@@ -453,7 +451,6 @@ module olesno_seq_tb;
     bank_report_fill[domain][bank] = fill;
     if (state != BANK_FREE)
       return;
-    free_reports[domain][bank]++;
 
     // refill a released bank with its next generation
     if (refill_enable && model[domain].releases_played[bank] > releases_handled[domain][bank] &&
@@ -1195,9 +1192,9 @@ module olesno_seq_tb;
           fail($sformatf("domain %0d sent %0d DONE words, its programs reached STOP %0d times",
                          k, done_words[k], expected_done[k]));
         for (int b = 0; b < 2; b++)
-          if (free_reports[k][b] < model[k].releases_played[b])
-            fail($sformatf("domain %0d bank %0d was released %0d times and reported free %0d times",
-                           k, b, model[k].releases_played[b], free_reports[k][b]));
+          if (releases_handled[k][b] != model[k].releases_played[b])
+            fail($sformatf("domain %0d bank %0d was released by %0d segments and reported FREE after %0d of them",
+                           k, b, model[k].releases_played[b], releases_handled[k][b]));
       end
     if (expected_halts.size() != 0)
       fail($sformatf("%0d expected halts were never reported", expected_halts.size()));
@@ -1784,7 +1781,6 @@ module olesno_seq_tb;
         bank_fill[k][b] = 0;
         bank_generation[k][b] = -1;
         releases_handled[k][b] = 0;
-        free_reports[k][b] = 0;
       end
       done_words[k] = 0;
       expected_done[k] = 0;
