@@ -849,6 +849,11 @@ module olesno_seq_tb;
     repeat (cycles) @(negedge clk_seq);
   endtask
 
+  task automatic wait_until(real at_ns);
+    if (at_ns > $realtime)
+      #(at_ns - $realtime);
+  endtask
+
   task automatic wait_host_idle(int limit = 20000);
     int cycles;
     cycles = 0;
@@ -2124,6 +2129,8 @@ module olesno_seq_tb;
     int unsigned lost;
     int unsigned received;
     int unsigned phase_records;
+    longint      now_time;
+    logic [31:0] start_time[3];
 
     // domain 0: fractional periods, JUMP, CALL and RET. The CALL inside
     // the subroutine replaces the return point with its own place in the
@@ -2347,6 +2354,61 @@ module olesno_seq_tb;
       check_counter(k, CNT_FAILS, model[k].received_fails.size(), "fail record");
       check_counter(k, CNT_LOST, 0, "lost record");
     end
+
+    // Domain 0: gated segments behind a segment of 8,193 passes. The first
+    // START comes while two gated segments wait behind the long one, and is
+    // kept for the older. Segment 4 joins a full ring while gated segment 1
+    // plays. Segment 1 ends with the accumulator at 0.5, which the START of
+    // segment 2 clears. Segment 3 releases bank 1 from slot 3, and a halt
+    // beyond vector 4,096 finds nothing to play again.
+    now_time = time_at($realtime);
+    start_time[0] = 32'(now_time + 1000);
+    start_time[1] = 32'(now_time + 3400);
+    start_time[2] = 32'(now_time + 3900);
+    code.delete();
+    code.push_back(ins_play(0, 0, 0, 5, 5, 8193, 0));
+    code.push_back(ins_play(1, 0, 0, 16, 80, 1, 1));
+    code.push_back(ins_play(1, 0, 0, 96, 127, 1, 1));
+    code.push_back(ins_wait_time(start_time[0]));
+    code.push_back(ins_play(0, 1, 1, 0, 63, 1, 0));
+    code.push_back(ins_play(1, 0, 0, 128, 159, 1, 0));
+    code.push_back(ins_wait_time(start_time[1]));
+    code.push_back(ins_wait_time(start_time[2]));
+    code.push_back(ins_stop());
+    write_code(0, 8'hD0, code);
+    set_top(TOP_START_PC + 0, 40'hD0);
+    wait_host_idle();
+    run_domains(4'h1);
+    check_program(0, "8193 65 32 64 32");
+
+    // first START, kept for segment 1
+    wait_until(time_reached_ns(start_time[0]));
+    if (model[0].next_vn + 1000 > 8193)
+      fail($sformatf("bench: domain 0 is at vector %0d at its first START, not inside segment 0", model[0].next_vn));
+    wait_vector(0, 8193 + 65, 10000);
+    if (model[0].segment_first_edge[1] != model[0].segment_last_edge[0] + 1)
+      fail($sformatf("domain 0: gated segment 1 started %0d edges after segment 0, though its START came before",
+                     model[0].segment_first_edge[1] - model[0].segment_last_edge[0]));
+
+    // segment 2 waits for the second START
+    wait_until(time_reached_ns(start_time[1]));
+    if (model[0].segment_first_edge[2] >= 0)
+      fail($sformatf("domain 0: gated segment 2 started at edge %0d, before its START", model[0].segment_first_edge[2]));
+    wait_vector(0, 8193 + 65 + 1, 60);
+
+    // halt while segment 4 waits, every vector compared
+    wait_vector(0, 8193 + 65 + 32 + 64, 2000);
+    wait_seq(40);
+    send_command(4'h1, CMD_HALT);
+    expect_halt(4'h1);
+    wait_halted(2);
+    wait_seq(10);
+    if (model[0].next_vn != 8193 + 65 + 32 + 64 || time_at($realtime) + 100 > longint'(start_time[2]))
+      fail("bench: domain 0 did not halt while segment 4 waited for its START");
+    resume_domains(4'h1);
+    wait_finished(4'h1);
+    wait_done(4'h1, 2);
+    final_checks(4'h1);
   endtask
 
   // =========================================================================
