@@ -64,6 +64,22 @@ module olesno_seq_tb;
     rst_sync_n = 1'b0;
   end
 
+  // A synchronized reset whose start state is already 0 has no edge, so its
+  // registers are reset only by the first clock edge and show their start
+  // state until then. The host and sync ports are recorded only after one
+  // edge of their clock in reset. The flags are set by a nonblocking
+  // assignment, so the recorders also skip the edge that sets them.
+  bit host_reset_seen = 1'b0;
+  bit sync_reset_seen = 1'b0;
+
+  always @(posedge clk_host)
+    if (!rst_host_n)
+      host_reset_seen <= 1'b1;
+
+  always @(posedge clk_sync)
+    if (!rst_sync_n)
+      sync_reset_seen <= 1'b1;
+
   // the three clocks start at unrelated phases
   initial begin
     #0.001;
@@ -341,7 +357,7 @@ module olesno_seq_tb;
   end
 
   always @(posedge clk_host) begin
-    if (host_rx_valid === 1'b1 && host_rx_ready === 1'b1) begin
+    if (host_reset_seen && host_rx_valid === 1'b1 && host_rx_ready === 1'b1) begin
       if (trace)
         $display("%0.3f ns: ingress %h", $realtime, host_rx_data);
       void'(rx_queue.pop_front());
@@ -373,7 +389,7 @@ module olesno_seq_tb;
     end
     tx_waiting = rst_host_n && host_tx_valid === 1'b1 && host_tx_ready !== 1'b1;
     tx_waiting_data = host_tx_data;
-    if (host_tx_valid === 1'b1 && host_tx_ready === 1'b1)
+    if (host_reset_seen && host_tx_valid === 1'b1 && host_tx_ready === 1'b1)
       egress_word(host_tx_data);
   end
 
@@ -491,7 +507,7 @@ module olesno_seq_tb;
   end
 
   always @(posedge clk_sync)
-    if (sync_tx_valid === 1'b1)
+    if (sync_reset_seen && sync_tx_valid === 1'b1)
       sync_token_seen(sync_tx_token);
 
   function automatic void sync_token_seen(logic [7:0] token);
