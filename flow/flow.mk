@@ -332,14 +332,20 @@ SIGNOFF_FLAGS ?= --record
 MEASUREMENTS  ?=
 SIGNOFF_BUILT  = $(B)/seq_domain/final/seq_domain.gds $(olesno_seq_VIEWS) $(B)/olesno_seq/final/olesno_seq.gds
 
+# The measurements are made through a name of its own, because make -n
+# would run every line that names MAKE itself, sign-off runs included.
+MEASURE_MAKE   = $(MAKE) --no-print-directory
+
 signoff_level = signoff run $(SIGNOFF_CONFIGS)/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
                     --out $(B)/signoff/$(1) > $(B)/$(1)/logs/signoff.log 2>&1; \
-                echo "$(1): $$(tail -1 $(B)/$(1)/logs/signoff.log)"
+                echo "$(1): $$(tail -1 $(B)/$(1)/logs/signoff.log)"; \
+                grep -q '^SIGNOFF PASS' $(B)/$(1)/logs/signoff.log || touch $(B)/signoff/failed
 
 .PHONY: signoff
 signoff: $(SIGNOFF_BUILT)
-	@failed=0; \
-	$(call signoff_level,seq_domain); grep -q '^SIGNOFF PASS' $(B)/seq_domain/logs/signoff.log || failed=1; \
-	$(call signoff_level,olesno_seq); grep -q '^SIGNOFF PASS' $(B)/olesno_seq/logs/signoff.log || failed=1; \
-	for step in $(MEASUREMENTS); do $(MAKE) --no-print-directory $$step || failed=1; done; \
-	exit $$failed
+	@mkdir -p $(B)/signoff
+	@rm -f $(B)/signoff/failed
+	@$(call signoff_level,seq_domain)
+	@$(call signoff_level,olesno_seq)
+	@for step in $(MEASUREMENTS); do $(MEASURE_MAKE) $$step || touch $(B)/signoff/failed; done
+	@test ! -e $(B)/signoff/failed
