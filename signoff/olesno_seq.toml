@@ -11,6 +11,11 @@ synth = "build/olesno_seq/synth/olesno_seq.v"
 def   = "build/olesno_seq/final/olesno_seq.def"
 gds   = "build/olesno_seq/final/olesno_seq.gds"
 
+# The kit's extra rules take over an hour on one core at this size, and a
+# release over 10,000 cells leaves them out too.
+[decks]
+extra_rules = false
+
 # ---------------------------------------------------------------------------
 # Hardened partition and memories
 # ---------------------------------------------------------------------------
