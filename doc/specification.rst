@@ -675,7 +675,14 @@ test=resume        halt on a match at a non-trivial round trip, rollback and res
                    against the model
 test=underrun      an underrun provoked and counted
 test=sequencer     sequencer instructions and configuration registers
+test=random        random programs, periods, round trips, masks, halts and link
+                   back-pressure, with seeds 1 to 3
 ================== ================================================================
 
 Until one run of the full build gives SIGNOFF PASS at both levels and these
 scripts pass, each miss stands in signoff/pending with its figure.
+
+The RTL is frozen at commit bd5f55c, the last change to rtl/. From the
+freeze on, coverage of 90% of lines and branches runs in CI with the
+other function checks, and an RTL change needs a reason from a sign-off
+report, a review finding or a failing test, named in its commit message.

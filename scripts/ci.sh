@@ -10,7 +10,7 @@ mkdir -p "$log_dir"
 
 # Function checks of each level and the partition flow share no build
 # folder, so they run side by side; the floorplan check follows the flow.
-checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}
+checks=${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 
 step_function() {
   local level=$1

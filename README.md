@@ -64,7 +64,9 @@ top's crossing entries, which no whole run has judged yet, and the record
 of the top's figures. The ECO stage that answers the top's timing and skew
 items exists but has not yet been confirmed by a whole sign-off run. The
 design is 68% over the hand-off sheet's size of about 71,000 cells, with
-FAIL_DEPTH already at its lower bound (run r07). RTL is not frozen yet.
+FAIL_DEPTH already at its lower bound (run r07). The RTL is frozen at
+commit bd5f55c; coverage reaches 98.5% of lines and 97.3% of branches at
+the top.
 
 Figures name their run in runs/ (runs.csv and one record per deciding
 run); "own measure" figures come from `make measure` on the final stage of
@@ -102,7 +104,7 @@ SG13G2 kit under `$PDK_ROOT`. Make `build/` a link to a folder under
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants of both levels, the partition flow through global placement with equivalence and early sign-off, and the floorplan check (also `.ci/run`) |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of both levels, the partition flow through global placement with equivalence and early sign-off, and the floorplan check (also `.ci/run`) |
 | `make seq_domain-final olesno_seq-final` | each level from RTL to GDS |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then `make measure` |
 | `make measure`, `make measure-negative` | the project's own measures, and their bad inputs |
