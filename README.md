@@ -77,7 +77,7 @@ both levels as routed in run r09 and its ECO.
 | Level | Die (um) | Placed cells | Picture |
 |---|---|---|---|
 | seq_domain | 956.16 x 1,572.48 | 21,157 (r10) | [routed](doc/images/seq_domain_routed.png) |
-| olesno_seq | 3,955.20 x 2,026.08 | 34,373 (r09) | [routed](doc/images/olesno_seq_routed.png) |
+| olesno_seq | 3,955.20 x 2,022.30 | 34,373 (r09) | [routed](doc/images/olesno_seq_routed.png) |
 
 ## Repository
 
