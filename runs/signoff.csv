@@ -1,4 +1,20 @@
 name,figure,value
+olesno_seq,bench_halt_latency_cycles,4
+olesno_seq,bench_play_cycles_per_bank,256
+olesno_seq,bench_refill_stall_cycles,0
+olesno_seq,cell_area_um2,672188
+olesno_seq,core_area_um2,7.88747e+06
+olesno_seq,die_area_um2,7.9986e+06
+olesno_seq,excepted_endpoints,968
+olesno_seq,exceptions,14
+olesno_seq,hold_slack_ns,0.083223
+olesno_seq,max_delays_ns,47.518
+olesno_seq,period_ns,7.518
+olesno_seq,power_mw,236.557
+olesno_seq,setup_slack_ns,0.059872
+olesno_seq,synth_cells,25827
+olesno_seq,timed_endpoints,36149
+olesno_seq,wire_length_um,4.59423e+06
 seq_domain,bench_halt_latency_cycles,4
 seq_domain,bench_play_cycles_per_bank,256
 seq_domain,bench_refill_stall_cycles,0
