@@ -167,7 +167,7 @@ runs/.
 ==== ================================================================== ======
 ID   Result                                                             State
 ==== ================================================================== ======
-R1   Trunk arrivals at the four gates spread by 0.019 ns at the slow     closed
+R1   Trunk arrivals at the four gates spread by 0.019 ns at the slow    closed
      corner (limit 0.25 ns), and the gate enable paths have 1.899 ns of
      setup slack flat, one cycle and no exception (own measures, routed
      top after its ECO, run r12).
@@ -186,7 +186,7 @@ S1   test=resume passes, with comparator inputs driven to fail and      closed
 S2   test=halt_traffic and test=reset_host pass.                        closed
 S3   test=reset_host, test=reset_sync and test=reset_seq pass.          closed
 S4   test=resume passes with round trips of 3, 7 and 12 cycles.         closed
-S5   After the ECO stage the strip copies of q_k sit 0.45 ns before   closed
+S5   After the ECO stage the strip copies of q_k sit 0.45 ns before     closed
      the band's leaves: port-register skew 0.213 ns at sign-off (run
      r11) and skew within the top 0.327 ns (own measure, run r12),
      with the formatter outputs met.
