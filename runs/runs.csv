@@ -17,3 +17,4 @@ r09_first_signoff,olesno_seq,signoff,-0.205,-0.205,-0.032,0,0,681006,34373,0894b
 r10_partition_signoff,seq_domain,signoff,0.139,0.000,0.096,0,0,476772,21157,ec95ed7
 r11_top_signoff,olesno_seq,signoff,0.060,0.000,0.083,0,0,672188,33561,ec95ed7
 r12_partition_pass,seq_domain,signoff,0.139,0.000,0.096,0,0,476772,21157,ec95ed7
+r13_top_pass,olesno_seq,signoff,0.060,0.000,0.083,0,0,672188,33561,ec95ed7
