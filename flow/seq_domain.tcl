@@ -11,9 +11,10 @@ set column_width       170.0
 set channel_height     60.0
 set core_margin        {3.78 3.78 0.96 0.48}
 
-# The clock tree and timing repair add 15 to 20% to the placed cell area,
-# so the outline is sized for the scan netlist plus this share.
-set repair_growth      0.18
+# The clock tree, repair and ECO add 14% to the cell area of the scan
+# netlist (run r10), so the outline is sized for that netlist plus this
+# share.
+set repair_growth      0.14
 
 # SRAMs from the bottom up: master, index among its kind, orientation and
 # the channel left below it. Pins lie on the bottom edge in R0.
