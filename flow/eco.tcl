@@ -86,6 +86,33 @@ if {[info exists strip_pattern]} {
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# SRAM inputs that meet hold by less than their own margin get delay cells
+# in front of the pin, one at a time.
+if {[info exists sram_hold_margin]} {
+    set delays 0
+    foreach inst [$block getInsts] {
+        if {![string match $sram_pattern [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"
+                || [string match *CLK* [[$iterm getMTerm] getName]]} {
+                continue
+            }
+            set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            set added 0
+            while {[get_property $pin slack_min] < $sram_hold_margin && $added < $sram_hold_limit} {
+                set box [$iterm getBBox]
+                insert_buffer -buffer_cell $sram_hold_cell -load_pins [list $pin] \
+                    -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name sram_hold
+                incr added
+                incr delays
+            }
+        }
+    }
+    puts "eco: $delays delay cells at SRAM inputs"
+}
 detailed_placement
 
 set touched {}

@@ -325,11 +325,12 @@ $(foreach level,$(LEVELS),ci-early-$(level)): ci-early-%: $(B)/%/early/passed
 
 # Both levels are built to their GDS and views, then judged whole, the
 # partition first and one run at a time. The project's own measurements
-# join MEASUREMENTS and run after both. Every step runs, and the target
-# fails if any of them failed.
+# (the target measure of scripts/measure.mk) follow as MEASUREMENTS, to
+# which other targets may be added. Every step runs, and the target fails
+# if any of them failed.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?= --record
-MEASUREMENTS  ?=
+MEASUREMENTS  ?= measure
 SIGNOFF_BUILT  = $(B)/seq_domain/final/seq_domain.gds $(olesno_seq_VIEWS) $(B)/olesno_seq/final/olesno_seq.gds
 
 # The measurements are made through a name of its own, because make -n

@@ -120,5 +120,13 @@ set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_setup_margin   0.05
 set eco_hold_margin    0.05
 
+# Hold into the SRAMs read up to 0.17 ns worse at sign-off than here in
+# run r14, on the wire of their clock leaves, and a delay cell added here
+# is timed without its wires. A margin that wide on every register costs
+# 4,200 cells, so delay cells go in front of the SRAM inputs alone.
+set sram_hold_margin   0.30
+set sram_hold_cell     sg13g2_dlygate4sd1_1
+set sram_hold_limit    4
+
 # Capacitance of sign-off's extraction against the rules, by corner.
 set signoff_capacitance {slow 1.12 fast 0.88}
