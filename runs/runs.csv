@@ -20,3 +20,5 @@ r12_partition_pass,seq_domain,signoff,0.139,0.000,0.096,0,0,476772,21157,ec95ed7
 r13_top_pass,olesno_seq,signoff,0.060,0.000,0.083,0,0,672188,33561,ec95ed7
 r14_utilization,seq_domain,signoff,0.001,0.000,0.108,31,0,480401,21360,7bf88c3
 r14_utilization,olesno_seq,signoff,0.542,0.000,0.087,0,0,681979,34325,7bf88c3
+r15_clean_signoff,seq_domain,signoff,0.001,0.000,0.108,31,0,480401,21360,9e35e0e
+r15_clean_signoff,olesno_seq,signoff,0.542,0.000,0.087,0,0,681979,34325,9e35e0e
