@@ -98,5 +98,6 @@ row left signoff/pending, which is now empty.
 4 Not checked
 =============
 
-The kit's extra DRC rules were left out, as at a release. Of the own
-measures only partition utilization was run on this layout.
+The kit's extra DRC rules ran on the partition and were left out on the
+top, as at a release. Of the own measures only partition utilization was
+run on this layout.

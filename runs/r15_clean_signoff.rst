@@ -55,6 +55,6 @@ The own measures all passed, and make ended with status 0::
 3 Not checked
 =============
 
-The kit's extra DRC rules were left out at both levels, as a release over
-10,000 cells leaves them out. They last ran, and passed, on both levels
-in run r09.
+The kit's extra DRC rules were left out at the top, as a release over
+10,000 cells leaves them out. The partition ran them and passed, and the
+top last ran them, and passed, in run r09.
