@@ -38,7 +38,22 @@ placed cells                       21,157         33,561
 power, workload                    43.7 mW        236.6 mW
 ================================== ============== ==============
 
-2 Not checked
+2 Runs stopped
+==============
+
+A dry run of the sign-off target (``make -n signoff``) at 08:53 ran its
+recipe for real, because the line named MAKE. Its partition run was
+refused, since the partition's own run held the folder, and its top run
+went on beside that run. Its LVS found no finished run of the partition::
+
+    ERROR lvs   error inside/seq_domain: nothing shows that this macro is clean
+
+That run was stopped before its decks ended and is not counted. The
+target now has one recipe line a level and reaches the measures through a
+name of its own, so that make -n prints the sign-off commands and runs
+none.
+
+3 Not checked
 =============
 
 The run does not judge flat timing of the row, the trunk spread or the
