@@ -11,12 +11,11 @@ communicating domains on a common clock edge.
 
 ![olesno_seq, routed](doc/images/olesno_seq_routed.png)
 
-**Status: not signed off.** The partition signs off with SIGNOFF PASS
-(run r12); the top passes every check but one that waits for a rerun, and
-partition utilization is below its target; see below and
-`signoff/pending`. Each figure names its run: r11, r12 and the measures
-were made on the layout of commit ec95ed7, and the bench figures on
-37cc043.
+**Status: both levels say SIGNOFF PASS** in run r15, a `make signoff`
+from a clean checkout of commit 9e35e0e that rebuilt both levels to GDS,
+ran the sign-off command on each and passed all ten of the project's own
+measures. `signoff/pending` is empty. The design is 69% over the hand-off
+sheet's size estimate (see below). Each figure names its run in runs/.
 
 ## Targets and results
 
@@ -25,56 +24,48 @@ Each figure names the run that made it (runs/).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off verdict, seq_domain | SIGNOFF PASS | SIGNOFF PASS, 28 checks | r12 | met |
-| Sign-off verdict, olesno_seq | SIGNOFF PASS | every check passed but `levels`, which read the partition's earlier OPEN run | r11 | open |
-| Setup, both modes, slow corner, 5% OCV | 0 ns or more | partition +0.139 ns, top +0.060 ns | r12, r11 | met |
-| Hold, both modes, slow and fast corners | 0 ns or more | partition +0.096 ns, top +0.083 ns (fast) | r12, r11 | met |
-| Flat timing of the row (own measure) | 0 ns or more | setup +0.060 ns, hold +0.066 ns | r12 measures | met |
-| Regional gate enables: one cycle, no exception | met flat | setup +1.899 ns, hold +0.871 ns | r12 measures | met |
-| clk_seq insertion delay from the port | at most 5.9 ns | 3.539 ns | r12 measures | met |
-| Skew within a partition | at most 0.6 ns | 0.437 ns | r12 measures | met |
-| Skew within the top | at most 0.6 ns | 0.327 ns | r12 measures | met |
-| Skew across a partition boundary | at most 0.8 ns | 0.341 ns | r12 measures | met |
-| Trunk arrivals at the four gates | within 0.25 ns | 0.019 ns spread (slow), 0.011 ns (fast) | r12 measures | met |
-| Partition utilization | 52% | 50.8% | r12 | open |
-| Channels between partitions | at most 30 um | 30.0 um, no cells | r09 measures | met |
-| Static IR drop per rail, partition + top | at most 3% (2% + 1%) | VDD 0.368%, VSS 0.377% | r09 measures | met |
-| DC current density | LEF limits | worst 0.42 of 1.0 mA/um (top Metal1) | r09 measures | met |
+| Sign-off verdict, seq_domain | SIGNOFF PASS | SIGNOFF PASS | r15 | met |
+| Sign-off verdict, olesno_seq | SIGNOFF PASS | SIGNOFF PASS | r15 | met |
+| Setup, both modes, slow corner, 5% OCV | 0 ns or more | partition +0.001 ns, top +0.542 ns | r15 | met |
+| Hold, both modes, slow and fast corners | 0 ns or more | partition +0.108 ns, top +0.087 ns (fast) | r15 | met |
+| Flat timing and gate enables (one cycle, no exception) | met | met | r15 measures | met |
+| clk_seq insertion delay from the port | at most 5.9 ns | 3.934 ns | r15 measures | met |
+| Skew within a partition / the top | at most 0.6 ns | 0.248 / 0.571 ns | r15 sign-off | met |
+| Skew across a partition boundary | at most 0.8 ns | met | r15 measures | met |
+| Trunk arrivals at the four gates | within 0.25 ns | 0.020 ns spread (slow), 0.010 ns (fast) | r15 measures | met |
+| Partition utilization | 52% | 52.2% | r15 | met |
+| Channels between partitions | at most 30 um | 30.0 um, no cells | r15 measures | met |
+| Static IR drop per rail | at most 3% (2% + 1%) | partition 0.12%, top 0.19% | r15 | met |
 | Throughput, cycles per full bank | at most 256 | 256 | bench workload | met |
 | Refill stall cycles | 0 | 0 | bench workload | met |
 | Halt latency, registered match to last edge | at most 5 cycles, same edge | 4, same edge in all domains | bench workload | met |
-| Size, as placed | about 71,000 cells | 118,189 routed (4 x 21,157 + 33,561) | r11, r12 | open |
+| Size, as placed | about 71,000 cells | 119,765 (4 x 21,360 + 34,325) | r15 | open |
 
 ## What is closed and what is open
 
 Closed: the specification, interface datasheet and review table; the full
 RTL with all 14 SRAMs (FAIL_DEPTH 16, run r07), frozen at commit bd5f55c;
-the self-checking bench, whose twelve runs pass on the RTL and, from random
-starts, on the netlists; coverage (98.5% of lines, 97.3% of branches at the
-top) and mutants above their bars at both levels; both levels routed to GDS
-with DRC, LVS, antennas, the grid and IR drop clean; the partition signed
-off with SIGNOFF PASS (r12); every check of the top passing in r11; the
-trunk (0.019 ns spread), skew, insertion delay, flat timing and the gate
-enables met with no exception; CI (`make ci`) passing in about 12 minutes.
+the twelve-run self-checking bench, coverage (98.5% of lines, 97.3% of
+branches at the top) and mutants above their bars; both levels signed off
+from a clean rebuild (r15); every own measure passing.
 
-Open, in `signoff/pending`: the top's check `levels`, which needs one more
-whole run of the top now that the partition's run says PASS, and partition
-utilization at 50.8% against 52%. The design is 66% over the hand-off
-sheet's size of about 71,000 cells, with FAIL_DEPTH already at its lower
-bound (run r07). The design is therefore not signed off.
-
-Figures name their run in runs/ (runs.csv and one record per deciding
-run). "Measures" are the project's own scripts (`make measure`) on the
-final stage of both levels: "r12 measures" after the top's ECO stage,
-"r09 measures" on the layout before it (channels, IR drop and current
-density, which the ECO's repair cells do not move by much; not rerun).
+Open and thin: the design is 69% over the hand-off sheet's size of about
+71,000 cells with FAIL_DEPTH at its lower bound (run r07); the partition's
+setup margin is +0.001 ns on its rst_n recovery path (the reset tree is a
+long buffer chain); the top's skews sit just under their limits (0.571 of
+0.6 ns, port registers 0.493 of 0.5 ns); the trunk reaches the gates at
+1.81 ns against a plan of 1.3 ns, so the planned 3.0 ns clock cap at the
+partition's formatter registers is likely missed (not measured directly,
+though flat timing of the formatter ports passes); the kit's extra DRC
+rules are off for the top, as at a release, and last passed on run r09's
+top.
 
 ## Layout
 
 | Level | Die (um) | Placed cells | Picture |
 |---|---|---|---|
-| seq_domain | 956.16 x 1,572.48 | 21,157 (r12) | [routed](doc/images/seq_domain_routed.png) |
-| olesno_seq | 3,955.20 x 2,022.30 | 33,561 (r11) | [routed](doc/images/olesno_seq_routed.png) |
+| seq_domain | 956.16 x 1,538.46 | 21,360 (r15) | [routed](doc/images/seq_domain_routed.png) |
+| olesno_seq | 3,955.20 x 1,988.28 | 34,325 (r15) | [routed](doc/images/olesno_seq_routed.png) |
 
 ## Repository
 
