@@ -14,7 +14,8 @@ communicating domains on a common clock edge.
 **Status: both levels say SIGNOFF PASS** in run r15, a `make signoff`
 from a clean checkout of commit 9e35e0e that rebuilt both levels to GDS,
 ran the sign-off command on each and passed all ten of the project's own
-measures. `signoff/pending` is empty. The design is 69% over the hand-off
+measures. Run r15 figures come from commit 9e35e0e, r12 figures from the
+layout of ec95ed7, and bench figures from 37cc043. `signoff/pending` is empty. The design is 69% over the hand-off
 sheet's size estimate (see below). Each figure names its run in runs/.
 
 ## Targets and results
@@ -28,10 +29,10 @@ Each figure names the run that made it (runs/).
 | Sign-off verdict, olesno_seq | SIGNOFF PASS | SIGNOFF PASS | r15 | met |
 | Setup, both modes, slow corner, 5% OCV | 0 ns or more | partition +0.001 ns, top +0.542 ns | r15 | met |
 | Hold, both modes, slow and fast corners | 0 ns or more | partition +0.108 ns, top +0.087 ns (fast) | r15 | met |
-| Flat timing and gate enables (one cycle, no exception) | met | met | r15 measures | met |
+| Flat timing and gate enables (one cycle, no exception) | met | hold +0.066 ns, enables +1.899 ns (r12); passed again in r15 | r12, r15 measures | met |
 | clk_seq insertion delay from the port | at most 5.9 ns | 3.934 ns | r15 measures | met |
 | Skew within a partition / the top | at most 0.6 ns | 0.248 / 0.571 ns | r15 sign-off | met |
-| Skew across a partition boundary | at most 0.8 ns | met | r15 measures | met |
+| Skew across a partition boundary | at most 0.8 ns | 0.341 ns (r12); passed again in r15 | r12, r15 measures | met |
 | Trunk arrivals at the four gates | within 0.25 ns | 0.020 ns spread (slow), 0.010 ns (fast) | r15 measures | met |
 | Partition utilization | 52% | 52.2% | r15 | met |
 | Channels between partitions | at most 30 um | 30.0 um, no cells | r15 measures | met |
