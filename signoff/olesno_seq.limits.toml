@@ -77,3 +77,8 @@ max = 0
 [[goal]]
 figure = "bench_halt_latency_cycles"
 max = 5
+
+# Outline of the partition row and the band, set at RTL freeze (3,955.20 x 1,988.28 um)
+[[goal]]
+figure = "die_area_um2"
+max = 8000000

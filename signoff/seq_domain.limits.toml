@@ -21,3 +21,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0                   # scan shift at 25 MHz on every clock port
 uncertainty_ns = [0.05, 1.2]
+
+# Outline at 52% utilization, set at RTL freeze (956.16 x 1,538.46 um holds 52.2%)
+[[goal]]
+figure = "die_area_um2"
+max = 1500000
