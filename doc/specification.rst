@@ -103,28 +103,260 @@ fmt_valid low and counts an underrun (Interface Datasheet, section 13).
 
 The planned sizes are given in the following table. A cell count is the
 number of standard cells in the placed database, buffers included, without
-fill, decap and tie cells.
+fill, decap and tie cells. The run records count tie cells as well, so
+their figure for run r15 is given beside the count of this definition. The
+synthesized count is that of the level's own synthesis of the frozen RTL,
+without macros and tie cells.
 
-=========== ====== ================ ==========================================
-Level       Copies Cells each       SRAMs each
-                   (plan estimate)
-=========== ====== ================ ==========================================
-seq_domain  4      15,000           2 x RM_IHPSG13_1P_256x64_c2_bm_bist
-                                    (vector banks), 1 x
-                                    RM_IHPSG13_2P_256x32_c2_bm_bist (rollback
-                                    buffer)
-olesno_seq  1      11,000           2 x RM_IHPSG13_1P_256x64_c2_bm_bist
-                                    (branch and subroutine tables)
-Total              71,000           14
-=========== ====== ================ ==========================================
+=========== ====== ========= =========== ========= =========== ============
+Level       Copies Hand-off  Synthesized Corrected Placed      Placed (r15)
+                   estimate              plan      (r15)       with tie
+                                                               cells
+=========== ====== ========= =========== ========= =========== ============
+seq_domain  4      15,000    15,339      20,700    20,690      21,360
+olesno_seq  1      11,000    25,772      33,900    33,909      34,325
+Total              71,000    87,128      116,700   116,669     119,765
+=========== ====== ========= =========== ========= =========== ============
+
+The corrected plan is the synthesized count of the frozen RTL with the
+additions of the layout, tie cells left out, at the rates of run r15 (35%
+on the partition and 32% on the top), rounded to the nearest hundred. It
+replaces the hand-off sheet's estimate of about 71,000 cells, which the
+design exceeds by 64% (69% with tie cells).
+
+The SRAMs of each level are given in the following table.
+
+=========== ====== ===================================================
+Level       Copies SRAMs each
+=========== ====== ===================================================
+seq_domain  4      2 x RM_IHPSG13_1P_256x64_c2_bm_bist (vector banks),
+                   1 x RM_IHPSG13_2P_256x32_c2_bm_bist (rollback
+                   buffer)
+olesno_seq  1      2 x RM_IHPSG13_1P_256x64_c2_bm_bist (branch and
+                   subroutine tables)
+Total              14
+=========== ====== ===================================================
+
+The partition synthesizes at its estimate, 2% over 15,000, and exceeds it
+as placed through the layout's additions alone. The top synthesizes to 2.3
+times its estimate. The hand-off sheet's 11,000 cells cover the ingress FIFO
+and decoder, the sync controller, the two tables and vector distribution,
+which take 12,128 cells with the units kept apart (10% over). The egress link, the status
+counters, the egress word queues and the sync port, which the Olesno-SEQ
+Interface Datasheet adds, take another 13,368 cells, and the regional gates,
+reset synchronizers and port buffers 406 (section 2.2).
+
+2.1 Units
+---------
+
+Each level is synthesized a second time with every module kept as a unit of
+its own, with the libraries, constraints, cells barred and register rules of
+the level's own synthesis. Logic is still optimised across unit borders, and
+its cells are then assigned to the units. Both runs keep every register,
+so the registers equal those of the level's own synthesis, and the cells
+are within 0.7% of them.
+Macros and tie cells are not counted. A row a.b is a unit inside a and is
+not counted again in the row of a. A unit of fewer than 100 cells is
+counted in the unit that holds it, and a row with [k] adds up the copies of
+a generate loop.
+
+The tables of sections 2.1 and 2.3 are made by ``make unit-sizes``
+(generator scripts/unit_sizes), here at commit 76cb852, whose RTL is that of
+the freeze, and on the final databases built from the inputs of run r15.
+
+The units of the partition are given in the following table.
+
+========================= ==================== ====== ====== =========
+Unit                      Module               Copies Cells  Registers
+========================= ==================== ====== ====== =========
+u_fail_fifo               seq_fail_fifo             1  4,709     1,074
+u_compare                 seq_response_compare      1  4,589     2,314
+u_period_gen              seq_period_gen            1  3,145       680
+u_ctrl                    seq_domain_ctrl           1  1,167       291
+u_pin_decode              seq_pin_decode            1    869       419
+u_vector_queue            seq_vector_queue          1    543       286
+(seq_domain own)          seq_domain                1    352         0
+u_rollback                seq_rollback              1     66        26
+seq_domain, units kept                                15,440     5,090
+seq_domain, own synthesis                             15,339     5,090
+========================= ==================== ====== ====== =========
+
+The units of the top are given in the following table.
+
+====================================== ================== ====== ====== =========
+Unit                                   Module             Copies Cells  Registers
+====================================== ================== ====== ====== =========
+u_host_egress.u_fifo                   seq_async_fifo          1  5,532     1,360
+u_host_ingress.u_fifo                  seq_async_fifo          1  5,098     1,370
+u_status                               seq_status              1  3,628       712
+u_vector_dist.g_port[k].u_port         seq_partition_port      4  2,065       828
+u_sync_ctrl.g_sequencer[k].u_sequencer seq_sequencer           4  1,732       324
+u_sync_ctrl                            seq_sync_ctrl           1  1,364       405
+u_vector_dist                          seq_vector_dist         1  1,078       280
+u_egress_mux                           seq_egress_mux          1  1,030       127
+u_sync_port                            seq_sync_port           1    854       289
+u_egress_mux.u_match_queue             seq_event_queue         1    580       171
+u_host_ingress                         seq_host_ingress        1    543       178
+u_egress_mux.u_halted_queue            seq_event_queue         1    525       155
+u_sync_port.u_tx_fifo                  seq_async_fifo          1    463       156
+u_sync_port.u_rx_fifo                  seq_async_fifo          1    458       156
+(olesno_seq own)                       olesno_seq              1    390         0
+u_host_egress                          seq_host_egress         1    160        14
+u_egress_mux.u_token_queue             seq_event_queue         1    138        39
+u_sub_table                            seq_table               1     84        52
+u_branch_table                         seq_table               1     84        52
+u_request_stage                        seq_request_stage       1     80        80
+g_fmt[k].u_fmt_qualify                 seq_fmt_qualify         4      4         4
+u_trunk                                seq_clock_trunk         1      4         0
+u_reset_stage                          seq_reset_stage         1      2         1
+u_reset_sync                           seq_reset_sync          1      2         2
+u_reset_host                           seq_reset_sync          1      2         2
+u_reset_seq                            seq_reset_sync          1      2         2
+olesno_seq, units kept                                           25,902     6,759
+olesno_seq, own synthesis                                        25,772     6,759
+====================================== ================== ====== ====== =========
+
+2.2 Groups against the estimates
+--------------------------------
+
+The hand-off sheet gives an estimate for each level only, with a list of the
+functions that each level holds. The following table groups the units of
+section 2.1 by those functions, and gives beside each group the estimate or
+the register count that the documents imply, and the reason where a group is
+much larger. Cells and registers are those of the units kept apart.
+
+============================ ====== ========= ======================= ====================================
+Group (units)                Cells  Registers Estimate                Reason
+============================ ====== ========= ======================= ====================================
+Partition, all units         15,440 5,090     15,000 (hand-off        at the estimate
+                                              sheet)
+Response compare             4,589  2,314     part of 15,000          expectation delay line of
+(u_compare)                                                           31 stages of expected levels and
+                                                                      care bits of the 32 comparator bits
+                                                                      (2,046 registers), for ROUND_TRIP up
+                                                                      to 31 (Interface Datasheet, section
+                                                                      9)
+Fail FIFO (u_fail_fifo)      4,709  1,074     FAIL_DEPTH x 64, 1,024  as planned for the depth of 16
+                                              registers (section 1)
+Period generator             3,145  680       16 x 40 + 40, 680       as planned
+(u_period_gen)                                registers (section 1)
+Domain control, pin decode,  2,997  1,022     part of 15,000          at the estimate
+vector queue, rollback,
+partition's own
+Top, all units               25,902 6,759     11,000 (hand-off        see the rows below
+                                              sheet)
+Host ingress (u_host_ingress 5,721  1,628     part of 11,000 (ingress 16 words of 65 bits in flip-flops
+with its FIFO,                                FIFO and decoder)       (1,040 registers), a read pipeline of
+u_request_stage)                                                      three stages and an output register
+                                                                      (260 registers), and a 16-way
+                                                                      selection of 65 bits
+Host egress (u_host_egress   5,692  1,374     none, not in the        16 words of 64 bits in flip-flops
+with its FIFO)                                hand-off sheet          (1,024 registers) with the same read
+                                                                      pipeline, and the read port that
+                                                                      counts flushed fail records
+Status counters (u_status)   3,628  712       none, not in the        20 saturating counters of 32 bits
+                                              hand-off sheet; 640     (Interface Datasheet, section 6),
+                                              registers by the        each with its increment and split
+                                              Interface Datasheet     carry, and a 32-bit selection of 20
+                                                                      for the STATUS word
+Vector distribution with the 3,143  1,108     part of 11,000 (vector  a tap on each partition input and a
+taps and captures                             distribution); 672      capture on each output (Interface
+(u_vector_dist, its four                      registers by the        Datasheet, section 11), four times
+u_port)                                       partition ports         127 input and 41 output bits, and the
+                                                                      fail collection with its 32-bit
+                                                                      vector number
+Sync controller and          3,096  729       part of 11,000          a sequencer of about 430 cells for
+sequencers (u_sync_ctrl)                                              each domain (Interface Datasheet,
+                                                                      section 12)
+Egress words (u_egress_mux   2,273  492       none, not in the        three 4-entry word queues (Interface
+with its three queues)                        hand-off sheet          Datasheet, section 16)
+Sync port (u_sync_port with  1,775  601       none, not in the        two 8-entry token FIFOs, the 32-bit
+its token FIFOs)                              hand-off sheet          time base and its Gray crossing
+                                                                      (section 3)
+Tables (u_branch_table,      168    104       part of 11,000          SRAM wrappers only
+u_sub_table)
+Trunk gates, formatter       406    11        none                    four gates, and the top's port
+qualify, resets, top's own                                            buffers
+============================ ====== ========= ======================= ====================================
+
+The three largest groups of the top hold registers for the following
+functions:
+
+- The host ingress FIFO carries host words from clk_host to clk_seq
+  (Interface Datasheet, section 2). Its free count drives host_rx_ready,
+  which is 1 while three entries are free (section 16), and its reset
+  handshake drops a cut packet whole (section 4). Packets are framed and
+  decoded behind it (section 5).
+- The host egress FIFO carries the egress words from clk_seq to clk_host
+  (section 6), takes a fail record's two words together (section 11), and
+  frees an entry only when the host has taken its word, so that every fail
+  record flushed by rst_host_n is counted as lost (section 4).
+- The status counters are the five counters of each domain that the STATUS
+  words report (section 6).
+
+No section gives the depth of either host FIFO. The ingress depth of 16
+meets the refill goal of section 8 (0 stall cycles in the workload run),
+and a smaller depth has not been tried. The HALTED word queue has four
+entries, of which section 16 states that the depth is not reached in use.
+
+2.3 Layout additions
+--------------------
+
+The cells that the layout adds to the synthesized netlist are given in the
+following table. Scan replacement swaps each flip-flop for a scan flip-flop
+and adds no cell. A cell counts as added when its name is not in the
+synthesized netlist. Clock tree cells drive a clock net, hold delay cells
+are those of sg13g2_dlygate*, and the other buffers and inverters come from
+timing and electrical repair, the port and scan buffers and the reset tree.
+The table counts the final databases of the layout of run r15, rebuilt from
+the same inputs with the same totals.
+
+===================================== ========== ==========
+Cells of the layout                   seq_domain olesno_seq
+===================================== ========== ==========
+cells of the synthesized netlist          14,549     24,880
+clock tree buffers and inverters             792      1,240
+hold delay cells                             504        284
+other buffers and inverters                4,703      6,287
+other logic cells                             65         86
+antenna diodes                                77      1,132
+tie cells                                    670        416
+placed cells, fill and decap excluded     21,360     34,325
+registers placed                           5,090      6,759
+synthesized cells not in the layout          796        898
+===================================== ========== ==========
+
+The following table sets the additions over the design against the cells
+still to come after placement that section 2.4 planned.
+
+============================================== ======== ========
+Cells after placement                          Plan     Run r15
+============================================== ======== ========
+clk_seq trees of the four partitions           2,600    3,168
+hold cells of the four partitions              810      2,016
+trees of the top, trunk included               480      1,240
+hold cells of the top                          790      284
+other buffers and inverters, partitions        none     18,812
+other buffers and inverters, top               none     6,287
+other logic cells                              none     346
+antenna diodes and tie cells                   none     4,536
+Added in all                                   4,680    36,689
+Synthesized cells removed by repair            none     4,082
+============================================== ======== ========
+
+Repair buffers, not the trees, make most of the difference. The top's hold
+cells fall short of the plan because its hold repair also uses buffers.
+
+2.4 Size parameter
+------------------
 
 The size parameter is FAIL_DEPTH, the number of records in each domain's
-fail FIFO. It was planned at 32, may be set from 16 to 40, and is 16. It is set once,
-at the first placed run, to the value that brings the design nearest 71,000
-cells in all. At that point neither the clock trees nor the hold repair
-exist, so the count used is the placed cells plus the estimate in the
-following table. The run record in runs/ that sets FAIL_DEPTH gives both
-parts.
+fail FIFO. It was planned at 32, may be set from 16 to 40, and is 16. It was
+set once, at the first placed run, to the value that brings the design
+nearest 71,000 cells in all. At that point neither the clock trees nor the
+hold repair existed, so the count used was the placed cells plus the
+estimate in the following table. The run record in runs/ that sets
+FAIL_DEPTH gives both parts.
 
 ============================================== ======== ======================================
 Cells still to come after placement            Cells    Basis (plan estimate)
@@ -147,10 +379,11 @@ The SRAM wrappers tie the bit masks, the delay select and the BIST pins, so
 only the enables, addresses and write data are counted.
 
 One step of FAIL_DEPTH adds or removes a record of 64 flip-flops with its
-write and read selection in each of the four partitions, about 500 to 750
-cells over the design (plan estimate). If the nearest value lies outside 16
-to 40, the bound is taken and the difference is recorded. No logic is added
-or removed to reach the count.
+write and read selection in each of the four partitions. The plan estimated
+500 to 750 cells over the design, and run r07 measured 393 cells a
+partition, 1,573 over the design. The nearest value to 71,000 cells lay far
+below 16, so the bound was taken and the difference recorded. No logic is
+added or removed to reach the count.
 
 3 Clocks, modes and resets
 ==========================

@@ -1,0 +1,362 @@
+.. ===========================================================================
+.. integration.rst : placing olesno_seq on the chip
+.. ===========================================================================
+
+=============================
+Olesno-SEQ Integration Notes
+=============================
+
+1 Design
+========
+
+``olesno_seq`` is a hardened block in IHP SG13G2 that serves one test site.
+The die carries two sites, so the chip places the block twice, and the two
+copies share nothing but the supplies. Each copy needs its own clk_seq pad
+at its lower-left corner, its own host link, backplane sync bus, formatter
+ports and scan ports. What the ports carry is given in the Olesno-SEQ
+Interface Datasheet, and how the block is built in the Olesno-SEQ
+Specification.
+
+The block was built and signed off in orientation R0 only. The rules below
+are those of the constraints, the sign-off configurations and the layout
+settings. Every figure measured on a layout stands once, with the run that
+made it, in section 10, or for the pin positions in the pin table of
+section 2. The latest sign-off is run r15, and a later sign-off replaces
+its figures there.
+
+2 Outline and pins
+==================
+
+The block is a rectangle, whose size is given in section 10, with the
+origin at its lower-left corner. The four partitions stand in a row above a
+band of top logic along the bottom edge, with a strip of formatter port
+cells above them. The pins lie on the die edge, on Metal3 on the left edge
+and on Metal2 on the top and bottom edges, and each pin shape is 0.72 um
+long and 0.20 um wide. Each signal port drives, or is driven by, exactly one
+buffer or delay cell inside the block.
+
+The pins are given in the following table, with the span of their
+positions along the edge in run r15's layout. The pin placer sets the
+positions from the floorplan, so a rebuild can move them within their
+edge, and the LEF of the hand-off is the reference.
+
+================ ===== ===== ======== ====== ========= ========================
+Port             Dir   Width Clock    Edge   Layer     Position (um)
+================ ===== ===== ======== ====== ========= ========================
+clk_seq          in    1     ..       left   Metal3    y = 11.34
+clk_host         in    1     ..       left   Metal3    y = 215.46
+clk_sync         in    1     ..       left   Metal3    y = 220.50
+rst_seq_n        in    1     async    left   Metal3    y = 121.38
+rst_host_n       in    1     async    left   Metal3    y = 134.82
+rst_sync_n       in    1     async    left   Metal3    y = 146.58
+host_rx_data     in    64    clk_host left   Metal3    y = 23.10 to 388.50
+host_rx_valid    in    1     clk_host left   Metal3    y = 193.62
+host_rx_ready    out   1     clk_host left   Metal3    y = 194.46
+host_tx_data     out   64    clk_host left   Metal3    y = 85.26 to 336.42
+host_tx_valid    out   1     clk_host left   Metal3    y = 261.66
+host_tx_ready    in    1     clk_host left   Metal3    y = 262.50
+sync_rx_token    in    8     clk_sync left   Metal3    y = 229.74 to 249.90
+sync_rx_valid    in    1     clk_sync left   Metal3    y = 213.78
+sync_tx_token    out   8     clk_sync left   Metal3    y = 180.18 to 240.66
+sync_tx_valid    out   1     clk_sync left   Metal3    y = 156.66
+fmt0_*           both  101   clk_seq  top    Metal2    x = 342.24 to 956.64
+fmt1_*           both  101   clk_seq  top    Metal2    x = 1,328.16 to 1,961.76
+fmt2_*           both  101   clk_seq  top    Metal2    x = 2,085.60 to 2,650.08
+fmt3_*           both  101   clk_seq  top    Metal2    x = 2,979.36 to 3,636.96
+scan_en          in    1     ..       bottom Metal2    x = 1,419.36
+scan_in          in    20    ..       bottom Metal2    x = 2.40 to 3,932.64
+scan_out         out   20    ..       bottom Metal2    x = 344.16 to 3,552.48
+VDD, VSS         inout ..    ..       inside TopMetal2 stripes, section 7
+================ ===== ===== ======== ====== ========= ========================
+
+Each formatter port k has 64 pin codes, 4 timing-set bits and valid as
+outputs and 32 compare inputs, all above partition k. The left-edge pins
+lie beside the band, below the partition row. The right edge carries no
+pins.
+
+3 Clocks
+========
+
+The three clocks are asynchronous to each other, and every crossing inside
+the block goes through a synchronizer, a Gray-coded pointer or a handshake
+(Olesno-SEQ Specification, section 3). The chip therefore needs no phase
+relation between them, and the two copies need none between their clocks.
+The clocks of the functional mode are given in the following table.
+
+======== ======== ============ ================ ===============================
+Clock    Period   Uncertainty  Duty cycle       Clocks
+         (ns)     setup / hold
+                  (ns)
+======== ======== ============ ================ ===============================
+clk_seq  7.518    0.226 / 0.05 50%              all sequencing logic, the four
+                                                partitions through their
+                                                regional gates
+clk_host 10.000   0.300 / 0.05 50%              host side of the host FIFOs
+clk_sync 20.000   0.600 / 0.05 50%              sync bus side and time base
+======== ======== ============ ================ ===============================
+
+The setup uncertainty is 3% of the period and must cover the jitter of the
+chip's source. No register of either level uses the falling edge, so the
+duty cycle enters only the minimum pulse widths, which sign-off checked at
+50% and at no other value. Every input, the clocks included, is timed as
+driven by an sg13g2_buf_4, and every output as loaded by 20 fF, so the
+chip's drivers and loads must be no weaker and no heavier.
+
+clk_seq enters at the lower-left corner, 11.34 um above the bottom edge,
+where the root buffer of the trunk stands beside the pin. The chip places
+the clk_seq pad of each copy at that corner and brings the clock to the pin
+with a wire as short as the pad ring allows. The hand-off sheet allows 5.9
+ns of insertion delay from the pin to the latest register, of which the
+block uses the share given in section 10. The limit counts from the pin, so
+the pad and its wire come on top of it.
+
+In the shift mode every clock port runs at 40 ns (25 MHz) with 1.2 ns of
+setup uncertainty, and scan_en is 1 (section 6).
+
+4 Port budgets
+==============
+
+The port budgets of the block are given in the following table. Each is an
+external delay outside the block, and counts from the mean arrival of its
+clock at the block's own registers of that clock, not from the edge at the
+clock pin. The sign-off command sets that reference after the clock tree,
+at every corner, and holds the port registers within 0.5 ns of the mean.
+
+==================================== ======== =========== =========== ===========
+Ports                                Clock    Dir         Max (ns)    Min (ns)
+==================================== ======== =========== =========== ===========
+host_rx_data, host_rx_valid,         clk_host in          5.0         0.0
+host_tx_ready
+host_rx_ready, host_tx_data,         clk_host out         5.0         0.0
+host_tx_valid
+sync_rx_token, sync_rx_valid         clk_sync in          9.0         0.0
+sync_tx_token, sync_tx_valid         clk_sync out         9.0         0.0
+fmtk_cmp_data                        clk_seq  in          3.4         0.0
+fmtk_pin_code, fmtk_tset, fmtk_valid clk_seq  out         2.6         0.0
+scan_in, scan_out (chains 0 to 17)   clk_seq  in, out     2.0         0.0
+scan_in, scan_out (chain 18)         clk_host in, out     2.0         0.0
+scan_in, scan_out (chain 19)         clk_sync in, out     2.0         0.0
+rst_seq_n, rst_host_n, rst_sync_n    async    in          7.518 path  no hold
+                                                          bound       check
+==================================== ======== =========== =========== ===========
+
+In the shift mode every port has 2.0 ns at most and 0 ns at least. The mean
+arrivals are given in section 10. The chip meets these budgets as they
+stand when it clocks its own registers on each interface, from the same
+source, at the block's mean arrival of that clock. Where a chip register is
+clocked a time d earlier than that mean, an input of the block gains d of
+setup time and needs d more of minimum delay, and an output of the block
+leaves d less for the chip's path to its capture register. A register
+clocked later than the mean does the opposite.
+
+At the slow corner the mean clk_seq arrival (section 10) comes later after
+the edge at the pin than the 2.6 ns that the formatter outputs leave
+outside. A formatter register of the chip that is clocked straight from the
+pad would therefore leave the chip's path from those outputs no time at
+all, so the chip's formatter registers need an insertion delay near the
+block's mean arrival at both corners.
+
+5 Resets
+========
+
+Each clock has an active-low reset port. A reset is asserted
+asynchronously and released through a two-flop synchronizer in its own
+clock. The synchronized clk_seq reset passes one more register, so the top
+and the four partitions leave reset on the same clk_seq edge. The clocks
+must therefore run while a reset is released. A reset port is timed only as
+a path of at most 7.518 ns to every register it reaches, with no hold check.
+
+At power-up the three resets are asserted together while the clocks run.
+The testbench releases them in the order rst_host_n, rst_sync_n and
+rst_seq_n, 7 to 31 ns apart, and the four-state reset simulation releases
+all three at about the same time after eight clk_sync cycles. The
+Olesno-SEQ Interface Datasheet requires no order, and these are the orders
+that were simulated. The behaviour of each reset
+alone, with the other two clocks running, is given in the following table,
+after the Olesno-SEQ Interface Datasheet, section 4.
+
+============ ===================================================================
+Reset alone  Effect
+============ ===================================================================
+rst_seq_n    All sequencing logic is reset, every regional gate opens, and every
+             domain is idle with both banks free and its counters at 0. All four
+             asynchronous FIFOs are flushed. host_rx_ready, host_tx_valid and
+             sync_tx_valid are 0 until the clk_seq side is out of reset and its
+             release has been seen through a synchronizer. BANK_STATE words
+             follow for every bank.
+rst_host_n   host_rx_ready and host_tx_valid are 0, and both host FIFOs are
+             flushed. A packet that was partly received is dropped and counted,
+             and every fail record flushed from the egress FIFO is counted as
+             lost. Playback and sequencing go on. BANK_STATE words follow.
+rst_sync_n   Both token FIFOs are flushed and sync_tx_valid is 0. The time is
+             invalid until a new time has been loaded from the sync bus.
+             Playback goes on, and instructions that wait on time wait.
+============ ===================================================================
+
+During a shift the reset ports are held at 1, as in the scan shift
+simulation, and scan_en holds the synchronized resets inactive. A reset
+port that falls during a shift clears its synchronizer, whose flip-flops
+lie on the chains.
+
+6 Scan
+======
+
+The block has 20 chains, each of registers of one clock only, and no chain
+crosses a partition boundary. The chains are stitched by location after a
+first global placement, and no chain ends on the first stage of a
+synchronizer. The chains are given in the following table, with their
+lengths in section 10.
+
+========== ================ ======================================================
+Chains     Clock            Registers
+========== ================ ======================================================
+4k to 4k+3 clk_seq          partition k, clocked through its regional gate, which
+                            scan_en holds open
+16, 17     clk_seq          the top's clk_seq registers, ungated
+18         clk_host         the top's clk_host registers
+19         clk_sync         the top's clk_sync registers
+========== ================ ======================================================
+
+To shift, the chip sets scan_en to 1 and runs every clock port at 25 MHz
+(40 ns). scan_en opens every regional gate through its test enable, holds
+the synchronized resets inactive and makes every flip-flop take its scan
+input. Each chain of both levels was simulated shifting a pattern through
+unchanged (the scan shift measure of run r15). A capture mode is not
+constrained, and no test patterns have been generated. scan_en must be 0
+in functional use.
+
+7 Power
+=======
+
+The block has one supply, VDD, and one ground, VSS, at 1.2 V nominal
+(1.08 V at the slow corner and 1.32 V at the fast corner). Both are pins on
+TopMetal2, which carries power alone. Each is a set of horizontal stripes
+4.0 um wide, one of each net every 60 um, running across the core from
+x = 20.16 um to x = 3,935.04 um (33 VDD and 34 VSS stripes in run r15's
+layout). The chip's grid lands on these stripes from above, along their
+length.
+
+The hand-off sheet allows a static drop of 3% of the supply on each rail.
+It is shared out as 2.0% inside a partition and 1.0% in the top, because
+the two drops add, and both shares are taken inside the block. The drop was
+analysed with the supply held ideal on every TopMetal2 pin shape, so the
+drop of the chip's grid up to those stripes is not in the block's 3% and
+must be budgeted by the chip. The power of the workload run and the
+measured drops are given in section 10, for one copy.
+
+8 Keep-outs and antennas
+========================
+
+The LEF of the block is written as the partition's abstract is, which
+closes every layer that the level uses over its whole outline. The top uses
+Metal1 to TopMetal2, so the chip places no cell and routes no wire over the
+block, and reaches the pins from outside the outline only, horizontally on
+Metal3 at the left edge and vertically on Metal2 at the top and bottom
+edges. The block has no
+halo of its own. Its core is inset from the die edge by 20.16 um on the
+left and right and 3.78 um at the bottom and top, and that margin holds
+only the pins and the wires to them.
+
+Inside the block, antennas are repaired with a ratio margin of 10%, and
+sign-off's antenna check passed on both levels in run r15. The LEF carries
+no antenna areas, so the chip's antenna check sees neither the gate behind
+an input pin nor the wire inside the block behind an output pin, and can
+pass a net that breaks the rule in the GDS. The chip therefore puts an
+antenna diode (sg13g2_antennanp) beside each input pin of the block and
+beside each of its own gates that an output of the block drives, as the
+top does at the edges of its partitions, or adds antenna areas to its copy
+of the LEF.
+
+9 Views and make targets
+========================
+
+The views for chip integration are built from the final databases of both
+levels. The targets that build them are given in the following table.
+
+======================== ============================================================
+Target                   Result
+======================== ============================================================
+``make signoff``         both levels from a clean checkout to GDS, the sign-off
+                         command on each, and the project's own measures
+``make handoff``         build/handoff/LEVEL/ for each level: GDS, LEF, Liberty at
+                         the slow, typical and fast corners, netlist and power
+                         netlist, SPEF of each corner, and a stand-alone SDC of each
+                         mode (func and shift)
+``make timing-reports``  build/timing/: timing reports of each mode at each corner
+======================== ============================================================
+
+The corners of the views are given in the following table.
+
+======== ============================ ==========================================
+Corner   Cells                        SRAMs
+======== ============================ ==========================================
+slow     1.08 V, 125 C                1.08 V, 125 C
+typical  1.20 V, 25 C                 1.20 V, 25 C
+fast     1.32 V, -40 C                1.32 V, -55 C
+======== ============================ ==========================================
+
+Sign-off judges setup at the slow corner and hold at the slow and fast
+corners, with 5% on-chip variation. The typical views are written but not
+judged.
+
+10 Measured figures
+===================
+
+The figures measured on the layout are given in the following table. The
+mean arrivals and the chain lengths were taken from run r15's layout,
+rebuilt from the same inputs, the arrivals with the router's extraction
+rather than the sign-off's.
+
+================================================== ====================== ================
+Figure                                             Value                  Run
+================================================== ====================== ================
+outline                                            3,955.20 x 1,988.28 um r15
+placed cells, top's own, fill and decap excluded   34,325                 r15
+placed cells, each partition                       21,360                 r15
+setup slack, both modes, slow corner               +0.542 ns              r15
+hold slack, fast corner                            +0.087 ns              r15
+clk_seq insertion, pin to latest register, slow    3.934 ns (limit 5.9)   r15 measures
+mean clk_seq arrival at the top's registers        3.312 / 1.362 ns       r15 layout
+(slow / fast)
+mean clk_host arrival at the top's registers       1.121 / 0.435 ns       r15 layout
+(slow / fast)
+mean clk_sync arrival at the top's registers       1.149 / 0.462 ns       r15 layout
+(slow / fast)
+clock skew within the top                          0.571 ns (limit 0.6)   r15
+port register skew                                 0.493 ns (limit 0.5)   r15
+trunk arrival spread at the four gates,            0.020 / 0.014 / 0.010  r15 measures
+slow / typical / fast                              ns (limit 0.25)
+power of the workload run, typical corner,         239.4 mW               r15
+partitions included
+static IR drop, top / partition                    0.19% / 0.12%          r15
+                                                   (limits 1.0% / 2.0%)
+scan chain lengths, chains 16 / 17 / 18 / 19       2,503 / 2,503 / 1,449  r15 layout
+                                                   / 304
+scan chain lengths, partition chains 0 / 1 / 2 / 3 1,273 / 1,273 / 1,273  r15 layout
+                                                   / 1,271
+================================================== ====================== ================
+
+11 Not checked
+==============
+
+The following were not checked for chip integration:
+
+- No chip-level layout, timing or power run exists, so two copies on one
+  die, their supplies and the coupling between them are unchecked.
+- The clock source is modelled only by the sg13g2_buf_4 driver and the
+  setup uncertainty. Duty cycles other than 50% and the pad's own delay
+  were not analysed.
+- The arrival cap of 3.0 ns at the partitions' formatter output registers
+  (Olesno-SEQ Specification, section 5.7) was not measured directly. That
+  section counts the chip's 2.6 ns output delay from the edge at the
+  clk_seq pin, while the constraints count it from the mean arrival
+  (section 4 above). Flat timing of the formatter ports passes on the
+  latter.
+- The kit's extra DRC rules were left out at the top, and last passed there
+  in run r09. No antenna check of the GDS beyond sign-off's was run, so
+  antennas across the partitions' edges rest on the diodes that the top
+  places there, and those across the block's edge on the chip's.
+- Scan capture, at speed or slow, is not constrained, and no test patterns
+  were generated.
+- Orientations other than R0 were not built.
+- The typical corner is written in the views but not judged.
