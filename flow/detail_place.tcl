@@ -11,6 +11,10 @@ estimate_parasitics -placement
 # Repair
 # ---------------------------------------------------------------------------
 
+if {[info exists reset_tree_ports]} {
+    source flow/reset_tree.tcl
+}
+
 # scan_en is held by case analysis in the constraints, and only -case_ports
 # gives it a buffer tree.
 repair_design -case_ports

@@ -181,6 +181,9 @@ $(foreach stage,$(STAGES),$(1)-$(stage): $(B)/$(1)/layout/$(stage).odb
 $(1)-gds: $(B)/$(1)/final/$(1).gds
 endef
 
+# Placement draws the reset trees.
+$(foreach level,$(LEVELS),$(B)/$(level)/stamps/placed): flow/reset_tree.tcl
+
 # The partition's tree starts from the placement, the top's from its
 # trunk, which is drawn first.
 seq_domain_TREE_INPUT = layout/placed.odb

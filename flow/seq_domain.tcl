@@ -55,6 +55,12 @@ set sram_channel       $channel_height
 set signal_layers      Metal2-Metal5
 set place_density      0.60
 
+# rst_n reaches about 5,100 reset pins. Its tree is built ahead of repair
+# with the kit's fanout limit of 8.
+set reset_tree_ports   {rst_n}
+set reset_fanout       8
+set reset_tree_cells   {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
