@@ -12,7 +12,12 @@ set_routing_layers -signal $signal_layers
 
 # scan_en is held by case analysis, which the port buffering skips, so its
 # port gets a buffer of its own; the tree behind it follows in repair.
-buffer_ports
+if {[info exists output_port_buffer]} {
+    buffer_ports -inputs
+    buffer_ports -outputs -buffer_cell $output_port_buffer
+} else {
+    buffer_ports
+}
 insert_buffer -buffer_cell sg13g2_buf_4 -net scan_en -buffer_name scan_en_port -net_name scan_en_buffered
 
 # Repair takes out a port buffer that gains it no time, and sign-off wants

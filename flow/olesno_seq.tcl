@@ -32,6 +32,11 @@ set pins_bottom {scan_*}
 set pin_layer_vertical   Metal2
 set pin_layer_horizontal Metal3
 
+# Placement may leave a link unit's output register far from its pin on
+# the left edge (1.4 mm for sync_tx_token in run r16), and a port buffer is
+# never resized, so the outputs get buffers that drive such a wire.
+set output_port_buffer sg13g2_buf_4
+
 # ---------------------------------------------------------------------------
 # Power grid
 # ---------------------------------------------------------------------------
@@ -75,9 +80,12 @@ set scan_port_buffer          sg13g2_buf_2
 # ---------------------------------------------------------------------------
 
 # Horizontal runs lie this many rows below the partition row, and a
-# repeater stands about every repeater_pitch along each run.
+# repeater stands about every repeater_pitch along each run. A buffer
+# takes about 0.13 ns at the slow corner whatever its wire, and a run of
+# 1,000 um adds under 0.05 ns, so the repeaters are as few as slew allows
+# (run r16: 12 stages at 400 um reached the gates at 1.81 ns).
 set trunk_rows_below   6
-set repeater_pitch     400.0
+set repeater_pitch     1000.0
 set trunk_cell_master  sg13g2_buf_16
 set repeater_cell      sg13g2_buf_16
 set gate_buffer_cell   sg13g2_buf_8
