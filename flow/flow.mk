@@ -296,7 +296,7 @@ $(B)/%/equiv/passed: $(B)/%/stamps/equiv
 # ---------------------------------------------------------------------------
 
 # Each level is judged on the DEF of its scan-stitched placement.
-$(B)/%/stamps/early: $(B)/%/layout/stitched.odb $$($$*_VIEWS) $(SIGNOFF_CONFIGS)/%.toml signoff/%.limits.toml $(DESIGNS)/%.json \
+$(B)/%/stamps/early: $(B)/%/layout/stitched.odb $$($$*_VIEWS) $(SIGNOFF_CONFIGS)/%.toml $$(wildcard $(SIGNOFF_CONFIGS)/$$*.design.toml) signoff/%.limits.toml $(DESIGNS)/%.json \
                      $$(call constraints_of,$$*) constraints/%.shift.sdc FORCE
 	$(hash_inputs)
 
