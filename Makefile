@@ -6,6 +6,8 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/measure.mk
 include scripts/sizes.mk
+include tools/reports.mk
+include flow/handoff.mk
 
 .PHONY: ci
 ci:
