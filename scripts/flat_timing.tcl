@@ -29,8 +29,13 @@ set cells [dict create top $gates]
 foreach inst $partitions {
     dict set cells $inst {}
 }
+set top_registers {}
 foreach inst [all_registers -cells] {
-    dict lappend cells [level_of [get_full_name $inst]] $inst
+    set level [level_of [get_full_name $inst]]
+    dict lappend cells $level $inst
+    if {$level eq "top"} {
+        lappend top_registers $inst
+    }
 }
 set inputs  [all_inputs]
 set outputs [all_outputs]
@@ -39,19 +44,34 @@ set outputs [all_outputs]
 # Worst path of each class
 # ---------------------------------------------------------------------------
 
-proc worst {class from to} {
+# The worst path over several searches, each a list of options of
+# find_timing_paths. A search frees the paths of the one before, so each
+# is read into plain values at once.
+proc worst_of {class searches} {
     foreach {check delay} {setup max hold min} {
-        set ends [find_timing_paths -from $from -to $to -path_delay $delay \
-                      -group_path_count 1 -sort_by_slack]
-        if {[llength $ends] == 0} {
+        set found {}
+        foreach search $searches {
+            set ends [find_timing_paths {*}$search -path_delay $delay -group_path_count 1 -sort_by_slack]
+            if {[llength $ends] == 0} {
+                continue
+            }
+            set end [lindex $ends 0]
+            if {$found eq "" || [$end slack] < [lindex $found 0]} {
+                set found [list [$end slack] [get_full_name [$end pin]] \
+                               [get_full_name [[[$end path] start_path] pin]]]
+            }
+        }
+        if {$found eq ""} {
             puts $::result [join [list $class $check none - -] \t]
             continue
         }
-        set end [lindex $ends 0]
-        set start [[[$end path] start_path] pin]
-        puts $::result [join [list $class $check [ns [$end slack]] \
-                                  [get_full_name [$end pin]] [get_full_name $start]] \t]
+        lassign $found slack endpoint start
+        puts $::result [join [list $class $check [ns $slack] $endpoint $start] \t]
     }
+}
+
+proc worst {class from to} {
+    worst_of $class [list [list -from $from -to $to]]
 }
 
 set others [concat {*}[lmap inst $partitions {dict get $cells $inst}]]
@@ -103,4 +123,125 @@ foreach gate [lsort [lmap inst $gates {get_full_name $inst}]] {
     }
 }
 
+# ---------------------------------------------------------------------------
+# Port groups
+# ---------------------------------------------------------------------------
+
+# Top ports by the group their name gives, the formatter outputs by domain
+set port_groups [dict create]
+foreach port [concat $inputs $outputs] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    if {[regexp {^fmt(\d+)_} $name -> domain]} {
+        if {$direction eq "output"} {
+            set group "formatter outputs fmt$domain"
+        } else {
+            set group "formatter inputs"
+        }
+    } elseif {[regexp {^(host|sync|scan)_} $name -> prefix]} {
+        set group [dict get {host "host link" sync "sync bus" scan scan} $prefix]
+    } else {
+        continue
+    }
+    dict lappend port_groups $group $direction $port
+}
+
+# Paths leave a group's inputs and end at its outputs.
+proc port_searches {group} {
+    set searches {}
+    if {![dict exists $::port_groups $group]} {
+        return $searches
+    }
+    set by_direction [dict create]
+    foreach {direction port} [dict get $::port_groups $group] {
+        dict lappend by_direction $direction $port
+    }
+    foreach {direction option} {input -from output -to} {
+        if {[dict exists $by_direction $direction]} {
+            lappend searches [list $option [dict get $by_direction $direction]]
+        }
+    }
+    return $searches
+}
+
+set formatter_outputs [lsort -dictionary [lsearch -all -inline [dict keys $port_groups] "formatter outputs *"]]
+foreach group [concat $formatter_outputs {"formatter inputs" "host link" "sync bus"}] {
+    worst_of "group $group" [port_searches $group]
+}
+
+worst "group partition taps" $top_registers $others
+worst "group captures" $others $top_registers
+worst_of "group scan" [port_searches scan]
+
+# ---------------------------------------------------------------------------
+# Clock arrival at the formatter output registers
+# ---------------------------------------------------------------------------
+
+# The clk_seq pins of the registers that drive each partition's formatter
+# outputs
+set formatter_clocks [dict create]
+foreach inst $partitions {
+    set ports [get_pins -quiet [list $inst/fmt_pin_code* $inst/fmt_tset* $inst/fmt_valid]]
+    set starts {}
+    if {[llength $ports] > 0} {
+        set starts [get_fanin -to $ports -flat -startpoints_only]
+    }
+    set clock_pins {}
+    foreach start $starts {
+        if {[level_of [get_full_name $start]] ne $inst} {
+            continue
+        }
+        set cell [get_cells -quiet -of_objects $start]
+        foreach pin [concat $start [get_pins -quiet -of_objects $cell]] {
+            if {[get_property $pin is_register_clock]
+                && [lmap clock [get_property $pin clocks] {get_full_name $clock}] eq "clk_seq"} {
+                lappend clock_pins [get_full_name $pin]
+            }
+        }
+    }
+    dict set formatter_clocks $inst [lsort -unique $clock_pins]
+}
+
+proc late_arrivals {pins} {
+    return [lmap name $pins {get_property [get_pins $name] arrival_max_rise}]
+}
+
+proc spread_of {values} {
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    return [lmap value [list [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]] {format %.4f $value}]
+}
+
+# Late arrivals from the clock port, first with the derates in force and
+# then without them, since the arrival cap leaves OCV to a budget of its
+# own. Nothing is timed after the derates are cleared.
+set derated [dict create]
+dict for {inst pins} $formatter_clocks {
+    dict set derated $inst [late_arrivals $pins]
+}
+foreach kind {-cell_delay -net_delay} {
+    set_timing_derate -early 1.0 $kind
+    set_timing_derate -late 1.0 $kind
+}
+
+puts $result "# formatter output registers"
+puts $result [join {partition registers min_ns mean_ns max_ns derated_min_ns derated_mean_ns derated_max_ns latest_pin} \t]
+dict for {inst pins} $formatter_clocks {
+    if {[llength $pins] == 0} {
+        puts $result [join [list $inst 0 - - - - - - -] \t]
+        continue
+    }
+    set arrivals [late_arrivals $pins]
+    set latest [lindex $pins 0]
+    set latest_ns [lindex $arrivals 0]
+    foreach pin $pins arrival $arrivals {
+        if {$arrival > $latest_ns} {
+            set latest $pin
+            set latest_ns $arrival
+        }
+    }
+    puts $result [join [list $inst [llength $pins] {*}[spread_of $arrivals] \
+                            {*}[spread_of [dict get $derated $inst]] $latest] \t]
+}
+
+puts $result "# end"
 close $result

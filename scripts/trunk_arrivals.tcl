@@ -52,7 +52,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # ---------------------------------------------------------------------------
 
 # The gated clock is followed through its buffers to the partition's clock
-# pin.
+# pin. Returns the partition and the pin, or two dashes.
 proc fed_partition {inst} {
     set nets [list [[$inst findITerm GCLK] getNet]]
     for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
@@ -67,7 +67,7 @@ proc fed_partition {inst} {
                 }
                 set load [$iterm getInst]
                 if {[[$load getMaster] getName] eq $::env(PARTITION)} {
-                    return [$load getName]
+                    return [list [$load getName] [[$iterm getMTerm] getName]]
                 }
                 foreach out [$load getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
@@ -78,7 +78,22 @@ proc fed_partition {inst} {
         }
         set nets $next
     }
-    return -
+    return {- -}
+}
+
+proc plain {name} {
+    return [string map [list \\ ""] $name]
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [format %.2f [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]] \
+                 [format %.2f [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]]
+}
+
+proc arrivals {pin} {
+    return [list [format %.4f [get_property $pin arrival_max_rise]] \
+                 [format %.4f [get_property $pin arrival_min_rise]]]
 }
 
 # ---------------------------------------------------------------------------
@@ -91,21 +106,125 @@ if {!$tree} {
     append label ", clocks propagated through untreed nets"
 }
 puts $result "# $label"
-puts $result [join {gate x_um y_um partition late_ns early_ns} \t]
+puts $result "## gates"
+puts $result [join {gate x_um y_um partition late_ns early_ns pin pin_late_ns pin_early_ns} \t]
 
-set count 0
+set gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(GATE_CELL)} {
         continue
     }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set pin [get_pins [$inst getName]/CLK]
-    puts $result [join [list [string map [list \\ ""] [$inst getName]] [format %.2f $x] [format %.2f $y] [fed_partition $inst] \
-                            [format %.4f [get_property $pin arrival_max_rise]] \
-                            [format %.4f [get_property $pin arrival_min_rise]]] \t]
-    incr count
+    lappend gates $inst
+    lassign [fed_partition $inst] partition port
+    set pin_arrivals {- -}
+    if {$partition ne "-"} {
+        set pin_arrivals [arrivals [get_pins $partition/$port]]
+        set port $partition/$port
+    }
+    puts $result [join [list [plain [$inst getName]] {*}[centre $inst] $partition \
+                            {*}[arrivals [get_pins [$inst getName]/CLK]] [plain $port] {*}$pin_arrivals] \t]
 }
-puts $result "# $count gates"
+puts $result "# [llength $gates] gates"
+
+# ---------------------------------------------------------------------------
+# Trunk cells
+# ---------------------------------------------------------------------------
+
+# Every trunk cell and gate with the cell or port that drives its clock
+# input, from which the report rebuilds the tree.
+proc driver_of {net} {
+    if {$net eq "NULL"} {
+        return -
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            dict set ::ports [$bterm getName] $bterm
+            return "port [$bterm getName]"
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [plain [[$iterm getInst] getName]]
+        }
+    }
+    return -
+}
+
+set ports [dict create]
+set trunk {}
+foreach inst [$block getInsts] {
+    if {[string match trunk_* [plain [$inst getName]]]} {
+        lappend trunk $inst
+    }
+}
+puts $result "## cells"
+puts $result [join {cell master x_um y_um driver} \t]
+set nets {}
+foreach inst [concat $trunk $gates] {
+    set clock_input [expr {$inst in $gates ? "CLK" : ""}]
+    set driver -
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        if {$clock_input eq "" || [[$iterm getMTerm] getName] eq $clock_input} {
+            set driver [driver_of [$iterm getNet]]
+            if {[string match "port *" $driver]} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+    puts $result [join [list [plain [$inst getName]] [[$inst getMaster] getName] {*}[centre $inst] $driver] \t]
+}
+
+# The port that feeds the root, as a row of its own
+dict for {name bterm} $ports {
+    set box [$bterm getBBox]
+    puts $result [join [list $name port [format %.2f [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]] \
+                            [format %.2f [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] -] \t]
+}
+puts $result "# [llength $trunk] trunk cells"
+
+# ---------------------------------------------------------------------------
+# Routed wires of the trunk nets
+# ---------------------------------------------------------------------------
+
+# Each net's wire as routed length by layer and width. A segment's length
+# runs between the centres of its ends, and its box is longer by one width.
+puts $result "## wires"
+puts $result [join {net driver layer width_um default_width_um length_um} \t]
+set path  [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
+foreach net [lsort -unique $nets] {
+    set wire [$net getWire]
+    set lengths [dict create]
+    if {$wire ne "NULL"} {
+        set walk [odb::dbWirePathItr]
+        $walk begin $wire
+        while {[$walk getNextPath $path]} {
+            while {[$walk getNextShape $shape]} {
+                set box [$shape cget -shape]
+                if {[$box isVia] || [$box getLength] == 0} {
+                    continue
+                }
+                set layer [$box getTechLayer]
+                set width [expr {max([$box getDX], [$box getDY]) - [$box getLength]}]
+                dict incr lengths [list [$layer getName] $width [$layer getWidth]] [$box getLength]
+            }
+        }
+    }
+    if {[dict size $lengths] == 0} {
+        puts $result [join [list [plain [$net getName]] [driver_of $net] - - - -] \t]
+        continue
+    }
+    dict for {key length} $lengths {
+        lassign $key layer width default
+        puts $result [join [list [plain [$net getName]] [driver_of $net] $layer [format %.3f [expr {double($width) / $dbu}]] \
+                                [format %.3f [expr {double($default) / $dbu}]] [format %.2f [expr {double($length) / $dbu}]]] \t]
+    }
+}
+puts $result "# end"
 close $result
