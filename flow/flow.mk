@@ -333,7 +333,7 @@ $(foreach level,$(LEVELS),ci-early-$(level)): ci-early-%: $(B)/%/early/passed
 # if any of them failed.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?= --record
-MEASUREMENTS  ?= measure
+MEASUREMENTS  ?= measure report-reset-tree
 SIGNOFF_BUILT  = $(B)/seq_domain/final/seq_domain.gds $(olesno_seq_VIEWS) $(B)/olesno_seq/final/olesno_seq.gds
 
 # The measurements are made through a name of its own, because make -n

@@ -130,9 +130,15 @@ $(MS)/trunk/$(1).tsv: $(stage_views) scripts/trunk_arrivals.tcl scripts/locked_l
 endef
 $(foreach corner,slow typ fast,$(eval $(call trunk_session,$(corner))))
 
+# The trunk tables name the build they come from, by default the commit of
+# this checkout.
+MEASURE_COMMIT ?= $(shell git describe --always --dirty 2>/dev/null)
+TRUNK_TABLES    = $(M)/trunk/trunk_plan_tables.rst
+
 .PHONY: measure-trunk
 measure-trunk: $(foreach corner,slow typ fast,$(MS)/trunk/$(corner).tsv)
-	scripts/trunk_report $(M)/trunk_arrivals.txt $^
+	scripts/trunk_report $(M)/trunk_arrivals.txt --tables $(TRUNK_TABLES) \
+	    --build "commit $(or $(MEASURE_COMMIT),unknown)" $^
 
 # ---------------------------------------------------------------------------
 # Utilization and channels
@@ -273,6 +279,20 @@ measure:
 	echo "measure: stage $(MEASURE_STAGE), $$failed of $(words $(MEASURES)) measures missed or could not run"; \
 	test $$failed -eq 0
 
+# ---------------------------------------------------------------------------
+# Reset tree of the partition
+# ---------------------------------------------------------------------------
+
+# Depth, fanout and late arrivals of rst_n at its loads, a figure for the
+# run record with no verdict of its own.
+.PHONY: report-reset-tree
+report-reset-tree: $(MS)/$(MEASURE_PARTITION).v
+	NETLIST=$(MS)/$(MEASURE_PARTITION).v SPEF=$(MS)/$(MEASURE_PARTITION).slow.spef \
+	    LIBS="$(call flat_libs,slow)" SDC=constraints/$(MEASURE_PARTITION).func.sdc LEVEL=$(MEASURE_PARTITION) \
+	    PORT=rst_n RESULT=$(M)/reset_tree.txt $(TIMING_RUN) scripts/reset_tree.tcl \
+	    $(call run_log,$(M)/reset_tree.log)
+	@cat $(M)/reset_tree.txt
+
 # The misses of the last run become rows of signoff/pending, and a measure
 # that is met loses its row.
 .PHONY: measure-pending
@@ -299,7 +319,9 @@ measure-negative: $(stage_views)
 	    && scripts/flat_timing_report $(N)/flat_timing.txt $(N)/flat_timing.tsv,flat_timing)
 	@$(call expect_miss,scripts/clock_latency $(N)/clock_latency.txt $(C)/clock_latency/late_leaf.tsv,clock_latency)
 	@$(call expect_miss,scripts/clock_skew $(N)/clock_skew.txt $(C)/clock_skew/wide_boundary.tsv,clock_skew)
-	@$(call expect_miss,scripts/trunk_report $(N)/trunk.txt $(foreach corner,slow typ fast,$(C)/trunk_arrivals/$(corner).tsv),trunk_arrivals)
+	@$(call expect_miss,scripts/flat_timing_report $(N)/flat_groups.txt $(C)/flat_timing/lost_group.tsv,flat_timing_groups)
+	@$(call expect_miss,scripts/trunk_report $(N)/trunk.txt --tables $(N)/trunk_tables.rst \
+	    $(foreach corner,slow typ fast,$(C)/trunk_arrivals/$(corner).tsv),trunk_arrivals)
 	@$(call expect_miss,TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(call sram_lef,$(SRAM_1P))" \
 	    DEF=$(C)/partition_utilization/sparse_core.def RESULT=$(N)/utilization.txt \
 	    TARGET_PCT=$(UTILIZATION_PCT) TOLERANCE_PCT=$(UTILIZATION_BAND) \
