@@ -280,6 +280,28 @@ measure:
 	test $$failed -eq 0
 
 # ---------------------------------------------------------------------------
+# Bench against wrong counters
+# ---------------------------------------------------------------------------
+
+# The underrun run drives the status counters past 65,535 and reads them
+# back. It must fail with a status unit whose counters stop at 16 bits and
+# with one whose STATUS words ignore a pending carry.
+BENCH_CASES = wide_counters carry_read
+
+.PHONY: test-bench-counters
+test-bench-counters:
+	$(call need_simulator,SIM_RUN)
+	@mkdir -p $(M)/bench_cases
+	@for name in $(BENCH_CASES); do \
+	    printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) \
+	        $(patsubst rtl/seq_status.sv,tests/cases/$$name/seq_status.sv,$($(MEASURE_TOP)_RTL)) \
+	        model/seq_model_pkg.sv tb/olesno_seq_tb.sv > $(M)/bench_cases/$$name.f; \
+	    if $(call SIM_RUN,olesno_seq_tb,$(M)/bench_cases/$$name.f,+test=underrun) > $(M)/bench_cases/$$name.log 2>&1; then \
+	        echo "the bench passed tests/cases/$$name"; exit 1; fi; \
+	    grep -c -i 'error' $(M)/bench_cases/$$name.log | sed "s/^/$$name: /; s/$$/ error lines, as planned/"; \
+	done
+
+# ---------------------------------------------------------------------------
 # Reset tree of the partition
 # ---------------------------------------------------------------------------
 

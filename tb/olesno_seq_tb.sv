@@ -35,7 +35,8 @@ module olesno_seq_tb;
     trace = $test$plusargs("trace");
     host_period_ns = 10.0;
     sync_period_ns = 20.0;
-    watchdog_ns = 400000.0;
+    // the underrun run takes its counters past 16 bits
+    watchdog_ns = (test_name == "underrun") ? 1200000.0 : 400000.0;
     rng_test = new(64'(seed) * 3 + 1);
     rng_response = new(64'(seed) * 5 + 2);
     rng_host = new(64'(seed) * 7 + 3);
@@ -104,6 +105,15 @@ module olesno_seq_tb;
   longint seq_edge = 0;
 
   always @(posedge clk_seq) seq_edge <= seq_edge + 1;
+
+  // Edges and time of the last rise, for reads aimed at a given edge.
+  longint seq_rises = 0;
+  real    seq_rise_ns = 0.0;
+
+  always @(posedge clk_seq) begin
+    seq_rises++;
+    seq_rise_ns = $realtime;
+  end
 
   // =========================================================================
   // Design
@@ -207,11 +217,13 @@ module olesno_seq_tb;
   int unsigned fail_to[4];
   int unsigned fail_period[4];
   bit          idle_match[4];
+  bit          match_words_full[4];
 
   // link and egress records
   logic [63:0] rx_queue[$];
   int unsigned rx_gap_per_mille;
   longint      rx_words_sent;
+  real         rx_taken_ns;
   longint      stall_cycles;
   bit          tx_ready_low;
   int unsigned tx_backpressure_per_mille;
@@ -302,6 +314,7 @@ module olesno_seq_tb;
       fail_to[k] = 0;
       fail_period[k] = 0;
       idle_match[k] = 1'b0;
+      match_words_full[k] = 1'b0;
       status_words[k] = 0;
       bank_words[k] = 0;
       done_words[k] = 0;
@@ -362,6 +375,7 @@ module olesno_seq_tb;
         $display("%0.3f ns: ingress %h", $realtime, host_rx_data);
       void'(rx_queue.pop_front());
       rx_words_sent++;
+      rx_taken_ns = $realtime;
     end
     if (host_rx_valid === 1'b1 && host_rx_ready !== 1'b1 && !host_in_reset && !seq_in_reset)
       stall_cycles++;
@@ -1116,7 +1130,15 @@ module olesno_seq_tb;
     logic [3:0]  group;
     longint      estimate;
 
+    // A match in every cycle keeps the MATCH queue full, and the words
+    // that find it full are not sent.
     count = model[k].committed_matches.size();
+    if (match_words_full[k]) begin
+      if (model[k].match_words.size() > count)
+        fail($sformatf("domain %0d sent %0d MATCH words, %0d responses matched", k,
+                       model[k].match_words.size(), count));
+      return;
+    end
     if (model[k].match_words.size() != count)
       fail($sformatf("domain %0d sent %0d MATCH words, %0d responses matched", k,
                      model[k].match_words.size(), count));
@@ -2132,6 +2154,237 @@ module olesno_seq_tb;
     run_received.push_back(model[0].received_fails.size());
     model[0].check_cut_runs(run_committed, run_received);
     final_checks(4'hB);
+
+    wide_counters();
+  endtask
+
+  // =========================================================================
+  // Counters past the low 16 bits
+  // =========================================================================
+
+  // clk_seq rises and phase at a later host edge
+  function automatic longint rises_before(real rx_ns);
+    return seq_rises + longint'($floor((rx_ns - seq_rise_ns) / seq_period_ns));
+  endfunction
+
+  function automatic real seq_phase(real rx_ns);
+    return rx_ns - seq_rise_ns - $floor((rx_ns - seq_rise_ns) / seq_period_ns) * seq_period_ns;
+  endfunction
+
+  function automatic real phase_distance(real first, real second);
+    real distance;
+    distance = (first > second) ? first - second : second - first;
+    return (distance > seq_period_ns / 2.0) ? seq_period_ns - distance : distance;
+  endfunction
+
+  // STATUS read whose request is taken at the next host edge but one
+  task automatic counter_read(int k, int number, output logic [31:0] value, output longint rises,
+                              output real phase, output bit on_time);
+    real rx_ns;
+    @(posedge clk_host);
+    rx_ns = $realtime + host_period_ns;
+    rises = rises_before(rx_ns);
+    phase = seq_phase(rx_ns);
+    read_status(4'(1 << k));
+    value = status_value[k][number];
+    on_time = rx_taken_ns > rx_ns - 0.01 && rx_ns + 0.01 > rx_taken_ns;
+  endtask
+
+  // A 32-bit count must also read right at the edge at which it passes
+  // 65,535, where a counter built of two 16-bit halves can be caught between
+  // them. Reads at several phases of clk_host against clk_seq give the delay
+  // from a request to the read, and the last read is aimed at that edge.
+  // Every read must show at least the count of the one before.
+  task automatic read_at_carry(int k, int number, string name, output bit aimed);
+    logic [31:0] value;
+    logic [31:0] previous;
+    longint      rises;
+    real         phase;
+    bit          on_time;
+    real         calibration_phase[$];
+    longint      calibration_delay[$];
+    real         host_rise_ns;
+    longint      chosen;
+    real         chosen_margin;
+
+    aimed = 1'b0;
+    counter_read(k, number, value, rises, phase, on_time);
+    if (value > 62000) begin
+      fail($sformatf("bench: domain %0d %s counter is already %0d before its aimed read", k, name, value));
+      return;
+    end
+    wait_seq(int'(62300 - value));
+
+    // The phase of clk_host against clk_seq drifts by about 0.07 ns every
+    // three host cycles, so 3,000 cycles of reads see every phase.
+    previous = 0;
+    for (int index = 0; index < 100 && previous < 65536 - 400; index++) begin
+      counter_read(k, number, value, rises, phase, on_time);
+      if (value < previous)
+        fail($sformatf("domain %0d %s counter read %0d after %0d", k, name, value, previous));
+      previous = value;
+      if (on_time) begin
+        calibration_phase.push_back(phase);
+        calibration_delay.push_back(longint'(value) - rises);
+      end
+      repeat (1 + index % 3) @(posedge clk_host);
+    end
+    if (calibration_phase.size() < 40) begin
+      fail($sformatf("bench: only %0d STATUS requests of domain %0d were taken on time",
+                     calibration_phase.size(), k));
+      return;
+    end
+
+    // The delay at a phase is that of the nearest calibration read, and the
+    // edge chosen lies farthest from a read with the other delay.
+    @(posedge clk_host);
+    host_rise_ns = $realtime;
+    chosen = -1;
+    chosen_margin = -1.0;
+    for (longint step = 2; step < 2000; step++) begin
+      real    rx_ns;
+      longint delay;
+      real    nearest;
+      real    margin;
+      rx_ns = host_rise_ns + real'(step) * host_period_ns;
+      phase = seq_phase(rx_ns);
+      nearest = seq_period_ns;
+      delay = calibration_delay[0];
+      foreach (calibration_phase[index])
+        if (phase_distance(phase, calibration_phase[index]) < nearest) begin
+          nearest = phase_distance(phase, calibration_phase[index]);
+          delay = calibration_delay[index];
+        end
+      margin = seq_period_ns;
+      foreach (calibration_phase[index])
+        if (calibration_delay[index] != delay && phase_distance(phase, calibration_phase[index]) < margin)
+          margin = phase_distance(phase, calibration_phase[index]);
+      if (rises_before(rx_ns) + delay == 65536 && margin > chosen_margin) begin
+        chosen = step;
+        chosen_margin = margin;
+      end
+      if (rises_before(rx_ns) + delay > 65536)
+        break;
+    end
+    if (chosen < 0) begin
+      $display("domain %0d: no host edge reaches the carry of its %s counter", k, name);
+      return;
+    end
+
+    // aimed read
+    while ($realtime + 2.0 * host_period_ns < host_rise_ns + real'(chosen) * host_period_ns - 0.01)
+      @(posedge clk_host);
+    counter_read(k, number, value, rises, phase, on_time);
+    aimed = on_time;
+    $display("domain %0d: read aimed at the carry of its %s counter gives %0d", k, name, value);
+    if (value < previous)
+      fail($sformatf("domain %0d %s counter read %0d after %0d, with its carry pending", k, name, value, previous));
+  endtask
+
+  // Domain 1 loses records behind a stopped link, domain 2 drops fill words
+  // into a full bank and waits on an empty one, and domains 3 and 0 match
+  // every response, each until its counter has passed 65,535. All of them
+  // run side by side.
+  task automatic wide_counters();
+    logic [63:0] code[$];
+    bit          aimed;
+    int          aimed_reads;
+    int unsigned compared_words;
+    int unsigned passes;
+    logic [63:0] fmt_code;
+    logic [31:0] expected;
+    logic [31:0] care;
+
+    // enough failing vectors in domain 1 to lose 65,536 records
+    compared_words = 0;
+    for (int address = 0; address < 256; address++) begin
+      pin_decode(model[1].content(0, bank_generation[1][0], address), model[1].pin_enable, fmt_code, expected, care);
+      if ((care & ~model[1].cmp_mask) != 0)
+        compared_words++;
+    end
+    passes = (65536 + 1024) / compared_words + 1;
+    set_register(1, REG_ROUND_TRIP, 40'd4);
+    fail_per_mille[1] = 0;
+    fail_from[1] = 0;
+    fail_to[1] = 32'hFFFF_FFFF;
+    code.delete();
+    code.push_back(ins_play(0, 0, 0, 0, 255, passes, 1));
+    code.push_back(ins_stop());
+    write_code(0, 8'h40, code);
+    set_top(TOP_START_PC + 1, 40'h40);
+
+    // domain 2 plays a short segment, then waits for bank 1
+    queue_vload(2, 0, 0, 256, 0);
+    code.delete();
+    code.push_back(ins_play(0, 0, 0, 0, 15, 1, 0));
+    code.push_back(ins_play(0, 0, 1, 0, 255, 1, 0));
+    code.push_back(ins_stop());
+    write_code(0, 8'h48, code);
+    set_top(TOP_START_PC + 2, 40'h48);
+
+    // every response of domains 3 and 0 matches
+    fail_from[0] = 0;
+    fail_to[0] = 0;
+    fail_per_mille[3] = 0;
+    code.delete();
+    code.push_back(ins_play(0, 0, 0, 0, 255, 257, 0));
+    code.push_back(ins_stop());
+    write_code(0, 8'h50, code);
+    for (int k = 0; k < 4; k += 3) begin
+      set_register(k, REG_MATCH_MASK, 40'h0);
+      set_register(k, REG_MATCH_ENABLE, 40'h1);
+      set_top(TOP_START_PC + k, 40'h50);
+      match_words_full[k] = 1'b1;
+    end
+    wait_host_idle();
+
+    // Domains 2, 3 and 0 start about 200 us into the drops, some 5,500
+    // cycles apart, so that each counter carries after the link is free
+    // again and the reads aimed at one are done before the next.
+    tx_ready_low = 1'b1;
+    run_domains(4'h2);
+    run_domains(4'hD, 0, 64, 1'b0);
+    for (int packet = 0; packet < 257; packet++) begin
+      if (packet == 80)
+        send_command(4'h4, CMD_RUN);
+      if (packet == 96)
+        send_command(4'h8, CMD_RUN);
+      if (packet == 112)
+        send_command(4'h1, CMD_RUN);
+      queue_vload(2, 0, 0, 256, 0);
+    end
+    wait_finished(4'h2, 120000);
+    wait_host_idle(120000);
+    tx_ready_low = 1'b0;
+
+    // One aimed read is enough, but a host edge reaches the carry at only
+    // about three phases in four.
+    aimed_reads = 0;
+    read_at_carry(2, CNT_UNDERRUNS, "underrun", aimed);
+    aimed_reads += aimed;
+    read_at_carry(3, CNT_MATCHES, "match", aimed);
+    aimed_reads += aimed;
+    read_at_carry(0, CNT_MATCHES, "match", aimed);
+    aimed_reads += aimed;
+    if (aimed_reads == 0)
+      fail("bench: no STATUS read was aimed at the carry of a counter");
+
+    queue_vload(2, 1, 0, 256, 0);
+    wait_finished(4'hF, 20000);
+    for (int k = 0; k < 4; k++)
+      wait_done(4'(1 << k), expected_done[k]);
+    final_checks(4'hF, 1'b1);
+
+    if (status_value[1][CNT_LOST] < 65536)
+      fail($sformatf("domain 1 lost only %0d records, so its counter never carried", status_value[1][CNT_LOST]));
+    if (status_value[2][CNT_DROPPED] < 65536)
+      fail($sformatf("domain 2 dropped only %0d words, so its counter never carried", status_value[2][CNT_DROPPED]));
+    if (status_value[2][CNT_UNDERRUNS] < 65536)
+      fail($sformatf("domain 2 counted only %0d underruns, so its counter never carried", status_value[2][CNT_UNDERRUNS]));
+    for (int k = 0; k < 4; k += 3)
+      if (status_value[k][CNT_MATCHES] < 65536)
+        fail($sformatf("domain %0d counted only %0d matches, so its counter never carried", k,
+                       status_value[k][CNT_MATCHES]));
   endtask
 
   // =========================================================================
