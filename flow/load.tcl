@@ -73,6 +73,25 @@ if {$built} {
     set_propagated_clock [all_clocks]
 }
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# The platform's settings give every via 2 ohm a cut, where the technology
+# LEF and sign-off's extraction give 20 from Via1 to Via4. The router's
+# extraction then read a median net at a fifth of sign-off's resistance,
+# and one top path 0.7 ns faster (run r16), so the LEF's figures stand.
+set lef_file [open $::env(TECH_LEF)]
+set layer_name ""
+set cut 0
+while {[gets $lef_file line] >= 0} {
+    if {[regexp {^LAYER\s+(\S+)} $line match layer_name]} {
+        set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+        set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line match ohms]} {
+        [[ord::get_db_tech] findLayer $layer_name] setResistance $ohms
+        set_layer_rc -via $layer_name -resistance [expr {$ohms / 1000.0}]
+    }
+}
+close $lef_file
 set_dont_use $::env(DONT_USE)
 
 set block [ord::get_db_block]
