@@ -8,6 +8,7 @@ include scripts/measure.mk
 include scripts/sizes.mk
 include tools/reports.mk
 include flow/handoff.mk
+include scripts/antenna.mk
 
 .PHONY: ci
 ci:
