@@ -466,10 +466,15 @@ gate point k      892, 1,882, 2,872, 3,862     regional gate k, top leaves, the
 
 Each pair split is 990 um from the middle split and feeds two arms of
 495 um, so each path from the middle split to a gate is 1,485 um long. The
-paths have the same number of repeaters, at about every 400 um, and the same
-load, which balances the four trunk arrivals by construction. Horizontal
-runs use Metal5 and vertical runs TopMetal1, both at double width and double
-spacing.
+paths have the same number of repeaters and the same load, which balances
+the four trunk arrivals by construction. Every trunk cell is an
+sg13g2_buf_16. A buffer takes about 0.13 ns at the slow corner whatever the
+wire it drives, while a run of 1,000 um at double width adds under
+0.05 ns, so repeaters stand about every 1,000 um and each path from the
+port to a gate holds six buffers (root, two on the spine, middle split,
+pair split and gate point). The trunk runs on the clock layers of the top
+at double width and double spacing. The Olesno-SEQ Trunk Plan gives the
+trunk as built, with the layers, repeaters and measured arrivals.
 
 The clk_seq registers of the top are fed ungated from the middle split and
 from the four gate points, so the sync controller keeps its clock while
@@ -604,6 +609,12 @@ partition tree, pin to its latest leaf            at most 1.9
 total to the latest partition leaf                about 3.6
 ================================================= =============
 
+In run r17 the trunk reached the gates at 1.35 to 1.39 ns and the
+partitions' clock pins at 1.65 to 1.70 ns, with the 5% derate (Olesno-SEQ
+Trunk Plan). The formatter output registers saw their clock at 2.85 ns at
+the latest without the derate, and the latest register of the design at
+3.160 ns.
+
 This is well inside the limit of 5.9 ns. An allowance of 2.0 ns for the
 partition tree, about 3.7 ns in all, would break the skew limit. The arrival
 cap on the formatter output registers (section 5.7) and the skew limit of
@@ -672,8 +683,12 @@ register's setup, about 0.3 ns. A port register may also see its clock up to
 0.3 ns off the mean. The smallest inside share, 2.792 ns, therefore leaves
 about 1.9 ns over what a port needs. rst_n is the exception, because it is
 timed as recovery at every register that it resets. Its inside share carries
-the reset buffer tree of the partition, about 1.5 to 2.0 ns at the slow
-corner, and leaves 0.3 to 0.8 ns (plan estimate).
+the reset buffer tree of the partition, which reaches 5,090 reset pins.
+The tree is built by the clock tree builder right after placement, with
+clusters of 8 and the port buffer at the pin, and repair does not change
+it. At the slow corner it delivers rst_n 1.95 to 2.31 ns after the pin, and
+recovery keeps 0.272 ns (run r17). A chain of buffers built by repair had
+left it at 0.001 ns (run r15).
 
 The minimum of 0.3 ns on inputs covers a port register that is clocked up to
 0.3 ns after the mean. A top tap clocked at a leaf balanced to the partition
@@ -714,7 +729,21 @@ formatter ports:
 - The q_k copy for fmtk_valid is placed in the strip above its partition,
   on the ungated strip branch, with the same arrival cap.
 
-Whether the layout meets them is open until the clock tree is built.
+The layout meets both. The flat timing measure of run r17 gives the latest
+clk_seq arrival at the formatter output registers as 2.849 ns at the slow
+corner (2.991 ns with the derates, in u_domain1) against the cap of
+3.0 ns, and the formatter outputs keep 0.497 ns of setup slack flat. With
+the trunk of run r15, whose 12 repeaters reached the gates at 1.86 ns, the
+latest arrival was 3.519 ns and the cap was missed by 0.52 ns, yet the
+formatter outputs met timing. The reason is that the constraints, as
+sign-off reads them, count the chip's 2.6 ns output delay from the mean
+clk_seq arrival at the top's port registers (2.708 ns at the slow corner
+in run r17), not from the edge at the clk_seq port as this section
+assumes. The chip must therefore clock the registers that capture the
+formatter outputs at about that mean arrival, as the Olesno-SEQ
+Integration Notes, section 4, state. The cap of 3.0 ns is kept as a layout
+requirement, because it holds the outputs within the budget of this
+section also for a chip that clocks its capture registers from the pad.
 
 5.8 Compare data at the fast corner
 -----------------------------------
