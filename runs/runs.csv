@@ -22,3 +22,7 @@ r14_utilization,seq_domain,signoff,0.001,0.000,0.108,31,0,480401,21360,7bf88c3
 r14_utilization,olesno_seq,signoff,0.542,0.000,0.087,0,0,681979,34325,7bf88c3
 r15_clean_signoff,seq_domain,signoff,0.001,0.000,0.108,31,0,480401,21360,9e35e0e
 r15_clean_signoff,olesno_seq,signoff,0.542,0.000,0.087,0,0,681979,34325,9e35e0e
+r16_reset_trunk_vias,seq_domain,signoff_groups,0.191,0.000,0.108,28,n/a,473424,20655,81e1868
+r16_reset_trunk_vias,olesno_seq,signoff_groups,0.188,0.000,0.079,0,n/a,694345,34802,81e1868
+r17_release,seq_domain,signoff,0.191,0.000,0.108,28,0,473424,20655,81e1868
+r17_release,olesno_seq,signoff,0.188,0.000,0.079,0,0,694345,34802,81e1868
