@@ -104,25 +104,27 @@ fmt_valid low and counts an underrun (Interface Datasheet, section 13).
 The planned sizes are given in the following table. A cell count is the
 number of standard cells in the placed database, buffers included, without
 fill, decap and tie cells. The run records count tie cells as well, so
-their figure for run r15 is given beside the count of this definition. The
+their figure for run r17 is given beside the count of this definition. The
 synthesized count is that of the level's own synthesis of the frozen RTL,
 without macros and tie cells.
 
 =========== ====== ========= =========== ========= =========== ============
-Level       Copies Hand-off  Synthesized Corrected Placed      Placed (r15)
-                   estimate              plan      (r15)       with tie
+Level       Copies Hand-off  Synthesized Corrected Placed      Placed (r17)
+                   estimate              plan      (r17)       with tie
                                                                cells
 =========== ====== ========= =========== ========= =========== ============
-seq_domain  4      15,000    15,339      20,700    20,690      21,360
-olesno_seq  1      11,000    25,772      33,900    33,909      34,325
-Total              71,000    87,128      116,700   116,669     119,765
+seq_domain  4      15,000    15,339      20,000    19,985      20,655
+olesno_seq  1      11,000    25,760      34,400    34,388      34,802
+Total              71,000    87,116      114,400   114,328     117,422
 =========== ====== ========= =========== ========= =========== ============
 
 The corrected plan is the synthesized count of the frozen RTL with the
-additions of the layout, tie cells left out, at the rates of run r15 (35%
-on the partition and 32% on the top), rounded to the nearest hundred. It
+additions of the layout, tie cells left out, at the rates of run r17 (30%
+on the partition and 33% on the top), rounded to the nearest hundred. It
 replaces the hand-off sheet's estimate of about 71,000 cells, which the
-design exceeds by 64% (69% with tie cells).
+design exceeds by 61% (65% with tie cells). Run r15, before the reset tree
+of the partition was built on purpose, placed 116,669 cells (119,765 with
+tie cells).
 
 The SRAMs of each level are given in the following table.
 
@@ -141,10 +143,10 @@ The partition synthesizes at its estimate, 2% over 15,000, and exceeds it
 as placed through the layout's additions alone. The top synthesizes to 2.3
 times its estimate. The hand-off sheet's 11,000 cells cover the ingress FIFO
 and decoder, the sync controller, the two tables and vector distribution,
-which take 12,128 cells with the units kept apart (10% over). The egress link, the status
+which take 12,112 cells with the units kept apart (10% over). The egress link, the status
 counters, the egress word queues and the sync port, which the Olesno-SEQ
-Interface Datasheet adds, take another 13,368 cells, and the regional gates,
-reset synchronizers and port buffers 406 (section 2.2).
+Interface Datasheet adds, take another 13,372 cells, and the regional gates,
+reset synchronizers and port buffers 417 (section 2.2).
 
 2.1 Units
 ---------
@@ -161,8 +163,8 @@ counted in the unit that holds it, and a row with [k] adds up the copies of
 a generate loop.
 
 The tables of sections 2.1 and 2.3 are made by ``make unit-sizes``
-(generator scripts/unit_sizes), here at commit 76cb852, whose RTL is that of
-the freeze, and on the final databases built from the inputs of run r15.
+(generator scripts/unit_sizes), here at commit 81e1868, whose RTL is that of
+the freeze, and on the final databases of run r17.
 
 The units of the partition are given in the following table.
 
@@ -186,22 +188,22 @@ The units of the top are given in the following table.
 ====================================== ================== ====== ====== =========
 Unit                                   Module             Copies Cells  Registers
 ====================================== ================== ====== ====== =========
-u_host_egress.u_fifo                   seq_async_fifo          1  5,532     1,360
-u_host_ingress.u_fifo                  seq_async_fifo          1  5,098     1,370
-u_status                               seq_status              1  3,628       712
-u_vector_dist.g_port[k].u_port         seq_partition_port      4  2,065       828
-u_sync_ctrl.g_sequencer[k].u_sequencer seq_sequencer           4  1,732       324
-u_sync_ctrl                            seq_sync_ctrl           1  1,364       405
-u_vector_dist                          seq_vector_dist         1  1,078       280
-u_egress_mux                           seq_egress_mux          1  1,030       127
-u_sync_port                            seq_sync_port           1    854       289
-u_egress_mux.u_match_queue             seq_event_queue         1    580       171
-u_host_ingress                         seq_host_ingress        1    543       178
-u_egress_mux.u_halted_queue            seq_event_queue         1    525       155
-u_sync_port.u_tx_fifo                  seq_async_fifo          1    463       156
-u_sync_port.u_rx_fifo                  seq_async_fifo          1    458       156
-(olesno_seq own)                       olesno_seq              1    390         0
-u_host_egress                          seq_host_egress         1    160        14
+u_host_egress.u_fifo                   seq_async_fifo          1  5,519     1,360
+u_host_ingress.u_fifo                  seq_async_fifo          1  5,084     1,370
+u_status                               seq_status              1  3,641       712
+u_vector_dist.g_port[k].u_port         seq_partition_port      4  2,059       828
+u_sync_ctrl.g_sequencer[k].u_sequencer seq_sequencer           4  1,720       324
+u_sync_ctrl                            seq_sync_ctrl           1  1,363       405
+u_vector_dist                          seq_vector_dist         1  1,098       280
+u_egress_mux                           seq_egress_mux          1  1,028       127
+u_sync_port                            seq_sync_port           1    852       289
+u_egress_mux.u_match_queue             seq_event_queue         1    579       171
+u_host_ingress                         seq_host_ingress        1    540       178
+u_egress_mux.u_halted_queue            seq_event_queue         1    524       155
+u_sync_port.u_rx_fifo                  seq_async_fifo          1    465       156
+u_sync_port.u_tx_fifo                  seq_async_fifo          1    459       156
+(olesno_seq own)                       olesno_seq              1    401         0
+u_host_egress                          seq_host_egress         1    167        14
 u_egress_mux.u_token_queue             seq_event_queue         1    138        39
 u_sub_table                            seq_table               1     84        52
 u_branch_table                         seq_table               1     84        52
@@ -212,8 +214,8 @@ u_reset_stage                          seq_reset_stage         1      2         
 u_reset_sync                           seq_reset_sync          1      2         2
 u_reset_host                           seq_reset_sync          1      2         2
 u_reset_seq                            seq_reset_sync          1      2         2
-olesno_seq, units kept                                           25,902     6,759
-olesno_seq, own synthesis                                        25,772     6,759
+olesno_seq, units kept                                           25,901     6,759
+olesno_seq, own synthesis                                        25,760     6,759
 ====================================== ================== ====== ====== =========
 
 2.2 Groups against the estimates
@@ -243,39 +245,39 @@ Period generator             3,145  680       16 x 40 + 40, 680       as planned
 Domain control, pin decode,  2,997  1,022     part of 15,000          at the estimate
 vector queue, rollback,
 partition's own
-Top, all units               25,902 6,759     11,000 (hand-off        see the rows below
+Top, all units               25,901 6,759     11,000 (hand-off        see the rows below
                                               sheet)
-Host ingress (u_host_ingress 5,721  1,628     part of 11,000 (ingress 16 words of 65 bits in flip-flops
+Host ingress (u_host_ingress 5,704  1,628     part of 11,000 (ingress 16 words of 65 bits in flip-flops
 with its FIFO,                                FIFO and decoder)       (1,040 registers), a read pipeline of
 u_request_stage)                                                      three stages and an output register
                                                                       (260 registers), and a 16-way
                                                                       selection of 65 bits
-Host egress (u_host_egress   5,692  1,374     none, not in the        16 words of 64 bits in flip-flops
+Host egress (u_host_egress   5,686  1,374     none, not in the        16 words of 64 bits in flip-flops
 with its FIFO)                                hand-off sheet          (1,024 registers) with the same read
                                                                       pipeline, and the read port that
                                                                       counts flushed fail records
-Status counters (u_status)   3,628  712       none, not in the        20 saturating counters of 32 bits
+Status counters (u_status)   3,641  712       none, not in the        20 saturating counters of 32 bits
                                               hand-off sheet; 640     (Interface Datasheet, section 6),
                                               registers by the        each with its increment and split
                                               Interface Datasheet     carry, and a 32-bit selection of 20
                                                                       for the STATUS word
-Vector distribution with the 3,143  1,108     part of 11,000 (vector  a tap on each partition input and a
+Vector distribution with the 3,157  1,108     part of 11,000 (vector  a tap on each partition input and a
 taps and captures                             distribution); 672      capture on each output (Interface
 (u_vector_dist, its four                      registers by the        Datasheet, section 11), four times
 u_port)                                       partition ports         127 input and 41 output bits, and the
                                                                       fail collection with its 32-bit
                                                                       vector number
-Sync controller and          3,096  729       part of 11,000          a sequencer of about 430 cells for
+Sync controller and          3,083  729       part of 11,000          a sequencer of about 430 cells for
 sequencers (u_sync_ctrl)                                              each domain (Interface Datasheet,
                                                                       section 12)
-Egress words (u_egress_mux   2,273  492       none, not in the        three 4-entry word queues (Interface
+Egress words (u_egress_mux   2,269  492       none, not in the        three 4-entry word queues (Interface
 with its three queues)                        hand-off sheet          Datasheet, section 16)
-Sync port (u_sync_port with  1,775  601       none, not in the        two 8-entry token FIFOs, the 32-bit
+Sync port (u_sync_port with  1,776  601       none, not in the        two 8-entry token FIFOs, the 32-bit
 its token FIFOs)                              hand-off sheet          time base and its Gray crossing
                                                                       (section 3)
 Tables (u_branch_table,      168    104       part of 11,000          SRAM wrappers only
 u_sub_table)
-Trunk gates, formatter       406    11        none                    four gates, and the top's port
+Trunk gates, formatter       417    11        none                    four gates, and the top's port
 qualify, resets, top's own                                            buffers
 ============================ ====== ========= ======================= ====================================
 
@@ -308,40 +310,39 @@ and adds no cell. A cell counts as added when its name is not in the
 synthesized netlist. Clock tree cells drive a clock net, hold delay cells
 are those of sg13g2_dlygate*, and the other buffers and inverters come from
 timing and electrical repair, the port and scan buffers and the reset tree.
-The table counts the final databases of the layout of run r15, rebuilt from
-the same inputs with the same totals.
+The table counts the final databases of run r17.
 
 ===================================== ========== ==========
 Cells of the layout                   seq_domain olesno_seq
 ===================================== ========== ==========
-cells of the synthesized netlist          14,549     24,880
-clock tree buffers and inverters             792      1,240
-hold delay cells                             504        284
-other buffers and inverters                4,703      6,287
-other logic cells                             65         86
-antenna diodes                                77      1,132
-tie cells                                    670        416
-placed cells, fill and decap excluded     21,360     34,325
+cells of the synthesized netlist          14,564     25,003
+clock tree buffers and inverters             936      1,130
+hold delay cells                             471        386
+other buffers and inverters                3,946      6,691
+other logic cells                              0         46
+antenna diodes                                68      1,132
+tie cells                                    670        414
+placed cells, fill and decap excluded     20,655     34,802
 registers placed                           5,090      6,759
-synthesized cells not in the layout          796        898
+synthesized cells not in the layout          781        763
 ===================================== ========== ==========
 
 The following table sets the additions over the design against the cells
 still to come after placement that section 2.4 planned.
 
 ============================================== ======== ========
-Cells after placement                          Plan     Run r15
+Cells after placement                          Plan     Run r17
 ============================================== ======== ========
-clk_seq trees of the four partitions           2,600    3,168
-hold cells of the four partitions              810      2,016
-trees of the top, trunk included               480      1,240
-hold cells of the top                          790      284
-other buffers and inverters, partitions        none     18,812
-other buffers and inverters, top               none     6,287
-other logic cells                              none     346
-antenna diodes and tie cells                   none     4,536
-Added in all                                   4,680    36,689
-Synthesized cells removed by repair            none     4,082
+clk_seq trees of the four partitions           2,600    3,744
+hold cells of the four partitions              810      1,884
+trees of the top, trunk included               480      1,130
+hold cells of the top                          790      386
+other buffers and inverters, partitions        none     15,784
+other buffers and inverters, top               none     6,691
+other logic cells                              none     46
+antenna diodes and tie cells                   none     4,498
+Added in all                                   4,680    34,163
+Synthesized cells removed by repair            none     3,887
 ============================================== ======== ========
 
 Repair buffers, not the trees, make most of the difference. The top's hold
