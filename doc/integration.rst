@@ -21,8 +21,8 @@ The block was built and signed off in orientation R0 only. The rules below
 are those of the constraints, the sign-off configurations and the layout
 settings. Every figure measured on a layout stands once, with the run that
 made it, in section 10, or for the pin positions in the pin table of
-section 2. The latest sign-off is run r15, and a later sign-off replaces
-its figures there.
+section 2. The figures are those of run r17, the release run of
+release 1.0.
 
 2 Outline and pins
 ==================
@@ -36,7 +36,7 @@ long and 0.20 um wide. Each signal port drives, or is driven by, exactly one
 buffer or delay cell inside the block.
 
 The pins are given in the following table, with the span of their
-positions along the edge in run r15's layout. The pin placer sets the
+positions along the edge in run r17's layout. The pin placer sets the
 positions from the floorplan, so a rebuild can move them within their
 edge, and the LEF of the hand-off is the reference.
 
@@ -44,26 +44,26 @@ edge, and the LEF of the hand-off is the reference.
 Port             Dir   Width Clock    Edge   Layer     Position (um)
 ================ ===== ===== ======== ====== ========= ========================
 clk_seq          in    1     ..       left   Metal3    y = 11.34
-clk_host         in    1     ..       left   Metal3    y = 215.46
-clk_sync         in    1     ..       left   Metal3    y = 220.50
-rst_seq_n        in    1     async    left   Metal3    y = 121.38
-rst_host_n       in    1     async    left   Metal3    y = 134.82
-rst_sync_n       in    1     async    left   Metal3    y = 146.58
-host_rx_data     in    64    clk_host left   Metal3    y = 23.10 to 388.50
-host_rx_valid    in    1     clk_host left   Metal3    y = 193.62
-host_rx_ready    out   1     clk_host left   Metal3    y = 194.46
-host_tx_data     out   64    clk_host left   Metal3    y = 85.26 to 336.42
-host_tx_valid    out   1     clk_host left   Metal3    y = 261.66
-host_tx_ready    in    1     clk_host left   Metal3    y = 262.50
-sync_rx_token    in    8     clk_sync left   Metal3    y = 229.74 to 249.90
-sync_rx_valid    in    1     clk_sync left   Metal3    y = 213.78
-sync_tx_token    out   8     clk_sync left   Metal3    y = 180.18 to 240.66
-sync_tx_valid    out   1     clk_sync left   Metal3    y = 156.66
-fmt0_*           both  101   clk_seq  top    Metal2    x = 342.24 to 956.64
-fmt1_*           both  101   clk_seq  top    Metal2    x = 1,328.16 to 1,961.76
-fmt2_*           both  101   clk_seq  top    Metal2    x = 2,085.60 to 2,650.08
-fmt3_*           both  101   clk_seq  top    Metal2    x = 2,979.36 to 3,636.96
-scan_en          in    1     ..       bottom Metal2    x = 1,419.36
+clk_host         in    1     ..       left   Metal3    y = 208.74
+clk_sync         in    1     ..       left   Metal3    y = 244.86
+rst_seq_n        in    1     async    left   Metal3    y = 219.66
+rst_host_n       in    1     async    left   Metal3    y = 210.42
+rst_sync_n       in    1     async    left   Metal3    y = 147.42
+host_rx_data     in    64    clk_host left   Metal3    y = 28.98 to 384.30
+host_rx_valid    in    1     clk_host left   Metal3    y = 269.22
+host_rx_ready    out   1     clk_host left   Metal3    y = 266.70
+host_tx_data     out   64    clk_host left   Metal3    y = 122.22 to 332.22
+host_tx_valid    out   1     clk_host left   Metal3    y = 127.26
+host_tx_ready    in    1     clk_host left   Metal3    y = 126.42
+sync_rx_token    in    8     clk_sync left   Metal3    y = 288.54 to 362.46
+sync_rx_valid    in    1     clk_sync left   Metal3    y = 281.82
+sync_tx_token    out   8     clk_sync left   Metal3    y = 189.42 to 224.70
+sync_tx_valid    out   1     clk_sync left   Metal3    y = 169.26
+fmt0_*           both  101   clk_seq  top    Metal2    x = 342.24 to 975.84
+fmt1_*           both  101   clk_seq  top    Metal2    x = 1,328.16 to 1,664.16
+fmt2_*           both  101   clk_seq  top    Metal2    x = 2,311.20 to 2,650.08
+fmt3_*           both  101   clk_seq  top    Metal2    x = 3,274.08 to 3,636.96
+scan_en          in    1     ..       bottom Metal2    x = 1,414.56
 scan_in          in    20    ..       bottom Metal2    x = 2.40 to 3,932.64
 scan_out         out   20    ..       bottom Metal2    x = 344.16 to 3,552.48
 VDD, VSS         inout ..    ..       inside TopMetal2 stripes, section 7
@@ -221,7 +221,7 @@ To shift, the chip sets scan_en to 1 and runs every clock port at 25 MHz
 (40 ns). scan_en opens every regional gate through its test enable, holds
 the synchronized resets inactive and makes every flip-flop take its scan
 input. Each chain of both levels was simulated shifting a pattern through
-unchanged (the scan shift measure of run r15). A capture mode is not
+unchanged (the scan shift measure of run r17). A capture mode is not
 constrained, and no test patterns have been generated. scan_en must be 0
 in functional use.
 
@@ -232,7 +232,7 @@ The block has one supply, VDD, and one ground, VSS, at 1.2 V nominal
 (1.08 V at the slow corner and 1.32 V at the fast corner). Both are pins on
 TopMetal2, which carries power alone. Each is a set of horizontal stripes
 4.0 um wide, one of each net every 60 um, running across the core from
-x = 20.16 um to x = 3,935.04 um (33 VDD and 34 VSS stripes in run r15's
+x = 20.16 um to x = 3,935.04 um (33 VDD and 34 VSS stripes in run r17's
 layout). The chip's grid lands on these stripes from above, along their
 length.
 
@@ -258,7 +258,7 @@ left and right and 3.78 um at the bottom and top, and that margin holds
 only the pins and the wires to them.
 
 Inside the block, antennas are repaired with a ratio margin of 10%, and
-sign-off's antenna check passed on both levels in run r15. The LEF carries
+sign-off's antenna check passed on both levels in run r17. The LEF carries
 no antenna areas, so the chip's antenna check sees neither the gate behind
 an input pin nor the wire inside the block behind an output pin, and can
 pass a net that breaks the rule in the GDS. The chip therefore puts an
@@ -302,37 +302,39 @@ judged.
 10 Measured figures
 ===================
 
-The figures measured on the layout are given in the following table. The
-mean arrivals and the chain lengths were taken from run r15's layout,
-rebuilt from the same inputs, the arrivals with the router's extraction
-rather than the sign-off's.
+The figures measured on the layout are given in the following table. All
+come from run r17, the clean build and sign-off of commit 81e1868
+(release 1.0). The mean arrivals are those of the sign-off command, and
+the chain lengths those of the scan stitching step.
 
 ================================================== ====================== ================
 Figure                                             Value                  Run
 ================================================== ====================== ================
-outline                                            3,955.20 x 1,988.28 um r15
-placed cells, top's own, fill and decap excluded   34,325                 r15
-placed cells, each partition                       21,360                 r15
-setup slack, both modes, slow corner               +0.542 ns              r15
-hold slack, fast corner                            +0.087 ns              r15
-clk_seq insertion, pin to latest register, slow    3.934 ns (limit 5.9)   r15 measures
-mean clk_seq arrival at the top's registers        3.312 / 1.362 ns       r15 layout
+outline                                            3,955.20 x 1,988.28 um r17
+placed cells, top's own, fill and decap excluded   34,802                 r17
+placed cells, each partition                       20,655                 r17
+setup slack, both modes, slow corner               +0.188 ns              r17
+hold slack, fast corner                            +0.079 ns              r17
+clk_seq insertion, pin to latest register, slow    3.160 ns (limit 5.9)   r17 measures
+mean clk_seq arrival at the top's registers        2.708 / 1.213 ns       r17
 (slow / fast)
-mean clk_host arrival at the top's registers       1.121 / 0.435 ns       r15 layout
+mean clk_host arrival at the top's registers       0.989 / 0.425 ns       r17
 (slow / fast)
-mean clk_sync arrival at the top's registers       1.149 / 0.462 ns       r15 layout
+mean clk_sync arrival at the top's registers       1.369 / 0.564 ns       r17
 (slow / fast)
-clock skew within the top                          0.571 ns (limit 0.6)   r15
-port register skew                                 0.493 ns (limit 0.5)   r15
-trunk arrival spread at the four gates,            0.020 / 0.014 / 0.010  r15 measures
+latest clk_seq arrival at the formatter output     2.849 ns (cap 3.0)     r17 measures
+registers, slow, without the derate
+clock skew within the top                          0.371 ns (limit 0.6)   r17
+port register skew                                 0.286 ns (limit 0.5)   r17
+trunk arrival spread at the four gates,            0.034 / 0.029 / 0.023  r17 measures
 slow / typical / fast                              ns (limit 0.25)
-power of the workload run, typical corner,         239.4 mW               r15
+power of the workload run, typical corner,         244.5 mW               r17
 partitions included
-static IR drop, top / partition                    0.19% / 0.12%          r15
+static IR drop, top / partition, worst rail        0.18% / 0.14%          r17
                                                    (limits 1.0% / 2.0%)
-scan chain lengths, chains 16 / 17 / 18 / 19       2,503 / 2,503 / 1,449  r15 layout
+scan chain lengths, chains 16 / 17 / 18 / 19       2,503 / 2,503 / 1,449  r17
                                                    / 304
-scan chain lengths, partition chains 0 / 1 / 2 / 3 1,273 / 1,273 / 1,273  r15 layout
+scan chain lengths, partition chains 0 / 1 / 2 / 3 1,273 / 1,273 / 1,273  r17
                                                    / 1,271
 ================================================== ====================== ================
 
@@ -346,16 +348,17 @@ The following were not checked for chip integration:
 - The clock source is modelled only by the sg13g2_buf_4 driver and the
   setup uncertainty. Duty cycles other than 50% and the pad's own delay
   were not analysed.
-- The arrival cap of 3.0 ns at the partitions' formatter output registers
-  (Olesno-SEQ Specification, section 5.7) was not measured directly. That
-  section counts the chip's 2.6 ns output delay from the edge at the
-  clk_seq pin, while the constraints count it from the mean arrival
-  (section 4 above). Flat timing of the formatter ports passes on the
-  latter.
-- The kit's extra DRC rules were left out at the top, and last passed there
-  in run r09. No antenna check of the GDS beyond sign-off's was run, so
-  antennas across the partitions' edges rest on the diodes that the top
-  places there, and those across the block's edge on the chip's.
+- The specification's arrival cap of 3.0 ns at the partitions' formatter
+  output registers counts the chip's 2.6 ns output delay from the edge at
+  the clk_seq pin, while the constraints count it from the mean arrival
+  (section 4 above). The layout meets both: the cap with 2.849 ns and
+  flat timing of the formatter ports with 0.497 ns of setup slack.
+- The kit's extra DRC rules are left out of the top's main sign-off
+  configuration, and ran on the release layout in a run of their own
+  (EXTRA_DRC_NOTE). The strict antenna check of the top's GDS
+  (``make antenna-strict``) passed on the release GDS with no marker, though
+  some gates of the top's own wiring come within 1% of the limit. Antennas across the block's edge
+  rest on the chip's own diodes.
 - Scan capture, at speed or slow, is not constrained, and no test patterns
   were generated.
 - Orientations other than R0 were not built.

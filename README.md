@@ -11,12 +11,14 @@ communicating domains on a common clock edge.
 
 ![olesno_seq, routed](doc/images/olesno_seq_routed.png)
 
-**Status: both levels say SIGNOFF PASS** in run r15, a `make signoff`
-from a clean checkout of commit 9e35e0e that rebuilt both levels to GDS,
-ran the sign-off command on each and passed all ten of the project's own
-measures. Run r15 figures come from commit 9e35e0e, r12 figures from the
-layout of ec95ed7, and bench figures from 37cc043. `signoff/pending` is empty. The design is 69% over the hand-off
-sheet's size estimate (see below). Each figure names its run in runs/.
+**Status: release 1.0, both levels signed off.** Release 1.0 is commit
+81e1868, the commit of run r17: a `make signoff` from a clean checkout that
+rebuilt both levels to GDS, said SIGNOFF PASS at both levels and passed all
+ten of the project's own measures, followed by `signoff run --release` on
+each level, which said SIGNOFF PASS at both levels (30 and 31 checks). Every figure below comes from run
+r17 (commit 81e1868) unless its row names another run; the commits after
+81e1868 change documents, run records, the CI target list and checks that
+read the layout, and no input of the build. `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -25,58 +27,68 @@ Each figure names the run that made it (runs/).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off verdict, seq_domain | SIGNOFF PASS | SIGNOFF PASS | r15 | met |
-| Sign-off verdict, olesno_seq | SIGNOFF PASS | SIGNOFF PASS | r15 | met |
-| Setup, both modes, slow corner, 5% OCV | 0 ns or more | partition +0.001 ns, top +0.542 ns | r15 | met |
-| Hold, both modes, slow and fast corners | 0 ns or more | partition +0.108 ns, top +0.087 ns (fast) | r15 | met |
-| Flat timing and gate enables (one cycle, no exception) | met | hold +0.066 ns, enables +1.899 ns (r12); passed again in r15 | r12, r15 measures | met |
-| clk_seq insertion delay from the port | at most 5.9 ns | 3.934 ns | r15 measures | met |
-| Skew within a partition / the top | at most 0.6 ns | 0.248 / 0.571 ns | r15 sign-off | met |
-| Skew across a partition boundary | at most 0.8 ns | 0.341 ns (r12); passed again in r15 | r12, r15 measures | met |
-| Trunk arrivals at the four gates | within 0.25 ns | 0.020 ns spread (slow), 0.010 ns (fast) | r15 measures | met |
-| Partition utilization | 52% | 52.2% | r15 | met |
-| Channels between partitions | at most 30 um | 30.0 um, no cells | r15 measures | met |
-| Static IR drop per rail | at most 3% (2% + 1%) | partition 0.12%, top 0.19% | r15 | met |
-| Throughput, cycles per full bank | at most 256 | 256 | bench workload | met |
-| Refill stall cycles | 0 | 0 | bench workload | met |
-| Halt latency, registered match to last edge | at most 5 cycles, same edge | 4, same edge in all domains | bench workload | met |
-| Size, as placed | about 71,000 cells | 119,765 (4 x 21,360 + 34,325) | r15 | open |
+| Sign-off verdict, seq_domain | SIGNOFF PASS | SIGNOFF PASS, release run PASS | r17 | met |
+| Sign-off verdict, olesno_seq | SIGNOFF PASS | SIGNOFF PASS, release run PASS | r17 | met |
+| Setup, both modes, slow corner, 5% OCV | 0 ns or more | partition +0.191 ns, top +0.188 ns | r17 | met |
+| Hold, both modes, slow and fast corners | 0 ns or more | partition +0.108 ns, top +0.079 ns (fast) | r17 | met |
+| Flat timing of the top with its partitions | met | setup +0.188 ns, hold +0.090 ns, across boundaries +0.216 / +0.116 ns | r17 measures | met |
+| Gate enables: one cycle, no exception | met | +1.724 ns setup flat, one cycle, no exception | r17 measures | met |
+| clk_seq insertion delay from the port | at most 5.9 ns | 3.160 ns | r17 measures | met |
+| Skew within a partition / within the top | at most 0.6 ns | 0.367 / 0.389 ns (own measure); 0.309 / 0.371 ns (sign-off) | r17 | met |
+| Skew across a partition boundary | at most 0.8 ns | 0.347 ns | r17 measures | met |
+| Port-register skew (sign-off) | at most 0.5 ns | partition 0.223 ns, top 0.286 ns | r17 | met |
+| Trunk arrivals at the four gates | within 0.25 ns | 0.034 ns (slow), 0.029 ns (typ), 0.023 ns (fast) | r17 measures | met |
+| Partition utilization | 52% | 51.7% | r17 measures | met |
+| Channels between partitions | at most 30 um | 30 um, no cells | r17 measures | met |
+| Static IR drop per rail, both levels summed | at most 3% | VDD 0.307%, VSS 0.303% | r17 measures | met |
+| Die area (locked goals) | 1.5 / 8.0 mm2 | 1.471 / 7.864 mm2 | r17 | met |
+| Throughput, cycles per full bank | at most 256 | 256 | r17 bench | met |
+| Refill stall cycles | 0 | 0 | r17 bench | met |
+| Halt latency, registered match to last edge | at most 5 cycles, same edge | 4, same edge in all domains | r17 bench, measure | met |
+| Size, as placed | about 71,000 cells (hand-off sheet) | 117,422 (4 x 20,655 + 34,802); corrected plan 116,700 | r17 | open |
 
 ## What is closed and what is open
 
-Closed: the specification, interface datasheet and review table; the full
-RTL with all 14 SRAMs (FAIL_DEPTH 16, run r07), frozen at commit bd5f55c;
-the twelve-run self-checking bench, coverage (98.5% of lines, 97.3% of
-branches at the top) and mutants above their bars; both levels signed off
-from a clean rebuild (r15); every own measure passing.
+Closed: the specification, interface datasheet, trunk plan, integration
+notes and review table; the full RTL with all 14 SRAMs (FAIL_DEPTH 16, run
+r07), frozen at commit bd5f55c; the self-checking bench with twelve runs,
+coverage (98.5% of lines, 97.5% of branches at the top, 100% in the
+partition) and mutants (93% at both levels, control mutants 85% at the top
+and 95% in the partition); both levels signed off from a clean rebuild, and
+the release bars (r17); every own measure passing. Run r16 took the thin
+figures of run r15 to their causes: a reset tree built by the tree builder
+(partition setup +0.001 to +0.191 ns, now a data path), a trunk with
+repeaters every 1,000 um (gates at 1.35 ns in place of 1.86 ns, top skew
+0.571 to 0.371 ns, port-register skew 0.493 to 0.286 ns) and the kit's via
+resistance in the flow's extraction. The formatter registers see their
+clock at 2.849 ns at most, under the 3.0 ns cap of the specification. The
+strict antenna check of the top's GDS passed with no marker (r17).
 
-Open and thin: the design is 69% over the hand-off sheet's size of about
-71,000 cells with FAIL_DEPTH at its lower bound (run r07); the partition's
-setup margin is +0.001 ns on its rst_n recovery path (the reset tree is a
-long buffer chain); the top's skews sit just under their limits (0.571 of
-0.6 ns, port registers 0.493 of 0.5 ns); the trunk reaches the gates at
-1.81 ns against a plan of 1.3 ns, so the planned 3.0 ns clock cap at the
-partition's formatter registers is likely missed (not measured directly,
-though flat timing of the formatter ports passes); the kit's extra DRC
-rules are off for the top, as at a release, and last passed on run r09's
-top.
+Open: the design is 65% over the hand-off sheet's estimate of about 71,000
+cells with FAIL_DEPTH at its lower bound; the specification's section 2
+gives the corrected plan by unit and the reason for each large group. The
+kit's extra DRC rules are left out of the top's main configuration, as at
+a release; their own run on the closing layout is EXTRA_DRC_RESULT. The top
+keeps 0.079 ns of hold at the fast corner and the strict antenna reading
+has 65 gates between 190 and 200 of a limit of 200 (run r16's layout), so
+any later change to the layout needs both read again.
 
 ## Layout
 
 | Level | Die (um) | Placed cells | Picture |
 |---|---|---|---|
-| seq_domain | 956.16 x 1,538.46 | 21,360 (r15) | [routed](doc/images/seq_domain_routed.png) |
-| olesno_seq | 3,955.20 x 1,988.28 | 34,325 (r15) | [routed](doc/images/olesno_seq_routed.png) |
+| seq_domain | 956.16 x 1,538.46 | 20,655 (r17) | [routed](doc/images/seq_domain_routed.png) |
+| olesno_seq | 3,955.20 x 1,988.28 | 34,802 (r17) | [routed](doc/images/olesno_seq_routed.png) |
 
 ## Repository
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification, interface datasheet, design review table |
+| `doc/` | specification, interface datasheet, trunk plan, integration notes, design review table |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/`, `tb/` | reference model and self-checking top-level testbench |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | floorplan, power grid, scan, placement, clock, routing and ECO scripts |
+| `flow/` | floorplan, power grid, scan, placement, reset and clock trees, routing, ECO and hand-off scripts |
 | `tools/` | the tool layer: synthesis script, tool commands, versions ([tools/README.rst](tools/README.rst)) |
 | `scripts/` | the project's own measures and checks, CI runner |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, open items |
@@ -93,7 +105,12 @@ SG13G2 kit under `$PDK_ROOT`. Make `build/` a link to a folder under
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants of both levels, the partition flow through global placement with equivalence and early sign-off, and the floorplan check (also `.ci/run`) |
-| `make seq_domain-final olesno_seq-final` | each level from RTL to GDS |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then `make measure` |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of both levels, the partition flow through global placement with equivalence and early sign-off, the floorplan check and the bad inputs of the view and antenna checks (also `.ci/run`) |
+| `make seq_domain-gds olesno_seq-gds` | each level from RTL to GDS |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then `make measure` and the reset tree report |
+| `make handoff` | the hand-off views of both levels in build/handoff/: GDS, LEF, Liberty at three corners, netlists, SPEF at three corners and a stand-alone SDC for each mode, read back by scripts/check_views |
+| `make timing-reports` | timing reports of each level, mode and corner, and flat, in build/timing/ |
+| `make antenna-strict` | the strict antenna check of the top's GDS |
+| `make unit-sizes` | cells and registers of each unit, for the specification's size tables |
 | `make measure`, `make measure-negative` | the project's own measures, and their bad inputs |
+| `signoff run signoff/olesno_seq_drc.toml --only drc --out DIR` | the top's DRC with the kit's extra rules |
