@@ -12,7 +12,7 @@ communicating domains on a common clock edge.
 ![olesno_seq, routed](doc/images/olesno_seq_routed.png)
 
 **Status: release 1.0, both levels signed off.** Release 1.0 is commit
-81e1868, the commit of run r17: a `make signoff` from a clean checkout that
+81e1868 (tag v1.0), the commit of run r17: a `make signoff` from a clean checkout that
 rebuilt both levels to GDS, said SIGNOFF PASS at both levels and passed all
 ten of the project's own measures, followed by `signoff run --release` on
 each level, which said SIGNOFF PASS at both levels (30 and 31 checks). Every figure below comes from run
@@ -45,7 +45,7 @@ Each figure names the run that made it (runs/).
 | Throughput, cycles per full bank | at most 256 | 256 | r17 bench | met |
 | Refill stall cycles | 0 | 0 | r17 bench | met |
 | Halt latency, registered match to last edge | at most 5 cycles, same edge | 4, same edge in all domains | r17 bench, measure | met |
-| Size, as placed | about 71,000 cells (hand-off sheet) | 117,422 (4 x 20,655 + 34,802); corrected plan 116,700 | r17 | open |
+| Size, as placed | about 71,000 cells (hand-off sheet); corrected plan 114,400 without tie cells | 117,422 with tie cells (4 x 20,655 + 34,802), 114,328 without | r17 | open |
 
 ## What is closed and what is open
 
@@ -58,7 +58,8 @@ and 95% in the partition); both levels signed off from a clean rebuild, and
 the release bars (r17); every own measure passing. Run r16 took the thin
 figures of run r15 to their causes: a reset tree built by the tree builder
 (partition setup +0.001 to +0.191 ns, now a data path), a trunk with
-repeaters every 1,000 um (gates at 1.35 ns in place of 1.86 ns, top skew
+repeaters every 1,000 um (gates at 1.35 to 1.39 ns in place of 1.92 to
+1.94 ns, with the 5% derate; top skew
 0.571 to 0.371 ns, port-register skew 0.493 to 0.286 ns) and the kit's via
 resistance in the flow's extraction. The formatter registers see their
 clock at 2.849 ns at most, under the 3.0 ns cap of the specification. The
@@ -70,7 +71,8 @@ gives the corrected plan by unit and the reason for each large group. The
 kit's extra DRC rules are left out of the top's main configuration, as at
 a release; their own run on the closing layout is EXTRA_DRC_RESULT. The top
 keeps 0.079 ns of hold at the fast corner and the strict antenna reading
-has 65 gates between 190 and 200 of a limit of 200 (run r16's layout), so
+had 65 gates between 190 and 200 of a limit of 200 (on an intermediate
+layout of run r16), so
 any later change to the layout needs both read again.
 
 ## Layout
