@@ -9,7 +9,7 @@ Run r17: Closing Sign-off and Release 1.0
 1 Run
 =====
 
-A fresh clone of commit 81e1868, beside the project's shared folder, was
+A fresh clone of commit 81e1868, with the locked limits beside it, was
 built and judged with ``make THREADS=8 signoff``: synthesis of both levels,
 the partition to its GDS and three views, the top to its GDS, the whole
 sign-off of the partition and then of the top (each ``-j 8 --record``),
