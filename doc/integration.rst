@@ -354,8 +354,13 @@ The following were not checked for chip integration:
   (section 4 above). The layout meets both: the cap with 2.849 ns and
   flat timing of the formatter ports with 0.497 ns of setup slack.
 - The kit's extra DRC rules are left out of the top's main sign-off
-  configuration, and ran on the release layout in a run of their own
-  (EXTRA_DRC_NOTE). The strict antenna check of the top's GDS
+  configuration, and passed on the release layout in a run of their own.
+  Ten DRC markers inside the partitions' outlines are not counted by
+  sign-off, because each partition passed on its own: six Metal2 spacing
+  markers 1.07 um inside the left edge of three partitions, and three
+  Metal3 and one Metal4 minimum-area markers just inside their top and
+  bottom edges (run r17). A flat DRC of the chip will report them. The
+  strict antenna check of the top's GDS
   (``make antenna-strict``) passed on the release GDS with no marker, though
   some gates of the top's own wiring come within 1% of the limit. Antennas across the block's edge
   rest on the chip's own diodes.

@@ -150,28 +150,28 @@ registers 3.519 to 2.849 ns against the cap of 3.0 ns, gate enables
 extraction at each corner and 5% OCV. The summary of build/timing/ is
 given in the following table (worst slack in ns, violating endpoints).
 
-============ ===== ====== ========= ========= ======== ================================================
-Level        Mode  Corner Setup WNS Hold WNS  Violating Worst setup path (slack)
-============ ===== ====== ========= ========= ======== ================================================
-seq_domain   func  slow   +0.119    +0.303    0        accumulator[17] to bank 0 A_MEN
-seq_domain   func  typ    +1.247    +0.194    0        rst_n to capture0[44] (recovery)
-seq_domain   func  fast   +1.793    +0.107    0        rst_n to records[0][10] (recovery)
-seq_domain   shift slow   +31.627   +0.303    0        accumulator[17] to bank 0 A_MEN
-seq_domain   shift typ    +32.755   +0.194    0        rst_n to capture0[44] (recovery)
-seq_domain   shift fast   +33.301   +0.107    0        rst_n to records[0][10] (recovery)
-olesno_seq   func  slow   +0.084    +0.258    0        time_value[2] to sequencer 3 time_reached
-olesno_seq   func  typ    +1.893    +0.159    0        u_domain2 to fmt2_pin_code[31]
-olesno_seq   func  fast   +2.715    +0.089    0        u_domain2 to fmt2_pin_code[31]
-olesno_seq   shift slow   +2.925    +0.258    0        rst_seq_n to release_q (recovery)
-olesno_seq   shift typ    +4.689    +0.159    0        rst_seq_n to release_q (recovery)
-olesno_seq   shift fast   +5.659    +0.089    0        rst_seq_n to release_q (recovery)
-flat         func  slow   +0.084    +0.258    0        time_value[2] to sequencer 3 time_reached
-flat         func  typ    +1.894    +0.159    0        fmt_pin_code[31] of u_domain2 to its port
-flat         func  fast   +2.763    +0.089    0        fmt_pin_code[31] of u_domain2 to its port
-flat         shift slow   +2.925    +0.258    0        rst_seq_n to release_q (recovery)
-flat         shift typ    +4.689    +0.159    0        rst_seq_n to release_q (recovery)
-flat         shift fast   +5.659    +0.089    0        rst_seq_n to release_q (recovery)
-============ ===== ====== ========= ========= ======== ================================================
+============ ===== ====== ========= ========= ========= ================================================
+Level        Mode  Corner Setup WNS Hold WNS  Violating Worst setup path
+============ ===== ====== ========= ========= ========= ================================================
+seq_domain   func  slow   +0.119    +0.303    0         accumulator[17] to bank 0 A_MEN
+seq_domain   func  typ    +1.247    +0.194    0         rst_n to capture0[44] (recovery)
+seq_domain   func  fast   +1.793    +0.107    0         rst_n to records[0][10] (recovery)
+seq_domain   shift slow   +31.627   +0.303    0         accumulator[17] to bank 0 A_MEN
+seq_domain   shift typ    +32.755   +0.194    0         rst_n to capture0[44] (recovery)
+seq_domain   shift fast   +33.301   +0.107    0         rst_n to records[0][10] (recovery)
+olesno_seq   func  slow   +0.084    +0.258    0         time_value[2] to sequencer 3 time_reached
+olesno_seq   func  typ    +1.893    +0.159    0         u_domain2 to fmt2_pin_code[31]
+olesno_seq   func  fast   +2.715    +0.089    0         u_domain2 to fmt2_pin_code[31]
+olesno_seq   shift slow   +2.925    +0.258    0         rst_seq_n to release_q (recovery)
+olesno_seq   shift typ    +4.689    +0.159    0         rst_seq_n to release_q (recovery)
+olesno_seq   shift fast   +5.659    +0.089    0         rst_seq_n to release_q (recovery)
+flat         func  slow   +0.084    +0.258    0         time_value[2] to sequencer 3 time_reached
+flat         func  typ    +1.894    +0.159    0         fmt_pin_code[31] of u_domain2 to its port
+flat         func  fast   +2.763    +0.089    0         fmt_pin_code[31] of u_domain2 to its port
+flat         shift slow   +2.925    +0.258    0         rst_seq_n to release_q (recovery)
+flat         shift typ    +4.689    +0.159    0         rst_seq_n to release_q (recovery)
+flat         shift fast   +5.659    +0.089    0         rst_seq_n to release_q (recovery)
+============ ===== ====== ========= ========= ========= ================================================
 
 The worst hold paths are a scan shift between two write_data registers of
 pin decode in the partition (+0.107 ns fast), and at the top the table
@@ -187,7 +187,43 @@ electrical check passed every pin.
 5 Extra DRC rules of the top
 ============================
 
-EXTRA_DRC_SECTION
+``signoff run signoff/olesno_seq_drc.toml --only drc -j 4`` ran the
+kit's DRC with its extra rules on this run's top GDS, in a folder of its
+own, from 17:18 to 18:20 (61.7 min, the longest part 56 min on one
+core)::
+
+    PASS  drc          3 of 3 items passed, 3701 s
+        note: black boxes, not checked inside: seq_domain (passed in
+              build/signoff/release_seq_domain/report.json)
+    SIGNOFF PARTIAL olesno_seq-drc (not signed off): 1 passed; ...
+
+The KLayout reports hold ten markers, all inside the outlines of the
+partitions, which sign-off does not count because each partition passed
+its own DRC, the extra rules included, in this run. The same six M2.b
+markers stand in the back-end report of the main configuration's run on
+the same GDS, which passed for the same reason. The markers are given in
+the following table.
+
+========= ======= =========================================================
+Rule      Markers Where
+========= ======= =========================================================
+M2.b      6       Metal2 line ends 0.05 um apart (minimum 0.21 um), 1.07 um
+                  inside the left edge and 183.0 um above the bottom of
+                  u_domain0, u_domain2 and u_domain3, not of u_domain1
+M3.d      3       Metal3 pieces of 0.058 to 0.133 um2 (minimum 0.144 um2)
+                  at y = 1,956.7 to 1,957.3 um, just under the top edge of
+                  u_domain1 (x = 1,345.6 um) and u_domain3 (x = 3,452.3
+                  and 3,516.6 um), where the formatter pins lie
+M4.d      1       a Metal4 piece under the minimum area at (3,301.9,
+                  420.3) um, just above the bottom edge of u_domain3
+========= ======= =========================================================
+
+Since one partition cell is placed four times and the markers differ
+between the copies, they come from shapes of the top that reach into the
+partitions' outlines, or from how such shapes meet the partitions' own.
+The top's routed wires hold no Metal2 segment at the M2.b places, and the
+cause was not found. These markers are not repaired in release 1.0, and a
+DRC of the chip that reads the block flat will report them.
 
 6 Strict antenna check
 ======================

@@ -69,7 +69,13 @@ Open: the design is 65% over the hand-off sheet's estimate of about 71,000
 cells with FAIL_DEPTH at its lower bound; the specification's section 2
 gives the corrected plan by unit and the reason for each large group. The
 kit's extra DRC rules are left out of the top's main configuration, as at
-a release; their own run on the closing layout is EXTRA_DRC_RESULT. The top
+a release; their own run on the release layout passed
+(`signoff/olesno_seq_drc.toml`, r17). Sign-off does not count ten DRC
+markers that lie inside the partitions' outlines, where the top's wiring
+meets them (six Metal2 spacing, three Metal3 and one Metal4 minimum area;
+runs/r17_release.rst, section 5): each partition passed on its own, but a
+flat DRC of the chip will report them, and their cause is not yet found.
+The top
 keeps 0.079 ns of hold at the fast corner and the strict antenna reading
 had 65 gates between 190 and 200 of a limit of 200 (on an intermediate
 layout of run r16), so
