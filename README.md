@@ -16,9 +16,10 @@ communicating domains on a common clock edge.
 rebuilt both levels to GDS, said SIGNOFF PASS at both levels and passed all
 ten of the project's own measures, followed by `signoff run --release` on
 each level, which said SIGNOFF PASS at both levels (30 and 31 checks). Every figure below comes from run
-r17 (commit 81e1868) unless its row names another run; the commits after
+r17 (commit 81e1868) unless its row names another run. The commits after
 81e1868 change documents, run records, the CI target list and checks that
-read the layout, and no input of the build. `signoff/pending` is empty.
+read the layout; a rebuild after them gave the same final DEFs.
+`signoff/pending` is empty.
 
 ## Targets and results
 
