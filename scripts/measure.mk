@@ -131,8 +131,10 @@ endef
 $(foreach corner,slow typ fast,$(eval $(call trunk_session,$(corner))))
 
 # The trunk tables name the build they come from, by default the commit of
-# this checkout.
-MEASURE_COMMIT ?= $(shell git describe --always --dirty 2>/dev/null)
+# this checkout. make signoff rewrites runs/signoff.csv before the measures
+# run, so a change under runs/ does not mark the checkout as changed.
+BUILD_COMMIT    := $(shell git rev-parse --short HEAD 2>/dev/null)$(if $(shell git status --porcelain -- . ':!runs' 2>/dev/null),+changes)
+MEASURE_COMMIT ?= $(BUILD_COMMIT)
 TRUNK_TABLES    = $(M)/trunk/trunk_plan_tables.rst
 
 .PHONY: measure-trunk

@@ -8,7 +8,7 @@
 UNITS          = $(B)/units
 UNIT_SYNTH_RUN = tools/synth_units.tcl
 UNIT_DELAY     = sg13g2_dlygate*
-UNIT_SOURCE    = $(shell git rev-parse --short HEAD 2>/dev/null)$(if $(shell git status --porcelain rtl 2>/dev/null),+changes)
+UNIT_SOURCE    = $(BUILD_COMMIT)
 
 # The stamps hash the inputs without making them, so that a missing
 # partition view, level netlist or final layout stops the target instead of
