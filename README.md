@@ -26,27 +26,27 @@ read the layout; a rebuild after them gave the same final DEFs.
 The targets are those of the hand-off sheet and the locked sign-off limits.
 Each figure names the run that made it (runs/).
 
-| Target | Limit | Measured | Run | State |
+| Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sign-off verdict, seq_domain | SIGNOFF PASS | SIGNOFF PASS, release run PASS | r17 | met |
-| Sign-off verdict, olesno_seq | SIGNOFF PASS | SIGNOFF PASS, release run PASS | r17 | met |
-| Setup, both modes, slow corner, 5% OCV | 0 ns or more | partition +0.191 ns, top +0.188 ns | r17 | met |
-| Hold, both modes, slow and fast corners | 0 ns or more | partition +0.108 ns, top +0.079 ns (fast) | r17 | met |
-| Flat timing of the top with its partitions | met | setup +0.188 ns, hold +0.090 ns, across boundaries +0.216 / +0.116 ns | r17 measures | met |
-| Gate enables: one cycle, no exception | met | +1.724 ns setup flat, one cycle, no exception | r17 measures | met |
-| clk_seq insertion delay from the port | at most 5.9 ns | 3.160 ns | r17 measures | met |
-| Skew within a partition / within the top | at most 0.6 ns | 0.367 / 0.389 ns (own measure); 0.309 / 0.371 ns (sign-off) | r17 | met |
-| Skew across a partition boundary | at most 0.8 ns | 0.347 ns | r17 measures | met |
-| Port-register skew (sign-off) | at most 0.5 ns | partition 0.223 ns, top 0.286 ns | r17 | met |
-| Trunk arrivals at the four gates | within 0.25 ns | 0.034 ns (slow), 0.029 ns (typ), 0.023 ns (fast) | r17 measures | met |
-| Partition utilization | 52% | 51.7% | r17 measures | met |
-| Channels between partitions | at most 30 um | 30 um, no cells | r17 measures | met |
-| Static IR drop per rail, both levels summed | at most 3% | VDD 0.307%, VSS 0.303% | r17 measures | met |
-| Die area (locked goals) | 1.5 / 8.0 mm2 | 1.471 / 7.864 mm2 | r17 | met |
-| Throughput, cycles per full bank | at most 256 | 256 | r17 bench | met |
-| Refill stall cycles | 0 | 0 | r17 bench | met |
-| Halt latency, registered match to last edge | at most 5 cycles, same edge | 4, same edge in all domains | r17 bench, measure | met |
-| Size, as placed | about 71,000 cells (hand-off sheet); corrected plan 114,400 without tie cells | 117,422 with tie cells (4 x 20,655 + 34,802), 114,328 without | r17 | open |
+| Sign-off verdict, seq_domain | SIGNOFF PASS | SIGNOFF PASS, release run PASS | r17, 81e1868 | met |
+| Sign-off verdict, olesno_seq | SIGNOFF PASS | SIGNOFF PASS, release run PASS | r17, 81e1868 | met |
+| Setup, both modes, slow corner, 5% OCV | 0 ns or more | partition +0.191 ns, top +0.188 ns | r17, 81e1868 | met |
+| Hold, both modes, slow and fast corners | 0 ns or more | partition +0.108 ns, top +0.079 ns (fast) | r17, 81e1868 | met |
+| Flat timing of the top with its partitions | met | setup +0.188 ns, hold +0.090 ns, across boundaries +0.216 / +0.116 ns | r17 measures, 81e1868 | met |
+| Gate enables: one cycle, no exception | met | +1.724 ns setup flat, one cycle, no exception | r17 measures, 81e1868 | met |
+| clk_seq insertion delay from the port | at most 5.9 ns | 3.160 ns | r17 measures, 81e1868 | met |
+| Skew within a partition / within the top | at most 0.6 ns | 0.367 / 0.389 ns (own measure); 0.309 / 0.371 ns (sign-off) | r17, 81e1868 | met |
+| Skew across a partition boundary | at most 0.8 ns | 0.347 ns | r17 measures, 81e1868 | met |
+| Port-register skew (sign-off) | at most 0.5 ns | partition 0.223 ns, top 0.286 ns | r17, 81e1868 | met |
+| Trunk arrivals at the four gates | within 0.25 ns | 0.034 ns (slow), 0.029 ns (typ), 0.023 ns (fast) | r17 measures, 81e1868 | met |
+| Partition utilization | 52% | 51.7% | r17 measures, 81e1868 | met |
+| Channels between partitions | at most 30 um | 30 um, no cells | r17 measures, 81e1868 | met |
+| Static IR drop per rail, both levels summed | at most 3% | VDD 0.307%, VSS 0.303% | r17 measures, 81e1868 | met |
+| Die area (locked goals) | 1.5 / 8.0 mm2 | 1.471 / 7.864 mm2 | r17, 81e1868 | met |
+| Throughput, cycles per full bank | at most 256 | 256 | r17 bench, 81e1868 | met |
+| Refill stall cycles | 0 | 0 | r17 bench, 81e1868 | met |
+| Halt latency, registered match to last edge | at most 5 cycles, same edge | 4, same edge in all domains | r17 bench, measure, 81e1868 | met |
+| Size, as placed | about 71,000 cells (hand-off sheet); corrected plan 114,400 without tie cells | 117,422 with tie cells (4 x 20,655 + 34,802), 114,328 without | r17, 81e1868 | open |
 
 ## What is closed and what is open
 
@@ -86,8 +86,8 @@ any later change to the layout needs both read again.
 
 | Level | Die (um) | Placed cells | Picture |
 |---|---|---|---|
-| seq_domain | 956.16 x 1,538.46 | 20,655 (r17) | [routed](doc/images/seq_domain_routed.png) |
-| olesno_seq | 3,955.20 x 1,988.28 | 34,802 (r17) | [routed](doc/images/olesno_seq_routed.png) |
+| seq_domain | 956.16 x 1,538.46 | 20,655 (r17, 81e1868) | [routed](doc/images/seq_domain_routed.png) |
+| olesno_seq | 3,955.20 x 1,988.28 | 34,802 (r17, 81e1868) | [routed](doc/images/olesno_seq_routed.png) |
 
 ## Repository
 
