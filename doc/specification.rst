@@ -785,6 +785,37 @@ placed. Fill ports on the bottom edge lead straight into the banks, and the
 playback, decode and compare logic lies between the SRAMs and the formatter
 pins on the top edge.
 
+The kit's SRAMs are not drawn to abut, so each pair of macros keeps a gap.
+Along every edge the SRAMs' NWell reaches the outline, and below the pins
+it stands 0.225 um outside it. Metal2 line ends lie 0.025 um inside the
+edge away from the pins, and the Metal4 supply pins run to the outline at
+both ends. Two banks placed back to back (R0 below MX) have Metal2 line
+ends 0.05 um apart against the 0.21 um of rule M2.b, and edge wells that
+meet across the seam against the 1.80 um of rule NW.b1. The
+least gap of a pair is the largest, over the layers, of the kit's space
+rule less the distances of the two facing shapes from their outlines.
+Wells take NW.b1, the space between wells of different nets, and metals
+take 0.60 um, the space of lines over 10 um wide. The following table
+gives the result, which is the same for every pair of the two SRAM
+masters (make sram-gap prints it from the kit's GDS and rule values).
+
+============== ========================================== ============= ========
+Placement      Facing edges                               Binding layer Gap (um)
+============== ========================================== ============= ========
+R0 below MX    edges away from the pins                   NWell         1.80
+R0 below R0    edge away from the pins, pin edge          NWell         2.02
+MX below MX    pin edge, edge away from the pins          NWell         2.02
+MX below R0    pin edges                                  NWell         2.25
+side by side   left and right edges                       NWell         1.80
+============== ========================================== ============= ========
+
+Every metal and via layer needs 0.60 um or less. The stack keeps 2.25 um
+between the two banks, the largest gap of the table, so that one figure
+holds for every orientation, and the floorplan check holds every pair of
+macros at both levels to it. The gap is narrower than the 2 um halo on
+either side, so it holds no rows. The table SRAMs at the top stand 10 um
+apart, and the partitions 30 um.
+
 In the band, the host and sync interfaces sit at the left end next to their
 pins. The two table SRAMs sit side by side under the trunk's middle split,
 pins facing up, with the sync controller and the decision register above

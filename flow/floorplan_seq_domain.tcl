@@ -71,11 +71,11 @@ make_tracks TopMetal2
 # SRAM stack
 # ---------------------------------------------------------------------------
 
-# The stack sits flush with the core's left edge. Each SRAM starts on a row
-# boundary above its channel, so the channel holds whole rows.
+# The stack sits flush with the core's left edge. An SRAM above a channel
+# starts on a row boundary, so the channel holds whole rows.
 set stack_top $margin_bottom
 foreach entry $sram_stack {
-    lassign $entry master_name index orientation channel
+    lassign $entry master_name index orientation below
     set instances {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq $master_name} {
@@ -84,9 +84,11 @@ foreach entry $sram_stack {
     }
     set name [lindex [lsort $instances] $index]
     set height [microns [[$db findMaster $master_name] getHeight]]
-    set y [expr {$stack_top + $channel}]
-    if {$channel > 0} {
+    if {$below eq "channel"} {
+        set y [expr {$stack_top + $channel_height}]
         set y [expr {$margin_bottom + ceil(($y - $margin_bottom) / $row_height) * $row_height}]
+    } else {
+        set y [expr {$stack_top + $sram_gap}]
     }
     place_macro -macro_name $name -location [list $margin_left $y] -orientation $orientation -exact
     [$block findInst $name] setPlacementStatus FIRM

@@ -276,6 +276,17 @@ test-check-floorplan:
 	        --lef "$(CELL_LEF) $(seq_domain_LEFS)" > $(B)/check_floorplan_bad.txt; then \
 	    echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	@grep -c '^FAIL' $(B)/check_floorplan_bad.txt | sed 's/$$/ targets broken in the bad case, as planned/'
+	@scripts/check_floorplan seq_domain tests/cases/check_floorplan/seq_domain_abutted.def \
+	    --lef "$(CELL_LEF) $(seq_domain_LEFS)" > $(B)/check_floorplan_abutted.txt || true
+	@grep -q '^FAIL  macros u_vector_queue.u_bank0.u_macro and u_vector_queue.u_bank1.u_macro stand 0.00 um apart' \
+	    $(B)/check_floorplan_abutted.txt || { echo "check_floorplan passed the abutted SRAM stack"; exit 1; }
+	@echo "abutted SRAM stack of release 1.0 rejected, as planned"
+
+# Least gap between two SRAMs, from the kit's rules and the SRAMs' edge
+# shapes (Specification section 6).
+.PHONY: sram-gap
+sram-gap:
+	$(or $(PYTHON_EXE),python3) scripts/sram_gap $(SRAM_1P) $(SRAM_2P)
 
 # ---------------------------------------------------------------------------
 # Equivalence of the last netlist of the CI flow

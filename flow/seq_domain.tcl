@@ -17,12 +17,18 @@ set core_margin        {3.78 3.78 0.96 0.48}
 set repair_growth      0.14
 
 # SRAMs from the bottom up: master, index among its kind, orientation and
-# the channel left below it. Pins lie on the bottom edge in R0.
+# what lies below it, a channel of cells or the gap to the SRAM beneath.
+# Pins lie on the bottom edge in R0.
 set sram_stack {
-    {RM_IHPSG13_1P_256x64_c2_bm_bist 0 R0 60.0}
-    {RM_IHPSG13_1P_256x64_c2_bm_bist 1 MX  0.0}
-    {RM_IHPSG13_2P_256x32_c2_bm_bist 0 MX 60.0}
+    {RM_IHPSG13_1P_256x64_c2_bm_bist 0 R0 channel}
+    {RM_IHPSG13_1P_256x64_c2_bm_bist 1 MX gap}
+    {RM_IHPSG13_2P_256x32_c2_bm_bist 0 MX channel}
 }
+
+# The SRAMs are not drawn to abut. Their edge wells need 1.80 um between
+# them and the well below the pins stands 0.225 um outside the outline,
+# so 2.25 um holds for any pair and orientation (scripts/sram_gap).
+set sram_gap           2.25
 set sram_halo          2.0
 set macro_orientations {R0 MX}
 
