@@ -280,10 +280,53 @@ Target                   Result
                          command on each, and the project's own measures
 ``make handoff``         build/handoff/LEVEL/ for each level: GDS, LEF, Liberty at
                          the slow, typical and fast corners, netlist and power
-                         netlist, SPEF of each corner, and a stand-alone SDC of each
-                         mode (func and shift)
-``make timing-reports``  build/timing/: timing reports of each mode at each corner
+                         netlist, the sign-off run's SPEF of each corner, and a
+                         stand-alone SDC of each mode (func and shift)
+``make timing-reports``  build/timing/: timing reports of each mode at each corner,
+                         and their worst slacks set against sign-off's
 ======================== ============================================================
+
+The SPEF of each corner is the extraction that the level's sign-off run
+timed, copied unchanged from that run's folder (build/signoff/LEVEL/), so
+the chip times the block with the parasitics that signed it off. Sign-off
+extracts with the kit's rules and via resistances, and scales the
+capacitance unit by 1.12 at the slow corner and 0.88 at the fast corner.
+``make handoff`` stops when the run folder or a corner's SPEF is missing,
+or when the run did not read the level's final DEF. LEVEL.parasitics.txt
+names the run, its verdict and the checksum of each SPEF.
+
+The timing reports time each level, mode and corner in a router session of
+its own, on the final database with the hand-off SDC and SPEF. Each report
+names its parasitics at its head and counts the nets of the SPEF and any
+driver left without parasitics. A driver with loads and no parasitics
+fails the report. The unread outputs of the SRAMs have no load and are
+counted apart.
+
+The platform's copy of the single-port SRAM's Liberty gives the A_DOUT pins
+a max_capacitance of 6.4e-14 in a library whose capacitance unit is 1 pF,
+a limit that every load breaks. Sign-off holds those pins at 0.064 pF, the
+value in the kit's own SRAM Liberty, which equals the platform's copy in
+every other line. The timing reports read the kit's files, state the held
+limit at their head and list the load of every SRAM read-data pin against
+it, so the limit is checked and not dropped. A chip run that times the
+block flat from its netlist and SPEF must read the kit's SRAM Liberty too,
+or it will report every A_DOUT pin over its limit.
+
+Timers read the ``-reference_pin`` of an output delay in two ways. Sign-off
+takes the reference register's late arrival for a setup check and its early
+arrival for a hold check, with no common-path credit. The router takes the
+opposite sides and credits the common clock path, which on the release
+layout of run r17 reads the outputs up to 0.187 ns worse in setup and
+0.086 ns worse in hold than sign-off. The timing reports keep the
+router's reading in their output budget section, then set each output
+delay again from the clock edge, moved by the reference register's
+arrival on the side of the check, and time the rest of the report with
+sign-off's reading. Which of the two readings the chip's timer makes must
+be found before the port budgets of section 4 are judged with it.
+
+The worst setup and hold slack of each level, mode and corner is set
+against the figure of the sign-off run whose SPEF the report read, and
+``make timing-reports`` fails when one differs by more than 10 ps.
 
 The corners of the views are given in the following table.
 

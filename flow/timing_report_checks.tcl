@@ -9,9 +9,13 @@
 set_timing_derate -early [lindex $::env(OCV) 0]
 set_timing_derate -late  [lindex $::env(OCV) 1]
 
+set limit $::env(SRAM_DOUT_LIMIT)
 set report [open $::env(RESULT) w]
 puts $report "# $::env(LABEL)"
+puts $report "# Parasitics: $::env(SPEF_SOURCE)"
 puts $report "# OCV derates [lindex $::env(OCV) 0] early and [lindex $::env(OCV) 1] late, clocks propagated"
+puts $report "# SRAM read data (A_DOUT, B_DOUT): max_capacitance held at $limit pF, the kit's own SRAM Liberty value"
+puts $report "# and sign-off's, in place of the 6.4e-14 pF of the platform's single-port copy (section SRAM read data)"
 
 proc ns {seconds} {
     return [format %.3f [expr {$seconds * 1e9}]]
@@ -36,6 +40,70 @@ proc worst_slack_of {args} {
     }
     return [ns [$end slack]]
 }
+
+# ---------------------------------------------------------------------------
+# Output budgets
+# ---------------------------------------------------------------------------
+
+# An output delay counts from the clock arrival at its -reference_pin.
+# Sign-off's timer takes that arrival on the side of the check (late for
+# setup, early for hold) with no common-path credit. The router's takes the
+# other side and credits the common clock path, which read the top's
+# outputs up to 0.19 ns worse in setup than sign-off on the release layout.
+# Each such delay is set again from the clock edge, moved by the pin's own
+# arrival on each side, and the router's own reading is kept in the report.
+section "Output budgets"
+set own_setup [worst_slack_of -path_delay max -to [all_outputs]]
+set own_hold  [worst_slack_of -path_delay min -to [all_outputs]]
+
+set budgets {}
+set source [open $::env(SDC)]
+while {[gets $source line] >= 0} {
+    if {![string match "set_output_delay *-reference_pin*" $line]} {
+        continue
+    }
+    set pattern {^set_output_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{(\S+)\}\] \[get_ports \{(\S+)\}\]$}
+    if {![regexp $pattern $line - delay clock side pin port]} {
+        puts "ERROR: output delay not understood: $line"
+        exit 1
+    }
+    dict set budgets $port $side [list $delay $clock $pin]
+}
+close $source
+
+set arrivals {}
+dict for {port sides} $budgets {
+    if {[dict size $sides] != 2} {
+        puts "ERROR: $port has no -min and -max output delay pair"
+        exit 1
+    }
+    unset_output_delay -clock [get_clocks [lindex [dict get $sides max] 1]] [get_ports $port]
+    dict for {side budget} $sides {
+        lassign $budget delay clock pin
+        if {![dict exists $arrivals $pin]} {
+            set reference [get_pins $pin]
+            dict set arrivals $pin [list $clock [get_property $reference arrival_min_rise] [get_property $reference arrival_max_rise]]
+        }
+        lassign [dict get $arrivals $pin] - early late
+        set arrival [expr {$side eq "max" ? $late : $early}]
+        set_output_delay -clock [get_clocks $clock] -$side -add_delay [expr {$delay - $arrival}] [get_ports $port]
+    }
+}
+
+puts $report [format "%-52s %-9s %9s %9s %7s" reference_pin clock early_ns late_ns outputs]
+dict for {pin arrival} $arrivals {
+    set count 0
+    dict for {port sides} $budgets {
+        incr count [expr {[lindex [dict get $sides max] 2] eq $pin}]
+    }
+    lassign $arrival clock early late
+    puts $report [format "%-52s %-9s %9.3f %9.3f %7d" $pin $clock $early $late $count]
+}
+puts $report ""
+puts $report [format "%-52s %9s %9s" "worst output slack" setup_ns hold_ns]
+puts $report [format "%-52s %9s %9s" "router's reading of -reference_pin" $own_setup $own_hold]
+puts $report [format "%-52s %9s %9s" "sign-off's reading, timed below" \
+                  [worst_slack_of -path_delay max -to [all_outputs]] [worst_slack_of -path_delay min -to [all_outputs]]]
 
 # ---------------------------------------------------------------------------
 # Setup and hold
@@ -146,6 +214,109 @@ if {[llength $partitions] > 0} {
 }
 puts $report [format "%-10s %-16s %7d %8d %10s %10s" partition $pattern [llength $inputs] [llength $outputs] \
                   [group_slack max $inputs $outputs $through] [group_slack min $inputs $outputs $through]]
+
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+
+# A driver whose net has no load (an unread SRAM output) is left out of the
+# SPEF and is listed apart. Any other driver without parasitics fails the
+# session, since its net would be timed as a bare pin load.
+section "Parasitics"
+set spef_nets 0
+foreach spef $spef_files {
+    incr spef_nets [exec grep -c {^\*D_NET} $spef]
+}
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation - unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation - partial]} {
+    puts "ERROR: cannot read report_parasitic_annotation"
+    exit 1
+}
+
+proc driver_loads {name} {
+    set escaped [string map {[ \\[ ] \\]} $name]
+    set driver [get_pins -quiet $escaped]
+    if {[llength $driver] == 0} {
+        set driver [get_ports -quiet $escaped]
+    }
+    if {[llength $driver] != 1} {
+        puts "ERROR: driver $name not found"
+        exit 1
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {[llength $net] == 0} {
+        return 0
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    return [expr {[llength $loads] + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+}
+
+set unloaded {}
+set missing {}
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+        continue
+    }
+    if {[driver_loads $name] == 0} {
+        lappend unloaded $name
+    } else {
+        lappend missing $name
+    }
+}
+if {[llength $unloaded] + [llength $missing] != $unannotated + $partial} {
+    puts "ERROR: report_parasitic_annotation listed other drivers than it counted"
+    exit 1
+}
+puts $report [format "%-44s %8d" "nets in the SPEF" $spef_nets]
+puts $report [format "%-44s %8d" "drivers without parasitics, no load" [llength $unloaded]]
+puts $report [format "%-44s %8d" "drivers without parasitics, with loads" [llength $missing]]
+puts $report [format "%-44s %8d" "drivers partially annotated" $partial]
+foreach name $missing {
+    puts $report "unannotated $name"
+}
+if {[llength $missing] > 0 || $partial > 0} {
+    close $report
+    puts "ERROR: [llength $missing] loaded and $partial partially annotated drivers have no parasitics"
+    exit 1
+}
+
+# ---------------------------------------------------------------------------
+# SRAM read data
+# ---------------------------------------------------------------------------
+
+# Every SRAM output is held to the limit of the kit's Liberty, pin by pin,
+# so the limit is seen to be checked whatever the library in use says.
+section "SRAM read data"
+set dout_pins {}
+foreach pin [get_pins -quiet -hierarchical *_DOUT*] {
+    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend dout_pins $pin
+    }
+}
+set worst_load 0.0
+set worst_pin none
+set over {}
+foreach pin $dout_pins {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0} {
+        continue
+    }
+    set load [expr {[$net capacitance [sta::cmd_corner] max] * 1e12}]
+    if {$load > $worst_load} {
+        set worst_load $load
+        set worst_pin [get_full_name $pin]
+    }
+    if {$load > $limit} {
+        lappend over [format "%-50s %10.4f" [get_full_name $pin] $load]
+    }
+}
+puts $report [format "%-10s %10s %10s %10s  %s" pins limit_pF worst_pF over worst_pin]
+puts $report [format "%-10d %10.4f %10.4f %10d  %s" [llength $dout_pins] $limit $worst_load [llength $over] $worst_pin]
+foreach line $over {
+    puts $report "over $line"
+}
 
 # ---------------------------------------------------------------------------
 # Electrical limits

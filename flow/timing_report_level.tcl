@@ -16,5 +16,6 @@ read_db $::env(DATABASE)
 # timed wrongly until they are read again.
 read_sdc $::env(SDC)
 read_spef $::env(SPEF)
+set spef_files [list $::env(SPEF)]
 
 source flow/timing_report_checks.tcl

@@ -29,6 +29,10 @@ step_floorplan() {
   make ci-floorplan
 }
 
+step_signoff_compare() {
+  make test-signoff-compare
+}
+
 # ---------------------------------------------------------------------------
 # Runner
 # ---------------------------------------------------------------------------
@@ -62,7 +66,9 @@ collect() {
 launch function_seq_domain step_function seq_domain
 launch function_olesno_seq step_function olesno_seq
 launch flow step_flow
+launch signoff_compare step_signoff_compare
 
+collect signoff_compare
 collect flow
 launch floorplan step_floorplan
 collect floorplan

@@ -114,11 +114,11 @@ SG13G2 kit under `$PDK_ROOT`. Make `build/` a link to a folder under
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants of both levels, the partition flow through global placement with equivalence and early sign-off, the floorplan check and the bad inputs of the view and antenna checks (also `.ci/run`) |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of both levels, the partition flow through global placement with equivalence and early sign-off, the floorplan check and the bad inputs of the view, antenna and sign-off comparison checks (also `.ci/run`) |
 | `make seq_domain-gds olesno_seq-gds` | each level from RTL to GDS |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then `make measure` and the reset tree report |
-| `make handoff` | the hand-off views of both levels in build/handoff/: GDS, LEF, Liberty at three corners, netlists, SPEF at three corners and a stand-alone SDC for each mode, read back by scripts/check_views |
-| `make timing-reports` | timing reports of each level, mode and corner, and flat, in build/timing/ |
+| `make handoff` | the hand-off views of both levels in build/handoff/: GDS, LEF, Liberty at three corners, netlists, the SPEF of each corner from the level's sign-off run (after `make signoff`) and a stand-alone SDC for each mode, read back by scripts/check_views |
+| `make timing-reports` | timing reports of each level, mode and corner, and flat, in build/timing/, with each level's worst slacks set against its sign-off run's (at most 10 ps apart) |
 | `make antenna-strict` | the strict antenna check of the top's GDS |
 | `make unit-sizes` | cells and registers of each unit, for the specification's size tables |
 | `make measure`, `make measure-negative` | the project's own measures, and their bad inputs |
