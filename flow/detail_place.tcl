@@ -11,7 +11,7 @@ estimate_parasitics -placement
 # Repair
 # ---------------------------------------------------------------------------
 
-if {[info exists reset_tree_ports]} {
+if {[info exists reset_tree_ports] || [info exists reset_tree_registers]} {
     source flow/reset_tree.tcl
 }
 

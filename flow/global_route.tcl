@@ -48,6 +48,9 @@ if {[info exists hardened_masters]} {
                     }
                 }
             }
+            # A reset tree's nets are held from repair, not from diodes.
+            set held [$net isDoNotTouch]
+            $net setDoNotTouch 0
             foreach target $targets {
                 set box [$target getBBox]
                 set cell [odb::dbInst_create $block $diode "edge_diode_$diodes"]
@@ -56,6 +59,7 @@ if {[info exists hardened_masters]} {
                 $cell setPlacementStatus PLACED
                 incr diodes
             }
+            $net setDoNotTouch $held
         }
     }
     global_connect

@@ -1,34 +1,71 @@
 # ===========================================================================
-# reset_tree.tcl : buffer tree of the partition reset
+# reset_tree.tcl : buffer trees of the reset nets
 # ===========================================================================
 
-# Sourced by detail_place.tcl ahead of repair, for each port in
-# reset_tree_ports. Repair builds a net of this size as a chain of
-# single-fanout buffers 14 deep, which left the recovery of rst_n with no
-# slack, so the tree builder draws it here as it draws a clock tree.
+# Sourced by detail_place.tcl ahead of repair. Repair builds a reset net of
+# this size as a chain of single-fanout buffers, 14 deep in the partition
+# and 40 deep across the top, which left its recovery checks with little
+# slack, so the tree builder draws each net here as it draws a clock tree.
 
-foreach port_name $reset_tree_ports {
+# ---------------------------------------------------------------------------
+# Roots
+# ---------------------------------------------------------------------------
 
-    # The port buffer is kept and moved to the pin, and the tree hangs on
-    # the net behind it.
-    set port [$block findBTerm $port_name]
-    set net [$port getNet]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-            set port_buffer [$iterm getInst]
-            set net [[$port_buffer findITerm X] getNet]
+# A port's buffer is kept and moved to the pin, and the tree hangs on the
+# net behind it.
+set roots {}
+if {[info exists reset_tree_ports]} {
+    foreach port_name $reset_tree_ports {
+        set port [$block findBTerm $port_name]
+        set net [$port getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                set port_buffer [$iterm getInst]
+                set net [[$port_buffer findITerm X] getNet]
+            }
         }
+        set pin  [$port getBBox]
+        set core [$block getCoreArea]
+        set column [expr {round((([$pin xMin] + [$pin xMax]) / 2 - [$core xMin]) / ($site_width * $dbu))}]
+        $port_buffer setLocation [expr {[$core xMin] + round($column * $site_width * $dbu)}] [$core yMin]
+        $port_buffer setPlacementStatus PLACED
+        lappend roots $port_name $net
     }
-    set pin  [$port getBBox]
-    set core [$block getCoreArea]
-    set column [expr {round((([$pin xMin] + [$pin xMax]) / 2 - [$core xMin]) / ($site_width * $dbu))}]
-    $port_buffer setLocation [expr {[$core xMin] + round($column * $site_width * $dbu)}] [$core yMin]
-    $port_buffer setPlacementStatus PLACED
+}
 
+# A reset released by a register passes one gate (the scan_en bypass), and
+# the tree hangs on that gate's output.
+if {[info exists reset_tree_registers]} {
+    foreach register_name $reset_tree_registers {
+        set register [$block findInst $register_name]
+        set released [[$register findITerm Q] getNet]
+        set net NULL
+        set fanout 0
+        foreach iterm [$released getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"
+                    && [llength [[$output getNet] getITerms]] > $fanout} {
+                    set net [$output getNet]
+                    set fanout [llength [$net getITerms]]
+                }
+            }
+        }
+        lappend roots [lindex [split $register_name .] 0] $net
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Trees
+# ---------------------------------------------------------------------------
+
+foreach {root_name net} $roots {
     clock_tree_synthesis -clk_nets [$net getName] -sink_clustering_size $reset_fanout \
         -buf_list $reset_tree_cells
 
-    # The tree's cells and nets take the port's name and stay signals, so
+    # The tree's cells and nets take the root's name and stay signals, so
     # that no later step takes them for a clock.
     set tree_cells {}
     set tree_nets {}
@@ -43,8 +80,8 @@ foreach port_name $reset_tree_ports {
                 }
                 set output [[$inst findITerm X] getNet]
                 set index [llength $tree_cells]
-                $inst rename ${port_name}_tree_$index
-                $output rename ${port_name}_tree_net_$index
+                $inst rename ${root_name}_tree_$index
+                $output rename ${root_name}_tree_net_$index
                 $output setSigType SIGNAL
                 lappend tree_cells [$inst getName]
                 lappend tree_nets [$output getName]
