@@ -413,6 +413,9 @@ set by any of these, and stays set until a RESUME of domain k:
 - an external halt token whose mask has bit k;
 - the armed halt time (TCFG 0x09 and 0x0A) reached, with bit k in its mask.
 
+Sources that set halt conditions in the same clk_seq cycle make one halt
+decision, which one HALTED word reports.
+
 A match is registered in the response compare of its domain at edge E0. The
 halt then runs as follows, and E4 is the last edge that every domain in the
 group receives, the same edge in all of them.
@@ -493,6 +496,11 @@ fmtk_valid                 fmt_valid AND q[k], so the formatter sees each
                            the domain is halted.
 ========================== ==============================================
 
+A word that waits at a tap when H[k] is set stays in the top until the halt
+ends. It is issued from the cycle after R, in the tap's order with the
+ROLLBACK (section 16), and reaches the partition before its RESTART, so it
+acts before the domain's next vector.
+
 The top pulls fail beats with fail_pop, a one-cycle pulse. cmd_halt comes
 straight from the H register with no tap, so that the partition registers
 it at E4.
@@ -556,6 +564,56 @@ Address  Register        Bits  Reset Function
                                      arm clears when the halt fires
 0x0B     SYNC_TX_ON_HALT 1     0     send a halt token for a match halt
 ======== =============== ===== ===== =========================================
+
+A TCFG packet writes its register at the clk_seq edge that ends the cycle
+in which it is decoded. Packets are decoded in link order, at most one in a
+clk_seq cycle, so of two writes to one register the later value stays.
+Writes to different registers do not interact, except through the armed
+halt.
+
+The armed halt falls due when bit 4 of HALT_ARM is 1 and the time has
+reached HALT_TIME (section 8). It fires in the first cycle from then on
+that is not held back. A cycle is held back when a TCFG packet to any
+address is decoded in it, or when a write to HALT_TIME or HALT_ARM was
+decoded in the cycle before. The time is compared in a register, and these
+held cycles make every decision use the values of the latest writes. When
+the halt fires, the domains of its mask get their halt condition (section
+10) and bit 4 is cleared. Domains of the mask that are already halted are
+left as they are, and a firing that stops no domain sends no HALTED word.
+A TCFG packet and the firing never fall in one cycle, so the clearing never
+overwrites a write to HALT_ARM.
+
+The outcomes of TCFG packets that meet on the armed halt are given in the
+following table. A gap is the number of clk_seq cycles from the decoding of
+one packet to that of the next. The link does not fix it, because every
+word crosses from clk_host through a synchronizer.
+
+=============================== ===========================================
+Packets, in link order          Outcome
+=============================== ===========================================
+HALT_TIME while bit 4 is 0,     The halt fires when the time reaches the new
+then HALT_ARM with bit 4 set    HALT_TIME, whatever the gap. If that time
+                                has already been reached, the halt fires as
+                                soon as the HALT_ARM write no longer holds
+                                it back.
+HALT_ARM with bit 4 set, then   The order is not free. If the old HALT_TIME
+HALT_TIME                       has been reached, the halt fires on it
+                                unless the gap is one or two cycles.
+                                HALT_TIME must therefore be written first.
+HALT_TIME while bit 4 is 1      The new value replaces the old for every
+                                decision from the packet's cycle on. The
+                                halt fires on the old value only if it
+                                fired in an earlier cycle.
+HALT_ARM with bit 4 clear,      The armed halt is cancelled, unless it
+while bit 4 is 1                fired in an earlier cycle.
+other TCFG packets while the    The halt fires in the first cycle in which
+halt falls due                  no TCFG packet is decoded. At the full rate
+                                of the link such a cycle comes within a few
+                                clk_seq cycles, because clk_host is slower
+                                than clk_seq.
+HALT_TIME or HALT_ARM packets   The halt is held back for as long as they
+with gaps of one or two cycles  last.
+=============================== ===========================================
 
 13 Playback
 ===========

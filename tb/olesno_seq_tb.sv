@@ -1681,6 +1681,35 @@ module olesno_seq_tb;
   endtask
 
   // =========================================================================
+  // Armed halt among TCFG packets
+  // =========================================================================
+
+  // HALT_TIME and HALT_ARM go back to back, then TCFG packets to other
+  // registers run at the full link rate from 20 clk_sync cycles before the
+  // armed time to 80 after it. A packet holds the halt back only in its own
+  // decode cycle, so the HALTED word must still carry the armed time.
+  task automatic arm_halt_in_stream(logic [3:0] mask, logic [31:0] target);
+    real stream_ns;
+
+    set_top(TOP_HALT_TIME, 40'(target));
+    set_top(TOP_HALT_ARM, 40'h10 | 40'(mask));
+    wait_host_idle();
+    expect_halt(mask);
+    expected_halts[$].time_checked = 1'b1;
+    expected_halts[$].time_low = target;
+    expected_halts[$].time_high = target + 3;
+
+    stream_ns = time_reached_ns(target) - 20.0 * sync_period_ns;
+    if ($realtime > stream_ns)
+      fail($sformatf("bench: armed time %h is reached before its TCFG stream can start", target));
+    wait_until(stream_ns);
+    for (int index = 0; index < 100; index++) begin
+      set_top(TOP_START_PC + 3, 40'(start_pc[3]));
+      set_top(TOP_HALT_GROUP + 3, 40'(halt_group[3]));
+    end
+  endtask
+
+  // =========================================================================
   // Test: rst_sync_n alone
   // =========================================================================
 
@@ -1769,6 +1798,12 @@ module olesno_seq_tb;
     check_start_time(1, start_ns);
     wait_seq(20);
     resume_domains(4'h4);
+
+    // a second armed halt among TCFG packets
+    arm_halt_in_stream(4'h1, target + 32'd150);
+    wait_halted(++halts, 20000);
+    wait_seq(20);
+    resume_domains(4'h1);
     wait_finished(4'h7);
     wait_done(4'h7, 1);
     final_checks(4'h7);
