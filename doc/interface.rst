@@ -171,19 +171,19 @@ The host sends packets of 64-bit words. The first word is the header, and
 bits 63:60 give its type. Fields that are not named are ignored and should
 be 0.
 
-========= ====== =========================================== ============
-Type      Words  Header fields                               Scope
-========= ====== =========================================== ============
-0x1 VLOAD 1 + n  57:56 domain, 48 bank, 47:40 start address,  domain
-                 39:32 n - 1 (1 to 256 data words follow)
-0x2 DCFG  1      57:56 domain, 47:40 register, 39:0 value     domain
-0x3 TWRITE 2     48 table (0 branch, 1 subroutine),           top
-                 47:40 index; one data word follows
-0x4 TCFG  1      47:40 register, 39:0 value                  top
-0x5 CMD   1      51:48 domain mask, 43:40 command            top
-0x6 TOKEN 1      7:0 token to send on the sync bus            top
-others    1      none; the word is ignored                   top
-========= ====== =========================================== ============
+========== ====== =========================================== ============
+Type       Words  Header fields                               Scope
+========== ====== =========================================== ============
+0x1 VLOAD  1 + n  57:56 domain, 48 bank, 47:40 start address,  domain
+                  39:32 n - 1 (1 to 256 data words follow)
+0x2 DCFG   1      57:56 domain, 47:40 register, 39:0 value     domain
+0x3 TWRITE 2      48 table (0 branch, 1 subroutine),           top
+                  47:40 index; one data word follows
+0x4 TCFG   1      47:40 register, 39:0 value                  top
+0x5 CMD    1      51:48 domain mask, 43:40 command            top
+0x6 TOKEN  1      7:0 token to send on the sync bus            top
+others     1      none; the word is ignored                   top
+========== ====== =========================================== ============
 
 The CMD codes are given in the following table. A command applies to every
 domain whose mask bit is 1.
@@ -243,22 +243,22 @@ its next fetch of that entry.
 The block sends single 64-bit words. Bits 63:60 give the type and bits 59:58
 the domain, where the type has one.
 
-========== ========================================================= =======
-Type       Fields                                                    Domain
-========== ========================================================= =======
-0x1 FAIL_V 31:0 vector number of a fail record                       yes
-0x2 FAIL_B 31:0 compare-fail bits of the same record                 yes
-0x3 BANK   48 bank, 47:46 state (0 FREE, 1 FILLING, 2 FULL),         yes
-           8:0 fill pointer (0 to 256)
-0x4 MATCH  33 recorded only (a halt was pending or in force),        yes
-           32 time valid, 31:0 time
-0x5 HALTED 51:48 domains halted by this decision, 32 time valid,     no
-           31:0 time
-0x6 RESUMED 51:48 domains that took the start command                no
-0x7 STATUS 55:52 counter number, 31:0 value                          yes
-0x8 TOKEN  7:0 token received from the sync bus                      no
-0x9 DONE   none: the domain's program reached STOP                   yes
-========== ========================================================= =======
+=========== ========================================================= =======
+Type        Fields                                                    Domain
+=========== ========================================================= =======
+0x1 FAIL_V  31:0 vector number of a fail record                       yes
+0x2 FAIL_B  31:0 compare-fail bits of the same record                 yes
+0x3 BANK    48 bank, 47:46 state (0 FREE, 1 FILLING, 2 FULL),         yes
+            8:0 fill pointer (0 to 256)
+0x4 MATCH   33 recorded only (a halt was pending or in force),        yes
+            32 time valid, 31:0 time
+0x5 HALTED  51:48 domains halted by this decision, 32 time valid,     no
+            31:0 time
+0x6 RESUMED 51:48 domains that took the start command                 no
+0x7 STATUS  55:52 counter number, 31:0 value                          yes
+0x8 TOKEN   7:0 token received from the sync bus                      no
+0x9 DONE    none: the domain's program reached STOP                   yes
+=========== ========================================================= =======
 
 A fail record is sent as FAIL_V followed at once by FAIL_B, with no other
 word between them. Records of one domain leave in the order of their
@@ -489,8 +489,8 @@ Direction                  Rule
 fill, command and halt     A tap loads a new word only while en[k] is 1,
 taps into partition k      and otherwise holds it. No new word is issued
                            to a domain once H[k] is set.
-evt_ and fail_ captures    A capture register loads only while q[k] is 1,
-from partition k           so each pulse and each beat is taken once.
+``evt_`` and ``fail_``     A capture register loads only while q[k] is 1,
+captures from partition k  so each pulse and each beat is taken once.
 fmtk_valid                 fmt_valid AND q[k], so the formatter sees each
                            vector valid exactly once, and valid 0 while
                            the domain is halted.
@@ -506,9 +506,9 @@ straight from the H register with no tap, so that the partition registers
 it at E4.
 
 The partition registers fail_pop at its next edge. If fail_valid was 1, its
-fail_ output registers show the following beat (or fail_valid 0) from the
+``fail_`` output registers show the following beat (or fail_valid 0) from the
 edge after that. The top therefore issues a pop only after it has captured
-a beat, and does not look at fail_ again until it has counted three q[k]
+a beat, and does not look at ``fail_`` again until it has counted three q[k]
 cycles after the pop left its tap. A record's two beats go to the egress
 FIFO together, as FAIL_V and FAIL_B, when it has room for both. Collection
 serves the domains in turn, and stops while the host side of the egress
