@@ -9,6 +9,7 @@ include scripts/sizes.mk
 include tools/reports.mk
 include flow/handoff.mk
 include scripts/antenna.mk
+include scripts/drc.mk
 
 .PHONY: ci
 ci:

@@ -33,6 +33,10 @@ step_signoff_compare() {
   make test-signoff-compare
 }
 
+step_drc_markers() {
+  make test-drc-markers
+}
+
 # ---------------------------------------------------------------------------
 # Runner
 # ---------------------------------------------------------------------------
@@ -67,8 +71,10 @@ launch function_seq_domain step_function seq_domain
 launch function_olesno_seq step_function olesno_seq
 launch flow step_flow
 launch signoff_compare step_signoff_compare
+launch drc_markers step_drc_markers
 
 collect signoff_compare
+collect drc_markers
 collect flow
 launch floorplan step_floorplan
 collect floorplan

@@ -1,0 +1,48 @@
+# ===========================================================================
+# drc.mk : DRC marker counts of the sign-off runs
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Runs read
+# ---------------------------------------------------------------------------
+
+# The top's extra rules run apart from its main configuration, in the
+# folder named here. DRC_RUNS on the command line reads other runs, and
+# DRC_WHERE=1 lists every marker in or across an outline.
+DRC_MARKERS         = $(or $(PYTHON_EXE),python3) scripts/drc_markers
+DRC_RUNS_seq_domain = $(B)/signoff/seq_domain
+DRC_RUNS_olesno_seq = $(B)/signoff/olesno_seq $(B)/signoff/olesno_seq_drc
+
+# ---------------------------------------------------------------------------
+# Marker counts
+# ---------------------------------------------------------------------------
+
+.PHONY: $(foreach level,$(LEVELS),drc-markers-$(level))
+$(foreach level,$(LEVELS),drc-markers-$(level)): drc-markers-%:
+	$(DRC_MARKERS) $* $(or $(DRC_RUNS),$(DRC_RUNS_$*)) --def $(B)/$*/final/$*.def \
+	    --lef "$(CELL_LEF) $($*_LEFS)" $(if $(DRC_WHERE),--where)
+
+# ---------------------------------------------------------------------------
+# Bad inputs
+# ---------------------------------------------------------------------------
+
+# The good case must give its seven markers, and every other case must stop
+# the reader with exit 2: a missing folder, a run killed after writing an
+# empty report, a deck started without a report, a log with an error, a
+# truncated report, a marker without a shape, one in a cell that is placed
+# nowhere, a count that differs from the log's and a report without its
+# log.
+DRC_CASES = tests/cases/drc_markers
+DRC_BAD   = missing killed unfinished error truncated unplaced orphan miscount nolog
+
+.PHONY: test-drc-markers
+test-drc-markers:
+	@$(DRC_MARKERS) drc_case $(DRC_CASES)/good --def $(DRC_CASES)/case.def --lef $(DRC_CASES)/case.lef \
+	    | grep -qF 'drc_markers drc_case: 1 reports, 7 markers: 4 inside, 1 across and 2 outside the outlines' \
+	    || { echo "test-drc-markers: wrong counts on the good case"; exit 1; }
+	@for case in $(DRC_BAD); do \
+	    $(DRC_MARKERS) drc_case $(DRC_CASES)/$$case --def $(DRC_CASES)/case.def --lef $(DRC_CASES)/case.lef \
+	        > /dev/null 2>&1; status=$$?; \
+	    test $$status -eq 2 || { echo "test-drc-markers: exit $$status on case $$case, 2 expected"; exit 1; }; \
+	done
+	@echo "test-drc-markers: the good case counts right and the $(words $(DRC_BAD)) bad cases stop the reader"

@@ -1,0 +1,1 @@
+cd drc && klayout -b -r back.drc -rd report=back.lyrdb

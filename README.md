@@ -114,7 +114,7 @@ SG13G2 kit under `$PDK_ROOT`. Make `build/` a link to a folder under
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants of both levels, the partition flow through global placement with equivalence and early sign-off, the floorplan check and the bad inputs of the view, antenna and sign-off comparison checks (also `.ci/run`) |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of both levels, the partition flow through global placement with equivalence and early sign-off, the floorplan check and the bad inputs of the view, antenna and sign-off comparison checks and of the DRC marker reader (also `.ci/run`) |
 | `make seq_domain-gds olesno_seq-gds` | each level from RTL to GDS |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then `make measure` and the reset tree report |
 | `make handoff` | the hand-off views of both levels in build/handoff/: GDS, LEF, Liberty at three corners, netlists, the SPEF of each corner from the level's sign-off run (after `make signoff`) and a stand-alone SDC for each mode, read back by scripts/check_views |
@@ -122,4 +122,5 @@ SG13G2 kit under `$PDK_ROOT`. Make `build/` a link to a folder under
 | `make antenna-strict` | the strict antenna check of the top's GDS |
 | `make unit-sizes` | cells and registers of each unit, for the specification's size tables |
 | `make measure`, `make measure-negative` | the project's own measures, and their bad inputs |
-| `signoff run signoff/olesno_seq_drc.toml --only drc --out DIR` | the top's DRC with the kit's extra rules |
+| `signoff run signoff/olesno_seq_drc.toml --only drc --out build/signoff/olesno_seq_drc` | the top's DRC with the kit's extra rules |
+| `make drc-markers-seq_domain`, `make drc-markers-olesno_seq` | the DRC markers of a level's sign-off runs, counted inside, across and outside the outlines of its macros and partitions (runs other than build/signoff/LEVEL and build/signoff/olesno_seq_drc by `DRC_RUNS=...`) |
