@@ -15,7 +15,9 @@ boundaries and corners, the clock and power plans, and the hazards of the
 design itself. A first review gave findings R1 to R9, and a second reading
 of the plan and the interface datasheet gave S1 to S6. D1 and D2 came up
 while the budgets of the Olesno-SEQ Specification were derived, and D3 while
-its halt sequence was written. Sections cited below are those of the
+its halt sequence was written. D4 came from the DRC reports of release
+1.0, inside the SRAM outlines, where sign-off counts no marker. Sections
+cited below are those of the
 Olesno-SEQ Specification and the Olesno-SEQ Interface Datasheet.
 
 Each finding is listed in the following table with its failing case, its
@@ -154,6 +156,16 @@ D3   The halt table of the Interface        low    The register that takes the h
      R+1 from the cmd_halt register, so an         R+1. Open until the table of the Interface
      assertion written from the table fails        Datasheet is corrected.
      on RTL written from the text.
+
+D4   The two vector banks stood back to     high   The kit's SRAMs are not drawn to abut. The   floorplan check at both
+     back (bank 1 in MX on bank 0 in R0,           stack keeps 2.25 um between the banks, the   levels (every pair of macros
+     no gap). Their Metal2 line ends stood         least gap of any pair and orientation,       at least 2.25 um apart; the
+     0.05 um apart against 0.21 um (M2.b),         derived from the kit's GDS and rules (make   release 1.0 stack in
+     1,288 markers along the seam, and six         sram-gap). Outline and pins are unchanged.   tests/cases fails it), the
+     more at the top. Sign-off leaves              Specification, section 6.                    partition's DRC reports
+     markers inside an SRAM's outline
+     uncounted, so both levels passed; a
+     flat DRC of the chip reports them.
 ==== ====================================== ====== ============================================ ============================
 
 2 Results
