@@ -46,3 +46,27 @@ test-drc-markers:
 	    test $$status -eq 2 || { echo "test-drc-markers: exit $$status on case $$case, 2 expected"; exit 1; }; \
 	done
 	@echo "test-drc-markers: the good case counts right and the $(words $(DRC_BAD)) bad cases stop the reader"
+
+# ---------------------------------------------------------------------------
+# Kit deck on the real layout
+# ---------------------------------------------------------------------------
+
+# Sign-off checks a copy of the layout in which the SRAMs and partitions are
+# black boxes, cut down to part of their shapes. Markers inside those
+# outlines can come from the cut, so the kit's own deck reads the level's
+# GDS as built, for the tables named here.
+KIT_DRC        = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+KIT_DRC_TABLES = nwell metaln
+
+.PHONY: $(foreach level,$(LEVELS),drc-kit-$(level))
+$(foreach level,$(LEVELS),drc-kit-$(level)): drc-kit-%: $(B)/$$*/final/$$*.gds
+	rm -rf $(B)/drc_kit/$*
+	mkdir -p $(B)/drc_kit/$*
+	python3 $(KIT_DRC) --path=$< --topcell=$* $(foreach table,$(KIT_DRC_TABLES),--table=$(table)) \
+	    --mp=$(THREADS) --run_dir=$(B)/drc_kit/$* > $(B)/drc_kit/$*.log 2>&1 \
+	    || { tail -20 $(B)/drc_kit/$*.log; exit 1; }
+	@ls $(B)/drc_kit/$*/*.lyrdb > /dev/null || { echo "drc-kit-$*: no report"; exit 1; }
+	@for report in $(B)/drc_kit/$*/*.lyrdb; do \
+	    echo "$$(basename $$report): $$(grep -c '<item>' $$report) markers"; \
+	    grep -o "<category>'[^<]*'</category>" $$report | sort | uniq -c; \
+	done | tee $(B)/drc_kit/$*.txt
