@@ -44,16 +44,19 @@ proc chain_orders {flops count} {
     return $orders
 }
 
-# A chain must not end on the first stage of a synchronizer, so such a flop
-# trades places with the one before it.
+# A chain must not end on the first stage of a synchronizer, so the last
+# flop that is no such stage moves to the end.
 proc move_off_end {order} {
     set last [expr {[llength $order] - 1}]
-    while {$last > 0 && [is_first_stage [lindex $order $last]]} {
-        set order [lreplace $order [expr {$last - 1}] $last \
-                       [lindex $order $last] [lindex $order [expr {$last - 1}]]]
-        incr last -1
+    set index $last
+    while {$index >= 0 && [is_first_stage [lindex $order $index]]} {
+        incr index -1
     }
-    return $order
+    if {$index < 0 || $index == $last} {
+        return $order
+    }
+    set flop [lindex $order $index]
+    return [concat [lreplace $order $index $index] [list $flop]]
 }
 
 proc is_first_stage {inst} {
