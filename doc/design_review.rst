@@ -179,10 +179,10 @@ runs/.
 ==== ================================================================== ======
 ID   Result                                                             State
 ==== ================================================================== ======
-R1   Trunk arrivals at the four gates spread by 0.034 ns at the slow    closed
-     corner (limit 0.25 ns), and the gate enable paths have 1.724 ns of
+R1   Trunk arrivals at the four gates spread by 0.093 ns at the slow    closed
+     corner (limit 0.25 ns), and the gate enable paths have 1.427 ns of
      setup slack flat, one cycle and no exception (own measures, run
-     r17).
+     r19).
 R2   test=halt_traffic passes: halts during a fill, a configuration     closed
      write, fail reads and consecutive matches.
 R3   test=reset_host, test=reset_sync and test=reset_seq pass; the      closed
@@ -198,15 +198,18 @@ S1   test=resume passes, with comparator inputs driven to fail and      closed
 S2   test=halt_traffic and test=reset_host pass.                        closed
 S3   test=reset_host, test=reset_sync and test=reset_seq pass.          closed
 S4   test=resume passes with round trips of 3, 7 and 12 cycles.         closed
-S5   clk_seq reaches the formatter output registers at 2.849 ns at      closed
+S5   clk_seq reaches the formatter output registers at 2.968 ns at      closed
      most, under the 3.0 ns cap, and the strip copies of q_k lead the
-     partition leaves by 0.2 ns: port-register skew 0.286 ns and skew
-     within the top 0.371 ns at sign-off, formatter outputs met flat
-     (run r17).
+     partition leaves: port-register skew 0.152 ns and skew within the
+     top 0.254 ns at sign-off, formatter outputs met flat (run r19).
 S6   test=reset_seq passes.                                             closed
-D1   clk_seq insertion delay is 3.160 ns and partition skew 0.367 ns    closed
-     at the slow corner (own measures, run r17).
+D1   clk_seq insertion delay is 3.388 ns and partition skew 0.389 ns    closed
+     at the slow corner (own measures, run r19).
 D2   Hold at the compare inputs is met flat at the fast corner (own     closed
      measures, run r09).
 D3   The table of the Interface Datasheet was corrected.                closed
+D4   The vector banks stand 2.25 um apart; the floorplan check passes    closed
+     at both levels and rejects the abutted stack. Sign-off's DRC
+     reports hold no Metal2 marker, and the kit's own deck on the GDS
+     finds no marker in the nwell and metal tables (run r19).
 ==== ================================================================== ======

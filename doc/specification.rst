@@ -104,27 +104,29 @@ fmt_valid low and counts an underrun (Interface Datasheet, section 13).
 The planned sizes are given in the following table. A cell count is the
 number of standard cells in the placed database, buffers included, without
 fill, decap and tie cells. The run records count tie cells as well, so
-their figure for run r17 is given beside the count of this definition. The
+their figure for run r19 is given beside the count of this definition. The
 synthesized count is that of the level's own synthesis of the frozen RTL,
 without macros and tie cells.
 
 =========== ====== ========= =========== ========= =========== ============
-Level       Copies Hand-off  Synthesized Corrected Placed      Placed (r17)
-                   estimate              plan      (r17)       with tie
+Level       Copies Hand-off  Synthesized Corrected Placed      Placed (r19)
+                   estimate              plan      (r19)       with tie
                                                                cells
 =========== ====== ========= =========== ========= =========== ============
-seq_domain  4      15,000    15,339      20,000    19,985      20,655
-olesno_seq  1      11,000    25,760      34,400    34,388      34,802
-Total              71,000    87,116      114,400   114,328     117,422
+seq_domain  4      15,000    15,339      20,000    20,396      21,066
+olesno_seq  1      11,000    25,828      34,400    33,832      34,246
+Total              71,000    87,184      114,400   115,416     118,510
 =========== ====== ========= =========== ========= =========== ============
 
 The corrected plan is the synthesized count of the frozen RTL with the
 additions of the layout, tie cells left out, at the rates of run r17 (30%
 on the partition and 33% on the top), rounded to the nearest hundred. It
 replaces the hand-off sheet's estimate of about 71,000 cells, which the
-design exceeds by 61% (65% with tie cells). Run r15, before the reset tree
-of the partition was built on purpose, placed 116,669 cells (119,765 with
-tie cells).
+design exceeds by 63% (67% with tie cells). The top's synthesis reads the
+partition's timing views, so its count moves with the partition's layout
+(25,760 cells in run r17). Run r15, before the reset tree of the partition
+was built on purpose, placed 116,669 cells (119,765 with tie cells), and
+run r17 placed 114,328 (117,422).
 
 The SRAMs of each level are given in the following table.
 
@@ -163,8 +165,8 @@ counted in the unit that holds it, and a row with [k] adds up the copies of
 a generate loop.
 
 The tables of sections 2.1 and 2.3 are made by ``make unit-sizes``
-(generator scripts/unit_sizes), here at commit 81e1868, whose RTL is that of
-the freeze, and on the final databases of run r17.
+(generator scripts/unit_sizes), here at commit 0d0935b, whose RTL is that of
+the freeze, and on the final databases of run r19.
 
 The units of the partition are given in the following table.
 
@@ -188,23 +190,23 @@ The units of the top are given in the following table.
 ====================================== ================== ====== ====== =========
 Unit                                   Module             Copies Cells  Registers
 ====================================== ================== ====== ====== =========
-u_host_egress.u_fifo                   seq_async_fifo          1  5,519     1,360
-u_host_ingress.u_fifo                  seq_async_fifo          1  5,084     1,370
-u_status                               seq_status              1  3,641       712
-u_vector_dist.g_port[k].u_port         seq_partition_port      4  2,059       828
-u_sync_ctrl.g_sequencer[k].u_sequencer seq_sequencer           4  1,720       324
-u_sync_ctrl                            seq_sync_ctrl           1  1,363       405
-u_vector_dist                          seq_vector_dist         1  1,098       280
-u_egress_mux                           seq_egress_mux          1  1,028       127
-u_sync_port                            seq_sync_port           1    852       289
+u_host_egress.u_fifo                   seq_async_fifo          1  5,543     1,360
+u_host_ingress.u_fifo                  seq_async_fifo          1  5,096     1,370
+u_status                               seq_status              1  3,639       712
+u_vector_dist.g_port[k].u_port         seq_partition_port      4  2,066       828
+u_sync_ctrl.g_sequencer[k].u_sequencer seq_sequencer           4  1,746       324
+u_sync_ctrl                            seq_sync_ctrl           1  1,367       405
+u_vector_dist                          seq_vector_dist         1  1,076       280
+u_egress_mux                           seq_egress_mux          1  1,044       127
+u_sync_port                            seq_sync_port           1    860       289
 u_egress_mux.u_match_queue             seq_event_queue         1    579       171
 u_host_ingress                         seq_host_ingress        1    540       178
-u_egress_mux.u_halted_queue            seq_event_queue         1    524       155
-u_sync_port.u_rx_fifo                  seq_async_fifo          1    465       156
-u_sync_port.u_tx_fifo                  seq_async_fifo          1    459       156
-(olesno_seq own)                       olesno_seq              1    401         0
-u_host_egress                          seq_host_egress         1    167        14
-u_egress_mux.u_token_queue             seq_event_queue         1    138        39
+u_egress_mux.u_halted_queue            seq_event_queue         1    526       155
+u_sync_port.u_rx_fifo                  seq_async_fifo          1    467       156
+u_sync_port.u_tx_fifo                  seq_async_fifo          1    461       156
+(olesno_seq own)                       olesno_seq              1    389         0
+u_host_egress                          seq_host_egress         1    161        14
+u_egress_mux.u_token_queue             seq_event_queue         1    139        39
 u_sub_table                            seq_table               1     84        52
 u_branch_table                         seq_table               1     84        52
 u_request_stage                        seq_request_stage       1     80        80
@@ -214,8 +216,8 @@ u_reset_stage                          seq_reset_stage         1      2         
 u_reset_sync                           seq_reset_sync          1      2         2
 u_reset_host                           seq_reset_sync          1      2         2
 u_reset_seq                            seq_reset_sync          1      2         2
-olesno_seq, units kept                                           25,901     6,759
-olesno_seq, own synthesis                                        25,760     6,759
+olesno_seq, units kept                                           25,963     6,759
+olesno_seq, own synthesis                                        25,828     6,759
 ====================================== ================== ====== ====== =========
 
 2.2 Groups against the estimates
@@ -245,39 +247,39 @@ Period generator             3,145  680       16 x 40 + 40, 680       as planned
 Domain control, pin decode,  2,997  1,022     part of 15,000          at the estimate
 vector queue, rollback,
 partition's own
-Top, all units               25,901 6,759     11,000 (hand-off        see the rows below
+Top, all units               25,963 6,759     11,000 (hand-off        see the rows below
                                               sheet)
-Host ingress (u_host_ingress 5,704  1,628     part of 11,000 (ingress 16 words of 65 bits in flip-flops
+Host ingress (u_host_ingress 5,716  1,628     part of 11,000 (ingress 16 words of 65 bits in flip-flops
 with its FIFO,                                FIFO and decoder)       (1,040 registers), a read pipeline of
 u_request_stage)                                                      three stages and an output register
                                                                       (260 registers), and a 16-way
                                                                       selection of 65 bits
-Host egress (u_host_egress   5,686  1,374     none, not in the        16 words of 64 bits in flip-flops
+Host egress (u_host_egress   5,704  1,374     none, not in the        16 words of 64 bits in flip-flops
 with its FIFO)                                hand-off sheet          (1,024 registers) with the same read
                                                                       pipeline, and the read port that
                                                                       counts flushed fail records
-Status counters (u_status)   3,641  712       none, not in the        20 saturating counters of 32 bits
+Status counters (u_status)   3,639  712       none, not in the        20 saturating counters of 32 bits
                                               hand-off sheet; 640     (Interface Datasheet, section 6),
                                               registers by the        each with its increment and split
                                               Interface Datasheet     carry, and a 32-bit selection of 20
                                                                       for the STATUS word
-Vector distribution with the 3,157  1,108     part of 11,000 (vector  a tap on each partition input and a
+Vector distribution with the 3,142  1,108     part of 11,000 (vector  a tap on each partition input and a
 taps and captures                             distribution); 672      capture on each output (Interface
 (u_vector_dist, its four                      registers by the        Datasheet, section 11), four times
 u_port)                                       partition ports         127 input and 41 output bits, and the
                                                                       fail collection with its 32-bit
                                                                       vector number
-Sync controller and          3,083  729       part of 11,000          a sequencer of about 430 cells for
+Sync controller and          3,113  729       part of 11,000          a sequencer of about 430 cells for
 sequencers (u_sync_ctrl)                                              each domain (Interface Datasheet,
                                                                       section 12)
-Egress words (u_egress_mux   2,269  492       none, not in the        three 4-entry word queues (Interface
+Egress words (u_egress_mux   2,288  492       none, not in the        three 4-entry word queues (Interface
 with its three queues)                        hand-off sheet          Datasheet, section 16)
-Sync port (u_sync_port with  1,776  601       none, not in the        two 8-entry token FIFOs, the 32-bit
+Sync port (u_sync_port with  1,788  601       none, not in the        two 8-entry token FIFOs, the 32-bit
 its token FIFOs)                              hand-off sheet          time base and its Gray crossing
                                                                       (section 3)
 Tables (u_branch_table,      168    104       part of 11,000          SRAM wrappers only
 u_sub_table)
-Trunk gates, formatter       417    11        none                    four gates, and the top's port
+Trunk gates, formatter       405    11        none                    four gates, and the top's port
 qualify, resets, top's own                                            buffers
 ============================ ====== ========= ======================= ====================================
 
@@ -310,39 +312,39 @@ and adds no cell. A cell counts as added when its name is not in the
 synthesized netlist. Clock tree cells drive a clock net, hold delay cells
 are those of sg13g2_dlygate*, and the other buffers and inverters come from
 timing and electrical repair, the port and scan buffers and the reset tree.
-The table counts the final databases of run r17.
+The table counts the final databases of run r19.
 
 ===================================== ========== ==========
 Cells of the layout                   seq_domain olesno_seq
 ===================================== ========== ==========
-cells of the synthesized netlist          14,564     25,003
-clock tree buffers and inverters             936      1,130
-hold delay cells                             471        386
-other buffers and inverters                3,946      6,691
-other logic cells                              0         46
-antenna diodes                                68      1,132
+cells of the synthesized netlist          14,481     25,010
+clock tree buffers and inverters           1,448      1,177
+hold delay cells                             496        382
+other buffers and inverters                3,884      6,067
+other logic cells                              8         64
+antenna diodes                                79      1,132
 tie cells                                    670        414
-placed cells, fill and decap excluded     20,655     34,802
+placed cells, fill and decap excluded     21,066     34,246
 registers placed                           5,090      6,759
-synthesized cells not in the layout          781        763
+synthesized cells not in the layout          864        824
 ===================================== ========== ==========
 
 The following table sets the additions over the design against the cells
 still to come after placement that section 2.4 planned.
 
 ============================================== ======== ========
-Cells after placement                          Plan     Run r17
+Cells after placement                          Plan     Run r19
 ============================================== ======== ========
-clk_seq trees of the four partitions           2,600    3,744
-hold cells of the four partitions              810      1,884
-trees of the top, trunk included               480      1,130
-hold cells of the top                          790      386
-other buffers and inverters, partitions        none     15,784
-other buffers and inverters, top               none     6,691
-other logic cells                              none     46
-antenna diodes and tie cells                   none     4,498
-Added in all                                   4,680    34,163
-Synthesized cells removed by repair            none     3,887
+clk_seq trees of the four partitions           2,600    5,792
+hold cells of the four partitions              810      1,984
+trees of the top, trunk included               480      1,177
+hold cells of the top                          790      382
+other buffers and inverters, partitions        none     15,536
+other buffers and inverters, top               none     6,067
+other logic cells                              none     96
+antenna diodes and tie cells                   none     4,542
+Added in all                                   4,680    35,576
+Synthesized cells removed by repair            none     4,280
 ============================================== ======== ========
 
 Repair buffers, not the trees, make most of the difference. The top's hold
@@ -610,11 +612,11 @@ partition tree, pin to its latest leaf            at most 1.9
 total to the latest partition leaf                about 3.6
 ================================================= =============
 
-In run r17 the trunk reached the gates at 1.35 to 1.39 ns and the
-partitions' clock pins at 1.65 to 1.70 ns, with the 5% derate (Olesno-SEQ
-Trunk Plan). The formatter output registers saw their clock at 2.85 ns at
+In run r19 the trunk reached the gates at 1.39 to 1.48 ns and the
+partitions' clock pins at 1.70 to 1.80 ns, with the 5% derate (Olesno-SEQ
+Trunk Plan). The formatter output registers saw their clock at 2.97 ns at
 the latest without the derate, and the latest register of the design at
-3.160 ns.
+3.388 ns.
 
 This is well inside the limit of 5.9 ns. An allowance of 2.0 ns for the
 partition tree, about 3.7 ns in all, would break the skew limit. The arrival
@@ -687,9 +689,10 @@ timed as recovery at every register that it resets. Its inside share carries
 the reset buffer tree of the partition, which reaches 5,090 reset pins.
 The tree is built by the clock tree builder right after placement, with
 clusters of 8 and the port buffer at the pin, and repair does not change
-it. At the slow corner it delivers rst_n 1.95 to 2.31 ns after the pin, and
-recovery keeps 0.272 ns (run r17). A chain of buffers built by repair had
-left it at 0.001 ns (run r15).
+it. Recovery keeps 0.141 ns at the slow corner (run r19; 0.272 ns in run
+r17, with the SRAMs abutted). A chain of buffers built by repair had left
+it at 0.001 ns (run r15). The top's registered clk_seq reset is built as a
+tree in the same way.
 
 The minimum of 0.3 ns on inputs covers a port register that is clocked up to
 0.3 ns after the mean. A top tap clocked at a leaf balanced to the partition
@@ -730,16 +733,16 @@ formatter ports:
 - The q_k copy for fmtk_valid is placed in the strip above its partition,
   on the ungated strip branch, with the same arrival cap.
 
-The layout meets both. The flat timing measure of run r17 gives the latest
-clk_seq arrival at the formatter output registers as 2.849 ns at the slow
-corner (2.991 ns with the derates, in u_domain1) against the cap of
-3.0 ns, and the formatter outputs keep 0.497 ns of setup slack flat. With
+The layout meets both. The flat timing measure of run r19 gives the latest
+clk_seq arrival at the formatter output registers as 2.968 ns at the slow
+corner (3.116 ns with the derates, in u_domain1) against the cap of
+3.0 ns, and the formatter outputs keep 1.545 ns of setup slack flat. With
 the trunk of run r15, whose 12 repeaters reached the gates at 1.86 ns, the
 latest arrival was 3.519 ns and the cap was missed by 0.52 ns, yet the
 formatter outputs met timing. The reason is that the constraints, as
 sign-off reads them, count the chip's 2.6 ns output delay from the mean
-clk_seq arrival at the top's port registers (2.708 ns at the slow corner
-in run r17), not from the edge at the clk_seq port as this section
+clk_seq arrival at the top's port registers (2.872 ns at the slow corner
+in run r19), not from the edge at the clk_seq port as this section
 assumes. The chip must therefore clock the registers that capture the
 formatter outputs at about that mean arrival, as the Olesno-SEQ
 Integration Notes, section 4, state. The cap of 3.0 ns is kept as a layout

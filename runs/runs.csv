@@ -26,3 +26,6 @@ r16_reset_trunk_vias,seq_domain,signoff_groups,0.191,0.000,0.108,28,n/a,473424,2
 r16_reset_trunk_vias,olesno_seq,signoff_groups,0.188,0.000,0.079,0,n/a,694345,34802,81e1868
 r17_release,seq_domain,signoff,0.191,0.000,0.108,28,0,473424,20655,81e1868
 r17_release,olesno_seq,signoff,0.188,0.000,0.079,0,0,694345,34802,81e1868
+r18_armed_halt,olesno_seq,bench,n/a,n/a,n/a,n/a,n/a,n/a,n/a,0a2b9cf
+r19_release,seq_domain,signoff,0.141,0.000,0.121,164,0,486045,21066,0d0935b
+r19_release,olesno_seq,signoff,0.128,0.000,0.086,0,0,693493,34246,0d0935b
