@@ -21,8 +21,8 @@ The block was built and signed off in orientation R0 only. The rules below
 are those of the constraints, the sign-off configurations and the layout
 settings. Every figure measured on a layout stands once, with the run that
 made it, in section 10, or for the pin positions in the pin table of
-section 2. The figures are those of run r17, the release run of
-release 1.0.
+section 2. The figures are those of run r19, the release run of
+release 1.1.
 
 2 Outline and pins
 ==================
@@ -36,7 +36,7 @@ long and 0.20 um wide. Each signal port drives, or is driven by, exactly one
 buffer or delay cell inside the block.
 
 The pins are given in the following table, with the span of their
-positions along the edge in run r17's layout. The pin placer sets the
+positions along the edge in run r19's layout. The pin placer sets the
 positions from the floorplan, so a rebuild can move them within their
 edge, and the LEF of the hand-off is the reference.
 
@@ -44,28 +44,28 @@ edge, and the LEF of the hand-off is the reference.
 Port             Dir   Width Clock    Edge   Layer     Position (um)
 ================ ===== ===== ======== ====== ========= ========================
 clk_seq          in    1     ..       left   Metal3    y = 11.34
-clk_host         in    1     ..       left   Metal3    y = 208.74
-clk_sync         in    1     ..       left   Metal3    y = 244.86
-rst_seq_n        in    1     async    left   Metal3    y = 219.66
-rst_host_n       in    1     async    left   Metal3    y = 210.42
-rst_sync_n       in    1     async    left   Metal3    y = 147.42
-host_rx_data     in    64    clk_host left   Metal3    y = 28.98 to 384.30
-host_rx_valid    in    1     clk_host left   Metal3    y = 269.22
-host_rx_ready    out   1     clk_host left   Metal3    y = 266.70
-host_tx_data     out   64    clk_host left   Metal3    y = 122.22 to 332.22
-host_tx_valid    out   1     clk_host left   Metal3    y = 127.26
-host_tx_ready    in    1     clk_host left   Metal3    y = 126.42
-sync_rx_token    in    8     clk_sync left   Metal3    y = 288.54 to 362.46
-sync_rx_valid    in    1     clk_sync left   Metal3    y = 281.82
-sync_tx_token    out   8     clk_sync left   Metal3    y = 189.42 to 224.70
-sync_tx_valid    out   1     clk_sync left   Metal3    y = 169.26
-fmt0_*           both  101   clk_seq  top    Metal2    x = 342.24 to 975.84
-fmt1_*           both  101   clk_seq  top    Metal2    x = 1,328.16 to 1,664.16
-fmt2_*           both  101   clk_seq  top    Metal2    x = 2,311.20 to 2,650.08
-fmt3_*           both  101   clk_seq  top    Metal2    x = 3,274.08 to 3,636.96
-scan_en          in    1     ..       bottom Metal2    x = 1,414.56
+clk_host         in    1     ..       left   Metal3    y = 213.78
+clk_sync         in    1     ..       left   Metal3    y = 228.90
+rst_seq_n        in    1     async    left   Metal3    y = 117.18
+rst_host_n       in    1     async    left   Metal3    y = 130.62
+rst_sync_n       in    1     async    left   Metal3    y = 183.54
+host_rx_data     in    64    clk_host left   Metal3    y = 23.10 to 382.62
+host_rx_valid    in    1     clk_host left   Metal3    y = 238.98
+host_rx_ready    out   1     clk_host left   Metal3    y = 238.14
+host_tx_data     out   64    clk_host left   Metal3    y = 98.70 to 321.30
+host_tx_valid    out   1     clk_host left   Metal3    y = 202.86
+host_tx_ready    in    1     clk_host left   Metal3    y = 203.70
+sync_rx_token    in    8     clk_sync left   Metal3    y = 186.06 to 263.34
+sync_rx_valid    in    1     clk_sync left   Metal3    y = 248.22
+sync_tx_token    out   8     clk_sync left   Metal3    y = 230.58 to 259.98
+sync_tx_valid    out   1     clk_sync left   Metal3    y = 192.78
+fmt0_*           both  101   clk_seq  top    Metal2    x = 338.40 to 919.20
+fmt1_*           both  101   clk_seq  top    Metal2    x = 1,324.32 to 1,944.48
+fmt2_*           both  101   clk_seq  top    Metal2    x = 2,310.24 to 2,650.08
+fmt3_*           both  101   clk_seq  top    Metal2    x = 2,991.84 to 3,636.96
+scan_en          in    1     ..       bottom Metal2    x = 1,433.76
 scan_in          in    20    ..       bottom Metal2    x = 2.40 to 3,932.64
-scan_out         out   20    ..       bottom Metal2    x = 344.16 to 3,552.48
+scan_out         out   20    ..       bottom Metal2    x = 340.32 to 3,554.40
 VDD, VSS         inout ..    ..       inside TopMetal2 stripes, section 7
 ================ ===== ===== ======== ====== ========= ========================
 
@@ -221,7 +221,7 @@ To shift, the chip sets scan_en to 1 and runs every clock port at 25 MHz
 (40 ns). scan_en opens every regional gate through its test enable, holds
 the synchronized resets inactive and makes every flip-flop take its scan
 input. Each chain of both levels was simulated shifting a pattern through
-unchanged (the scan shift measure of run r17). A capture mode is not
+unchanged (the scan shift measure of run r19). A capture mode is not
 constrained, and no test patterns have been generated. scan_en must be 0
 in functional use.
 
@@ -232,7 +232,7 @@ The block has one supply, VDD, and one ground, VSS, at 1.2 V nominal
 (1.08 V at the slow corner and 1.32 V at the fast corner). Both are pins on
 TopMetal2, which carries power alone. Each is a set of horizontal stripes
 4.0 um wide, one of each net every 60 um, running across the core from
-x = 20.16 um to x = 3,935.04 um (33 VDD and 34 VSS stripes in run r17's
+x = 20.16 um to x = 3,935.04 um (33 VDD and 34 VSS stripes in run r19's
 layout). The chip's grid lands on these stripes from above, along their
 length.
 
@@ -258,7 +258,7 @@ left and right and 3.78 um at the bottom and top, and that margin holds
 only the pins and the wires to them.
 
 Inside the block, antennas are repaired with a ratio margin of 10%, and
-sign-off's antenna check passed on both levels in run r17. The LEF carries
+sign-off's antenna check passed on both levels in run r19. The LEF carries
 no antenna areas, so the chip's antenna check sees neither the gate behind
 an input pin nor the wire inside the block behind an output pin, and can
 pass a net that breaks the rule in the GDS. The chip therefore puts an
@@ -338,46 +338,46 @@ typical  1.20 V, 25 C                 1.20 V, 25 C
 fast     1.32 V, -40 C                1.32 V, -55 C
 ======== ============================ ==========================================
 
-Sign-off judges setup at the slow corner and hold at the slow and fast
-corners, with 5% on-chip variation. The typical views are written but not
-judged.
+Sign-off times setup and hold at the slow, typical and fast corners, with
+5% on-chip variation. The targets name setup at the slow corner and hold
+at the slow and fast corners.
 
 10 Measured figures
 ===================
 
 The figures measured on the layout are given in the following table. All
-come from run r17, the clean build and sign-off of commit 81e1868
-(release 1.0). The mean arrivals are those of the sign-off command, and
+come from run r19, the clean build and sign-off of commit 0d0935b,
+whose layout is that of release 1.1. The mean arrivals are those of the sign-off command, and
 the chain lengths those of the scan stitching step.
 
 ================================================== ====================== ================
 Figure                                             Value                  Run
 ================================================== ====================== ================
-outline                                            3,955.20 x 1,988.28 um r17
-placed cells, top's own, fill and decap excluded   34,802                 r17
-placed cells, each partition                       20,655                 r17
-setup slack, both modes, slow corner               +0.188 ns              r17
-hold slack, fast corner                            +0.079 ns              r17
-clk_seq insertion, pin to latest register, slow    3.160 ns (limit 5.9)   r17 measures
-mean clk_seq arrival at the top's registers        2.708 / 1.213 ns       r17
+outline                                            3,955.20 x 1,988.28 um r19
+placed cells, top's own, fill and decap excluded   34,246                 r19
+placed cells, each partition                       21,066                 r19
+setup slack, both modes, slow corner               +0.128 ns              r19
+hold slack, fast corner                            +0.086 ns              r19
+clk_seq insertion, pin to latest register, slow    3.388 ns (limit 5.9)   r19 measures
+mean clk_seq arrival at the top's registers        2.872 / 1.302 ns       r19
 (slow / fast)
-mean clk_host arrival at the top's registers       0.989 / 0.425 ns       r17
+mean clk_host arrival at the top's registers       1.280 / 0.512 ns       r19
 (slow / fast)
-mean clk_sync arrival at the top's registers       1.369 / 0.564 ns       r17
+mean clk_sync arrival at the top's registers       1.346 / 0.575 ns       r19
 (slow / fast)
-latest clk_seq arrival at the formatter output     2.849 ns (cap 3.0)     r17 measures
+latest clk_seq arrival at the formatter output     2.968 ns (cap 3.0)     r19 measures
 registers, slow, without the derate
-clock skew within the top                          0.371 ns (limit 0.6)   r17
-port register skew                                 0.286 ns (limit 0.5)   r17
-trunk arrival spread at the four gates,            0.034 / 0.029 / 0.023  r17 measures
+clock skew within the top                          0.254 ns (limit 0.6)   r19
+port register skew                                 0.152 ns (limit 0.5)   r19
+trunk arrival spread at the four gates,            0.093 / 0.080 / 0.067  r19 measures
 slow / typical / fast                              ns (limit 0.25)
-power of the workload run, typical corner,         244.5 mW               r17
+power of the workload run, typical corner,         268.0 mW               r19
 partitions included
-static IR drop, top / partition, worst rail        0.18% / 0.14%          r17
+static IR drop, top / partition, worst rail        0.17% / 0.12%          r19
                                                    (limits 1.0% / 2.0%)
-scan chain lengths, chains 16 / 17 / 18 / 19       2,503 / 2,503 / 1,449  r17
+scan chain lengths, chains 16 / 17 / 18 / 19       2,503 / 2,503 / 1,449  r19
                                                    / 304
-scan chain lengths, partition chains 0 / 1 / 2 / 3 1,273 / 1,273 / 1,273  r17
+scan chain lengths, partition chains 0 / 1 / 2 / 3 1,273 / 1,273 / 1,273  r19
                                                    / 1,271
 ================================================== ====================== ================
 
@@ -394,20 +394,29 @@ The following were not checked for chip integration:
 - The specification's arrival cap of 3.0 ns at the partitions' formatter
   output registers counts the chip's 2.6 ns output delay from the edge at
   the clk_seq pin, while the constraints count it from the mean arrival
-  (section 4 above). The layout meets both: the cap with 2.849 ns and
-  flat timing of the formatter ports with 0.497 ns of setup slack.
+  (section 4 above). The layout meets both: the cap with 2.968 ns and
+  flat timing of the formatter ports with 1.545 ns of setup slack.
 - The kit's extra DRC rules are left out of the top's main sign-off
-  configuration, and passed on the release layout in a run of their own.
-  Ten DRC markers inside the partitions' outlines are not counted by
-  sign-off, because each partition passed on its own: six Metal2 spacing
-  markers 1.07 um inside the left edge of three partitions, and three
-  Metal3 and one Metal4 minimum-area markers just inside their top and
-  bottom edges (run r17). A flat DRC of the chip will report them. The
-  strict antenna check of the top's GDS
-  (``make antenna-strict``) passed on the release GDS with no marker, though
-  some gates of the top's own wiring come within 1% of the limit. Antennas across the block's edge
-  rest on the chip's own diodes.
+  configuration, and run in a configuration of their own on the release
+  layout, where they passed (run r19). Sign-off counts no DRC marker
+  inside the outline of an SRAM or of a partition that passed its own DRC,
+  and checks a copy of the layout in which those are black boxes cut down
+  to part of their layers. In run r19 its reports hold 516 NW.b1 markers
+  inside the partition's SRAM arrays, whose wells have no taps in that
+  copy, three M3.d and three M4.d markers of the extra rules on partition
+  stubs that lost their via pads in the copy, and no other marker at
+  either level (``make drc-markers-LEVEL``; the counts of every report are
+  in the run record). The kit's own nwell and metal tables on the GDS
+  itself find no marker (``make drc-kit-LEVEL``), nor do its minimum-area
+  rules, run in a scratch session, so a flat DRC of the chip is expected
+  to report none from the block; the kit's full deck has not been run flat
+  on the merged GDS. The strict antenna check of the top's GDS (``make
+  antenna-strict``) passed on the release GDS with no marker, though on an
+  earlier layout some gates of the top's own wiring came within 1% of the
+  limit. Antennas
+  across the block's edge rest on the chip's own diodes.
 - Scan capture, at speed or slow, is not constrained, and no test patterns
   were generated.
 - Orientations other than R0 were not built.
-- The typical corner is written in the views but not judged.
+- The typical corner is timed at sign-off, but the flow repairs at the
+  slow and fast corners only.
