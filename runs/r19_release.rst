@@ -35,8 +35,9 @@ strict antenna check                          28.5 min
 make handoff and timing-reports               2.9 min
 ============================================= ===========
 
-The release runs, the extra rules, the antenna check and the hand-off
-shared the machine after make signoff had ended.
+The extra rules and the partition's release run started once both
+sign-offs had ended, while make signoff's own measures still ran. The
+other parts followed, side by side.
 
 2 Result
 ========
