@@ -20,7 +20,8 @@ the DRC marker reader and the kit-deck target, correct the scan stitch
 for a case that this layout does not meet, and update documents; a
 rebuild at the release commit gave final DEFs byte for byte those of run
 r19. `signoff/pending` is empty. Release 1.0 stays buildable from its tag:
-`git checkout v1.0`, then `make THREADS=8 signoff` (run r17).
+`git checkout v1.0` (commit 81e1868), then `make THREADS=8 signoff`
+(run r17).
 
 ## Targets and results
 
