@@ -61,7 +61,7 @@ set sram_channel       $table_channel
 set signal_layers      Metal2-TopMetal1
 set place_density      0.60
 
-# The registered clk_seq reset reaches about 850 reset pins and the four
+# The registered clk_seq reset reaches about 5,000 reset pins and the four
 # partitions' rst_n across the whole row. Its tree is built ahead of repair
 # with the kit's fanout limit of 8.
 set reset_tree_registers {u_reset_stage.release_q$_DFF_PN0_}

@@ -38,6 +38,9 @@ if {[info exists reset_tree_ports]} {
 if {[info exists reset_tree_registers]} {
     foreach register_name $reset_tree_registers {
         set register [$block findInst $register_name]
+        if {$register eq "NULL"} {
+            error "reset tree: no register $register_name"
+        }
         set released [[$register findITerm Q] getNet]
         set net NULL
         set fanout 0
@@ -52,6 +55,9 @@ if {[info exists reset_tree_registers]} {
                     set fanout [llength [$net getITerms]]
                 }
             }
+        }
+        if {$net eq "NULL"} {
+            error "reset tree: no gate behind $register_name"
         }
         lappend roots [lindex [split $register_name .] 0] $net
     }

@@ -66,6 +66,11 @@ $(foreach level,$(LEVELS),drc-kit-$(level)): drc-kit-%: $(B)/$$*/final/$$*.gds
 	    --mp=$(THREADS) --run_dir=$(B)/drc_kit/$* > $(B)/drc_kit/$*.log 2>&1 \
 	    || { tail -20 $(B)/drc_kit/$*.log; exit 1; }
 	@ls $(B)/drc_kit/$*/*.lyrdb > /dev/null || { echo "drc-kit-$*: no report"; exit 1; }
+	@for table in $(KIT_DRC_TABLES); do \
+	    grep -qs "tables selected: $$table$$" $(B)/drc_kit/$*/*.log \
+	        && grep -qs "run for tables '$$table' completed" $(B)/drc_kit/$*/*.log \
+	        || { echo "drc-kit-$*: table $$table did not run"; exit 1; }; \
+	done
 	@for report in $(B)/drc_kit/$*/*.lyrdb; do \
 	    echo "$$(basename $$report): $$(grep -c '<item>' $$report) markers"; \
 	    grep -o "<category>'[^<]*'</category>" $$report | sort | uniq -c; \
