@@ -17,9 +17,9 @@ signoff` from a clean checkout of commit 0d0935b that rebuilt both levels
 to GDS, said SIGNOFF PASS at both levels and passed all ten of the
 project's own measures. The commits between 0d0935b and the release add
 the DRC marker reader and the kit-deck target, correct the scan stitch
-for a case that this layout does not meet, and update documents; a
-rebuild at the release commit gave final DEFs byte for byte those of run
-r19. `signoff/pending` is empty. Release 1.0 stays buildable from its tag:
+for a case that this layout does not meet, make the reset tree script
+stop on a missing root, and update documents; a rebuild at the release
+commit gave final DEFs byte for byte those of run r19. `signoff/pending` is empty. Release 1.0 stays buildable from its tag:
 `git checkout v1.0` (commit 81e1868), then `make THREADS=8 signoff`
 (run r17).
 
