@@ -237,6 +237,11 @@ new word if its index is the one written. A TWRITE to an entry that a
 running program uses is allowed, and the program sees the new word from
 its next fetch of that entry.
 
+When several sequencers request a fetch from one table in the same cycle,
+one fetch is served in each cycle, in round-robin order. The first choice
+after rst_seq_n starts at domain 0, and each later choice starts at the
+domain after the one served last.
+
 6 Host egress words
 ===================
 
@@ -259,6 +264,8 @@ Type        Fields                                                    Domain
 0x8 TOKEN   7:0 token received from the sync bus                      no
 0x9 DONE    none: the domain's program reached STOP                   yes
 =========== ========================================================= =======
+
+Bits that no field of the word's type names are sent as 0.
 
 A fail record is sent as FAIL_V followed at once by FAIL_B, with no other
 word between them. Records of one domain leave in the order of their
