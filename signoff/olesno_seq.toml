@@ -8,3 +8,13 @@ include = "signoff/olesno_seq.design.toml"
 # release over 10,000 cells leaves them out too.
 [decks]
 extra_rules = false
+
+# ---------------------------------------------------------------------------
+# Extra bench
+# ---------------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "olesno_seq_extra_tb"
+files    = ["tests/olesno_seq_extra_tb.sv"]
+plusargs = ["+test=timing_sets", "+test=halt_start", "+test=link_reset", "+test=lost_carry",
+            "+test=fetch_order"]

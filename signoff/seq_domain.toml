@@ -72,3 +72,20 @@ output_ns = [0.0, 4.5]
 [[goal]]
 figure = "power_mw"
 max = 38.0
+
+# ---------------------------------------------------------------------------
+# Extra bench, the top's, with the rest of the top's RTL
+# ---------------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "olesno_seq_extra_tb"
+files    = ["rtl/seq_sync_2ff.sv", "rtl/seq_reset_sync.sv", "rtl/seq_reset_stage.sv",
+            "rtl/seq_gray_sync.sv", "rtl/seq_async_fifo.sv", "rtl/seq_link_side.sv",
+            "rtl/seq_host_ingress.sv", "rtl/seq_host_egress.sv", "rtl/seq_sync_port.sv",
+            "rtl/seq_table.sv", "rtl/seq_sequencer.sv", "rtl/seq_sync_ctrl.sv",
+            "rtl/seq_event_queue.sv", "rtl/seq_request_stage.sv", "rtl/seq_partition_port.sv",
+            "rtl/seq_status.sv", "rtl/seq_egress_mux.sv", "rtl/seq_vector_dist.sv",
+            "rtl/seq_fmt_qualify.sv", "rtl/seq_clock_trunk.sv", "rtl/olesno_seq.sv",
+            "tests/olesno_seq_extra_tb.sv"]
+plusargs = ["+test=timing_sets", "+test=halt_start", "+test=link_reset", "+test=lost_carry",
+            "+test=fetch_order"]
