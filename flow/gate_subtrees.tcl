@@ -6,8 +6,9 @@
 # buffers behind it, and the gate's enable must settle in that much less.
 # The report gives, for every gate that is not a regional one (those named
 # in regional), the time from its clock pin to the latest register behind
-# it, late at the slow corner, and returns how many exceed the limit.
-proc report_gate_subtrees {file limit {regional {}}} {
+# it, late at the slow corner, and returns how many exceed the limit. With
+# no limit it counts none over.
+proc report_gate_subtrees {file {limit {}} {regional {}}} {
     set out [open $file w]
     puts $out [format "%-60s %5s %8s %8s" "local clock gate" "regs" "gate ns" "max ns"]
     set over 0
@@ -32,14 +33,18 @@ proc report_gate_subtrees {file limit {regional {}}} {
             set latest [expr {max($latest, [get_property [get_pins $pin] arrival_max_rise] - $start)}]
         }
         set mark ""
-        if {$latest > $limit} {
+        if {$limit ne "" && $latest > $limit} {
             incr over
             set mark "  over $limit"
         }
         incr count
         puts $out [format "%-60s %5d %8.3f %8.3f%s" $name [llength $pins] $start $latest $mark]
     }
-    puts $out [format "%d local gates, %d over %.2f ns" $count $over $limit]
+    if {$limit eq ""} {
+        puts $out [format "%d local gates" $count]
+    } else {
+        puts $out [format "%d local gates, %d over %.2f ns" $count $over $limit]
+    }
     close $out
     return $over
 }

@@ -86,9 +86,23 @@ set tree_cluster_size  8
 set tree_skew          0.30
 set tree_buffers       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
-# Local clock gates, and the most that a gate with its subtree may take
+# Local clock gates, whose subtrees the tree builder draws and balances
 set local_gate_cell    sg13g2_slgcp_1
-set gate_subtree_limit 0.25
+
+# The formatter output registers hang on a branch of their own from the
+# clock pin, a set lead before the mean of the main leaves, to keep their
+# clock under the cap of the formatter outputs at the top. On run r20's
+# placement, routed, a lead of 0.30 ns put them 0.315 ns before sign-off's
+# mean at the slow corner and 0.25 ns put them 0.272 ns before it, against
+# 0.5 ns for registers on port paths.
+set formatter_ports     {fmt_pin_code[*] fmt_tset[*] fmt_valid}
+set formatter_root_cell sg13g2_buf_8
+set formatter_lead      0.25
+
+# A buf_4 in front of the branch tree adds about 0.14 ns there.
+set formatter_pad_cell  sg13g2_buf_4
+set formatter_pad_step  0.14
+set formatter_pad_limit 10
 
 # ---------------------------------------------------------------------------
 # Repair

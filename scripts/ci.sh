@@ -45,6 +45,10 @@ step_response_compare() {
   make test-response-compare
 }
 
+step_flat_timing_cases() {
+  make test-flat-timing-report
+}
+
 # ---------------------------------------------------------------------------
 # Runner
 # ---------------------------------------------------------------------------
@@ -82,11 +86,13 @@ launch signoff_compare step_signoff_compare
 launch drc_markers step_drc_markers
 launch power_units step_power_units
 launch response_compare step_response_compare
+launch flat_timing_cases step_flat_timing_cases
 
 collect signoff_compare
 collect drc_markers
 collect power_units
 collect response_compare
+collect flat_timing_cases
 collect flow
 launch floorplan step_floorplan
 collect floorplan

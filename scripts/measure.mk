@@ -337,14 +337,13 @@ expect_miss = if $(1) > $(N)/$(2).out 2>&1; then echo "$(2): passed a bad input"
               echo "$(2): fails on its bad input, as it must"
 
 .PHONY: measure-negative
-measure-negative: $(stage_views)
+measure-negative: $(stage_views) test-flat-timing-report
 	@mkdir -p $(N)
 	@$(call expect_miss,$(call flat_env,slow) MODE=func SDC=$(C)/flat_timing/gate_multicycle.sdc \
 	    RESULT=$(N)/flat_timing.tsv $(TIMING_RUN) scripts/flat_timing.tcl > $(N)/flat_timing.log 2>&1 \
 	    && scripts/flat_timing_report $(N)/flat_timing.txt $(N)/flat_timing.tsv,flat_timing)
 	@$(call expect_miss,scripts/clock_latency $(N)/clock_latency.txt $(C)/clock_latency/late_leaf.tsv,clock_latency)
 	@$(call expect_miss,scripts/clock_skew $(N)/clock_skew.txt $(C)/clock_skew/wide_boundary.tsv,clock_skew)
-	@$(call expect_miss,scripts/flat_timing_report $(N)/flat_groups.txt $(C)/flat_timing/lost_group.tsv,flat_timing_groups)
 	@$(call expect_miss,scripts/trunk_report $(N)/trunk.txt --tables $(N)/trunk_tables.rst \
 	    $(foreach corner,slow typ fast,$(C)/trunk_arrivals/$(corner).tsv),trunk_arrivals)
 	@$(call expect_miss,TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(call sram_lef,$(SRAM_1P))" \
@@ -366,3 +365,27 @@ measure-negative: $(stage_views)
 	         SIM_STATUS=$$? STAGE=case scripts/scan_shift verdict $(N)/scan_shift.txt $(N)/short_chain.log \
 	         $(C)/scan_shift/short_chain.chains.txt; },scan_shift)
 	@$(call expect_miss,SIM_STATUS=0 scripts/halt_latency $(N)/halt_latency.txt $(C)/halt_latency/late_halt.log,halt_latency)
+
+# ---------------------------------------------------------------------------
+# Flat timing report on written sessions
+# ---------------------------------------------------------------------------
+
+# The report alone, with no layout. late_formatter is the func slow session
+# of run r20, whose formatter registers miss their clock cap, and
+# formatter_met is that session with them 0.45 ns earlier. lost_group loses
+# a port group with the cap met, and no_formatter_section has no cap section.
+FLAT_BAD_CASES  = lost_group late_formatter no_formatter_section
+FLAT_GOOD_CASES = formatter_met
+
+.PHONY: test-flat-timing-report
+test-flat-timing-report:
+	@mkdir -p $(N)
+	@for name in $(FLAT_BAD_CASES); do \
+	    $(call expect_miss,scripts/flat_timing_report $(N)/flat_$$name.txt $(C)/flat_timing/$$name.tsv,flat_$$name); \
+	done
+	@for name in $(FLAT_GOOD_CASES); do \
+	    scripts/flat_timing_report $(N)/flat_$$name.txt $(C)/flat_timing/$$name.tsv > $(N)/flat_$$name.out 2>&1 \
+	        || { echo "flat_$$name: fails on a good input"; tail -3 $(N)/flat_$$name.out; exit 1; }; \
+	    grep -q '  PASS  ' $(N)/flat_$$name.out || { echo "flat_$$name: no PASS verdict"; exit 1; }; \
+	    echo "flat_$$name: passes its good input, as it must"; \
+	done
