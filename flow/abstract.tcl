@@ -30,3 +30,13 @@ if {$routed} {
 }
 write_timing_model -cell_name $level -library_name ${level}_$::env(CORNER) \
     $views/${level}_$::env(CORNER).lib
+
+# The timing model gives the earliest and latest clock arrival only, and
+# the formatter branch sets the earliest, so the top's tree takes the mean
+# arrival at the partition's clock pins from this file.
+if {$::env(CORNER) eq "slow"} {
+    set leaves [tree_leaves [[$block findBTerm clk_seq] getNet]]
+    set out [open $views/${level}_slow.latency w]
+    puts $out [format "clk_seq %.4f %d" [mean_arrival $leaves] [llength $leaves]]
+    close $out
+}

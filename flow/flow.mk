@@ -184,6 +184,10 @@ endef
 # Placement draws the reset trees.
 $(foreach level,$(LEVELS),$(B)/$(level)/stamps/placed): flow/reset_tree.tcl
 
+# The tree stages and the top's trunk place, copy and report the local
+# clock gates.
+$(foreach level,$(LEVELS),$(B)/$(level)/stamps/cts) $(B)/olesno_seq/stamps/trunk: flow/gate_subtrees.tcl
+
 # The partition's tree starts from the placement, the top's from its
 # trunk, which is drawn first.
 seq_domain_TREE_INPUT = layout/placed.odb
@@ -225,6 +229,10 @@ $(B)/seq_domain/views/seq_domain_%.lib: $(B)/seq_domain/stamps/views $(B)/seq_do
 	    || { tail -20 $(B)/seq_domain/logs/abstract_$*.log; exit 1; }
 
 $(B)/seq_domain/views/seq_domain.lef: $(B)/seq_domain/views/seq_domain_slow.lib
+$(B)/seq_domain/views/seq_domain_slow.latency: $(B)/seq_domain/views/seq_domain_slow.lib
+
+# The top's tree balances to the partition's mean clock arrival.
+$(B)/olesno_seq/stamps/cts: $(B)/seq_domain/views/seq_domain_slow.latency
 
 .PHONY: seq_domain-views
 seq_domain-views: $(foreach corner,$(CORNERS),$(B)/seq_domain/views/seq_domain_$(corner).lib)

@@ -122,23 +122,19 @@ set tree_cluster_size  8
 set tree_skew          0.30
 set tree_buffers       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
-# Local clock gates are copied to drive small clusters of registers with
-# no tree behind them, because with the taps listed to the tree builder a
-# tree behind a gate is not balanced (run r20: 1.27 ns of skew). The gate
-# drives its cluster at a typical slew under 150 ps only within a short
-# span (clusters of 8 within 150 um reached 404 ps at sign-off; 4 within
-# 30 um, 109 ps at global route). The most that a gate with its registers
-# may take is reported at the tree stage.
+# Each local clock gate drives a buffered subtree of its own registers,
+# and hangs on the local tap of the trunk point nearest to them. A gate
+# whose registers lie nearer to different points is copied, one copy a
+# point, with at least gate_copy_least registers to each copy. Each
+# gate's delay with its subtree is reported at the tree stage.
 set local_gate_cell    sg13g2_slgcp_1
-set gate_subtree_limit 0.25
-set gate_cluster_size  4
-set gate_cluster_span  30.0
+set gate_copy_least    8
 
 # Taps are balanced one buffer at a time to the partition leaves less a
-# lead. Registers behind the local gates spread later than the others by
-# up to 0.3 ns, and the strip copies of q_k are capped at 3.0 ns, so the
-# lead keeps the top's own spread within 0.6 ns (run r20: 0.71 ns without
-# it), at the cost of skew across the boundary, which has 0.8 ns.
+# lead, and each local gate to the same target less its own delay and
+# that of its subtree. The strip copies of q_k are capped at 3.0 ns, so
+# the lead keeps the top's own spread within 0.6 ns (run r20: 0.71 ns
+# without it), at the cost of skew across the boundary, which has 0.8 ns.
 set tap_lead           0.15
 set balance_cell       sg13g2_buf_4
 set balance_step       0.12

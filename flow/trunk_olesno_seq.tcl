@@ -96,6 +96,11 @@ proc path_point {points distance} {
 # Sinks
 # ---------------------------------------------------------------------------
 
+# Local clock gates move to their registers first, so that each hangs on
+# the point nearest to them.
+source flow/gate_subtrees.tcl
+place_gates_by_registers [local_gates $gates]
+
 # Every load of the clk_seq port comes off it, and the trunk takes its
 # place.
 set port_net [[$block findBTerm clk_seq] getNet]
@@ -152,20 +157,24 @@ foreach gate $gates partition $partitions net $point_nets k {0 1 2 3} {
 # Leaf taps
 # ---------------------------------------------------------------------------
 
-# Every point feeds one tap buffer for the top's leaves and one strip
-# buffer for the strip branch up the channel, so the gate points carry the
-# same load. The middle split has a tap of its own.
-set tap_nets [dict create middle [trunk_cell trunk_tap_middle $tap_cell $middle_split [expr {$trunk_y - $row_height}] $middle_net]]
-set tap_x    [dict create middle $middle_split]
+# Every point feeds one tap buffer for the top's ungated leaves, one local
+# tap for the local clock gates and one strip buffer for the strip branch
+# up the channel, so the gate points carry the same load. The middle split
+# has a tap and a local tap of its own.
+set tap_nets   [dict create middle [trunk_cell trunk_tap_middle $tap_cell $middle_split [expr {$trunk_y - $row_height}] $middle_net]]
+set local_nets [dict create middle [trunk_cell trunk_local_middle $tap_cell [expr {$middle_split + $tap_offset}] [expr {$trunk_y - $row_height}] $middle_net]]
+set tap_x      [dict create middle $middle_split]
 set strip_nets {}
 foreach net $point_nets point_x $gate_points k {0 1 2 3} {
     dict set tap_nets $k [trunk_cell trunk_tap$k $tap_cell [expr {$point_x - $tap_offset}] $point_y $net]
+    dict set local_nets $k [trunk_cell trunk_local$k $tap_cell $point_x [expr {$point_y - $row_height}] $net]
     dict set tap_x $k $point_x
     lappend strip_nets [trunk_cell trunk_strip$k $tap_cell [expr {$point_x + $tap_offset}] $point_y $net]
 }
 
-# The strip copies of q_k go on their strip branch, every other clk_seq
-# sink on the nearest tap.
+# The strip copies of q_k go on their strip branch, the local clock gates
+# on the local tap of the nearest point, every other clk_seq sink on the
+# nearest tap.
 set log [open $reports/trunk.txt w]
 set counts [dict create]
 foreach iterm $sinks {
@@ -192,11 +201,16 @@ foreach iterm $sinks {
             set nearest $tap
         }
     }
-    $iterm connect [dict get $tap_nets $nearest]
-    dict incr counts $nearest
+    if {[[$inst getMaster] getName] eq $local_gate_cell} {
+        $iterm connect [dict get $local_nets $nearest]
+        dict incr counts local_$nearest
+    } else {
+        $iterm connect [dict get $tap_nets $nearest]
+        dict incr counts tap_$nearest
+    }
 }
-dict for {tap count} $counts {
-    puts $log [format "%-8s %6d sinks" tap_$tap $count]
+foreach tap [lsort [dict keys $counts]] {
+    puts $log [format "%-14s %6d sinks" $tap [dict get $counts $tap]]
 }
 puts $log [format "%-22s %s" "gate points" [lmap x $gate_points {format %.1f $x}]]
 puts $log [format "%-22s %s" "pair splits" [lmap x $pair_splits {format %.1f $x}]]
@@ -226,12 +240,13 @@ foreach net $trunk_nets {
     assign_ndr -ndr trunk_rule -net [$net getName]
 }
 foreach inst $trunk_cells {
-    if {![string match trunk_tap* [$inst getName]]} {
+    if {![string match trunk_tap* [$inst getName]] && ![string match trunk_local* [$inst getName]]} {
         set_dont_touch [$inst getName]
     }
 }
 foreach net $trunk_nets {
-    if {![string match clk_seq_trunk_tap* [$net getName]] && ![string match clk_seq_trunk_strip* [$net getName]]} {
+    if {![string match clk_seq_trunk_tap* [$net getName]] && ![string match clk_seq_trunk_strip* [$net getName]]
+        && ![string match clk_seq_trunk_local* [$net getName]]} {
         set_dont_touch [$net getName]
     }
 }
