@@ -278,6 +278,28 @@ beside each of its own gates that an output of the block drives, as the
 top does at the edges of its partitions, or adds antenna areas to its copy
 of the LEF.
 
+8.1 Spare cells
+---------------
+
+Both levels hold clusters of spare cells for metal-only changes, whose mix
+and rules the Olesno-SEQ Specification gives in section 6.1. Each partition
+copy holds 48 clusters and the top 68, in its band and strip. A cluster
+stands fixed in one row, 78.72 um long, its inputs held by its own tie
+cells and its outputs open. A change takes a spare by lifting its inputs
+off the tie net and wiring them and its output on metal, which leaves the
+tie cell in place with fewer loads. The spares are cells of the hand-off
+netlists and the GDS, with open outputs, and no scan chain, clock or reset
+reaches them.
+
+The positions come from the placed databases and are given in the
+following tables, which make spare-table writes (scripts/spare_table). The
+rows alternate in orientation (N and FS), and a partition's positions are
+relative to its own origin.
+
+.. include:: spares/seq_domain.rst
+
+.. include:: spares/olesno_seq.rst
+
 9 Views and make targets
 ========================
 

@@ -627,8 +627,12 @@ from which the outline is recomputed.
 
 The floorplan stage recomputes the outline from every synthesis: the
 synthesized cell area, the growth of the scan flops, 14% for the tree,
-repair and ECO (run r10), and the SRAMs, over 52%, at the width of the
-stack and the column. The gated RTL of release 1.2 has no hold
+repair and ECO (run r10), the spare clusters (section 6.1), and the SRAMs,
+over 52%, at the width of the stack and the column. The spares take no
+share of repair. Their count follows the height, so the stage counts the
+grid points over the core and finds the height in four rounds. It plans
+54 clusters for the 48 that it places, and the 6 more, 1,785 um2, lower
+the utilization by about 0.1 point. The gated RTL of release 1.2 has no hold
 multiplexers, so its outline is lower. The figures of the floorplan
 reports are given in the following table.
 
@@ -658,10 +662,14 @@ sync controller, the decision register and the two table SRAMs are placed.
 The height is the band of about 250 um, the partitions' 1,390 um and the
 formatter strip of about 25 um, so the die is about 3,970 by 1,670 um (plan
 estimate). The floorplan stage sets the band from the top's synthesized
-area in the same way and the height from the partition outline, so the die
-is 3,955.20 by 1,988.28 um in release 1.1 (run r19) and 3,955.20 by
-1,878.66 um in release 1.2 (run r20), with a band of 385.56 um and the
-strip of 26.46 um. At the partition average of about 27 um2 a cell, the 11,000 cells
+area and its spare clusters (section 6.1) in the same way and the height
+from the partition outline, so the die is 3,955.20 by 1,988.28 um in
+release 1.1 (run r19) and 3,955.20 by 1,878.66 um in release 1.2 (run
+r20), with a band of 385.56 um and the strip of 26.46 um. The spare cells
+of release 1.3 raise the partition to 956.16 by 1,489.32 um (1.424 mm2)
+and the band to 396.90 um, so the die is 3,955.20 by 1,920.24 um
+(7.595 mm2), within the goals of 1.5 and 8.0 mm2 (floorplan reports of
+release 1.3). At the partition average of about 27 um2 a cell, the 11,000 cells
 of the top take about 300,000 um2, and with the table SRAMs' 186,361 um2 the
 band is about 49% full. About 400 wires run along the band, against about
 900 horizontal tracks (plan estimate).
@@ -978,6 +986,66 @@ The static IR-drop limit of 3% per rail is shared out as 2.0% inside a
 partition and 1.0% at the top, because the two drops add. Current density in
 the grid, the trunk and the strip branches is held to the DC limits of the
 technology LEF, measured by a project script.
+
+6.1 Spare cells
+---------------
+
+Both levels carry spare cells for metal-only changes. They stand in
+clusters, each in one row and 78.72 um long, of the cells in the
+following table.
+
+================ ===== ==========================================
+Cell             Count Inputs held by
+================ ===== ==========================================
+sg13g2_inv_2     2     sg13g2_tielo
+sg13g2_nand2_2   2     sg13g2_tielo
+sg13g2_nor2_2    2     sg13g2_tielo
+sg13g2_a21oi_1   1     sg13g2_tielo
+sg13g2_o21ai_1   1     sg13g2_tielo
+sg13g2_mux2_1    1     sg13g2_tielo
+sg13g2_xor2_1    1     sg13g2_tielo
+sg13g2_buf_4     1     sg13g2_tielo
+sg13g2_sdfrbp_1  2     sg13g2_tiehi on RESET_B, sg13g2_tielo on
+                       CLK, D, SCD and SCE
+sg13g2_tielo     4     ..
+sg13g2_tiehi     1     ..
+================ ===== ==========================================
+
+Every input of a spare cell is held by a tie cell of its own cluster, so
+the flops stay out of reset and unclocked, and every output is open. A tie
+cell holds at most 8 inputs, the kit's fanout limit. The 22 logic inputs
+take three sg13g2_tielo, and the flops' 8 low inputs and 2 resets one
+sg13g2_tielo and one sg13g2_tiehi of their own. No spare cell is on a scan
+chain, a clock, a reset or any other net of the design. The cells are
+named spare_cNN_KIND_K, where NN numbers the cluster.
+
+The centre of every standard cell lies within 150 um, in a straight line,
+of the centre of a cluster. The clusters stand on a square grid over the
+core, and each takes the free spot in a row that lies nearest its grid
+point. On a grid of pitch p no point is further than p / sqrt(2) from a
+grid point, and a cluster may stand up to 23 um from its own, so the pitch
+is sqrt(2) x (150 - 23) = 180 um. A grid point with no free spot within
+23 um, over a macro, the top's partition row or the trunk corridor, gets no
+cluster. Rows that are then still out of reach, beside the SRAMs and along
+the top's strip, get clusters of their own. At the top the clusters stand
+in the band and the strip only, since the channels between partitions hold
+no rows.
+
+The clusters are placed and fixed at the floorplan, before the design's
+cells, so placement, repair and the ECO leave them in place. Every spare
+cell and tie net also carries dont_touch, against resizing, removal and
+buffering. The floorplan check holds each level's placed database, and
+make signoff each final layout, to the rules of this section, with the
+cluster counts of the following table. The figures are those of the
+floorplan and final reports of release 1.3.
+
+============ ======== =========== ====== =========== =====================
+Level        Clusters On the grid Cells  Area (um2)  Share of the final
+                                                     cell area
+============ ======== =========== ====== =========== =====================
+seq_domain   48       45          864    14,283      3.1% of 462,050 um2
+olesno_seq   68       35          1,224  20,234      2.7% of 742,324 um2
+============ ======== =========== ====== =========== =====================
 
 7 Scan
 ======

@@ -4,6 +4,7 @@
 
 set ::env(STAGE_IN) ""
 source flow/load.tcl
+source flow/spare_cells.tcl
 
 # ---------------------------------------------------------------------------
 # Areas of the synthesized netlist
@@ -37,7 +38,8 @@ set gates      [lmap inst [regional_gates] {$inst getName}]
 # The partitions stand in a row as wide as the core. The band below them
 # holds the top's own cells and tables at the target utilization, together
 # with the strip above the row, and leaves the tables a channel for their
-# pins.
+# pins. The spare clusters of the band and the strip count without a share
+# of repair, and their count follows the band's height.
 set partition [$db findMaster $partition_master]
 set partition_width  [microns [$partition getWidth]]
 set partition_height [microns [$partition getHeight]]
@@ -48,9 +50,14 @@ set count       [llength $partitions]
 set row_width   [expr {$count * $partition_width + ($count - 1) * $partition_channel}]
 set core_width  [expr {ceil($row_width / $site_width) * $site_width}]
 set placed_area [expr {($cell_area + $scan_area) * (1.0 + $repair_growth)}]
-set band_height [expr {($placed_area + $table_area) / $target_utilization / $core_width - $strip_height}]
-set band_height [expr {max($band_height, $table_height + $table_channel)}]
-set band_height [expr {ceil($band_height / $row_height - 1e-6) * $row_height}]
+set spare_area  0.0
+for {set round 0} {$round < 4} {incr round} {
+    set band_height [expr {($placed_area + $spare_area + $table_area) / $target_utilization / $core_width - $strip_height}]
+    set band_height [expr {max($band_height, $table_height + $table_channel)}]
+    set band_height [expr {ceil($band_height / $row_height - 1e-6) * $row_height}]
+    set spare_area  [expr {([spare_estimate $core_width $band_height] + [spare_estimate $core_width $strip_height])
+                           * [spare_cluster_area]}]
+}
 set strip_rows  [expr {ceil($strip_height / $row_height - 1e-6) * $row_height}]
 set core_height [expr {$band_height + $partition_height + $strip_rows}]
 set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
@@ -67,6 +74,7 @@ set outline [open $reports/floorplan.txt w]
 puts $outline [format "%-22s %12.1f um2" "synthesized cells"  $cell_area]
 puts $outline [format "%-22s %12.1f um2" "scan flop growth"   $scan_area]
 puts $outline [format "%-22s %12.1f um2" "placed cells"       $placed_area]
+puts $outline [format "%-22s %12.1f um2" "spare cells, planned" $spare_area]
 puts $outline [format "%-22s %12.1f um2" "tables"             $table_area]
 puts $outline [format "%-22s %8.2f um" "band"  $band_height]
 puts $outline [format "%-22s %8.2f um" "strip" [expr {$core_height - $band_height - $partition_height}]]
@@ -104,7 +112,6 @@ foreach name $partitions {
 set middle_split [expr {([lindex $gate_points 0] + [lindex $gate_points end]) / 2.0}]
 puts $outline [format "%-22s %s um" "gate points" [lmap x $gate_points {format %.1f $x}]]
 puts $outline [format "%-22s %.1f um" "middle split" $middle_split]
-close $outline
 
 # ---------------------------------------------------------------------------
 # Tables
@@ -154,6 +161,17 @@ set corridor_y [expr {$row_y - ($trunk_rows_below + 1) * $row_height}]
 set corridor_x0 [expr {[lindex $gate_points 0] - 2 * $tap_offset}]
 set corridor_x1 [expr {[lindex $gate_points end] + 2 * $tap_offset}]
 create_blockage -region [list $corridor_x0 $corridor_y $corridor_x1 $row_y] -soft
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# The corridor's blockage and the regional gates keep the spares out of the
+# trunk's rows, and the channels have no rows.
+lassign [place_spare_clusters] clusters gridded
+puts $outline [format "%-22s %12.1f um2" "spare cells" [expr {$clusters * [spare_cluster_area]}]]
+puts $outline [format "%-22s %8d, %d on the grid" "spare clusters" $clusters $gridded]
+close $outline
 
 # ---------------------------------------------------------------------------
 # Pins

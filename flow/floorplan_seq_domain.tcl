@@ -4,6 +4,7 @@
 
 set ::env(STAGE_IN) ""
 source flow/load.tcl
+source flow/spare_cells.tcl
 
 # ---------------------------------------------------------------------------
 # Areas of the synthesized netlist
@@ -33,11 +34,17 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------------------
 
 # The core is as wide as the SRAM stack and the bus column beside it, and as
-# high as the target utilization needs for the placed cells and SRAMs.
+# high as the target utilization needs for the placed cells, the spare
+# clusters and the SRAMs. The spares take no share of repair, and their
+# count follows the height, so the height is found in a few rounds.
 set placed_area [expr {($cell_area + $scan_area) * (1.0 + $repair_growth)}]
-set core_area   [expr {($placed_area + $sram_area) / $target_utilization}]
 set core_width  [expr {ceil(($sram_width + $column_width) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+set spare_area  0.0
+for {set round 0} {$round < 4} {incr round} {
+    set core_area   [expr {($placed_area + $spare_area + $sram_area) / $target_utilization}]
+    set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+    set spare_area  [expr {[spare_estimate $core_width $core_height] * [spare_cluster_area]}]
+}
 
 lassign $core_margin margin_bottom margin_top margin_left margin_right
 set die_width  [expr {$margin_left + $core_width + $margin_right}]
@@ -51,11 +58,11 @@ set outline [open $reports/floorplan.txt w]
 puts $outline [format "%-22s %12.1f um2" "synthesized cells"  $cell_area]
 puts $outline [format "%-22s %12.1f um2" "scan flop growth"   $scan_area]
 puts $outline [format "%-22s %12.1f um2" "placed cells"       $placed_area]
+puts $outline [format "%-22s %12.1f um2" "spare cells, planned" $spare_area]
 puts $outline [format "%-22s %12.1f um2" "SRAMs"              $sram_area]
 puts $outline [format "%-22s %12.1f um2" "core"               [expr {$core_width * $core_height}]]
 puts $outline [format "%-22s %8.2f x %8.2f um" "core" $core_width $core_height]
 puts $outline [format "%-22s %8.2f x %8.2f um" "die" $die_width $die_height]
-close $outline
 
 # ---------------------------------------------------------------------------
 # Tracks
@@ -96,6 +103,15 @@ foreach entry $sram_stack {
 }
 
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+lassign [place_spare_clusters] clusters gridded
+puts $outline [format "%-22s %12.1f um2" "spare cells" [expr {$clusters * [spare_cluster_area]}]]
+puts $outline [format "%-22s %8d, %d on the grid" "spare clusters" $clusters $gridded]
+close $outline
 
 # ---------------------------------------------------------------------------
 # Pins

@@ -181,8 +181,9 @@ $(foreach stage,$(STAGES),$(1)-$(stage): $(B)/$(1)/layout/$(stage).odb
 $(1)-gds: $(B)/$(1)/final/$(1).gds
 endef
 
-# Placement draws the reset trees.
+# Placement draws the reset trees, and the floorplan places the spare cells.
 $(foreach level,$(LEVELS),$(B)/$(level)/stamps/placed): flow/reset_tree.tcl
+$(foreach level,$(LEVELS),$(B)/$(level)/stamps/floorplan): flow/spare_cells.tcl
 
 # The tree stages and the top's trunk place, copy and report the local
 # clock gates.
@@ -290,6 +291,45 @@ test-check-floorplan:
 	    $(B)/check_floorplan_abutted.txt || { echo "check_floorplan passed the abutted SRAM stack"; exit 1; }
 	@echo "abutted SRAM stack of release 1.0 rejected, as planned"
 
+# The spare clusters and the chains on a level's final layout, where fill
+# and repair stand beside them (Specification section 6.1).
+spare_check = scripts/check_floorplan $(1) $(2) --spares --lef "$(CELL_LEF) $(3)"
+
+.PHONY: $(foreach level,$(LEVELS),$(level)-check-spares) test-check-spares
+$(foreach level,$(LEVELS),$(level)-check-spares): %-check-spares: $(B)/%/final/$$*.def
+	@$(call spare_check,$*,$<,$($*_LEFS)) > $(B)/$*/reports/check_spares.txt \
+	    || { grep '^FAIL' $(B)/$*/reports/check_spares.txt; tail -1 $(B)/$*/reports/check_spares.txt; exit 1; }
+	@tail -1 $(B)/$*/reports/check_spares.txt
+
+# The check must pass two clusters as the flow draws them and reject every
+# bad case with the fault that its DEF names.
+SPARE_CASES = tests/cases/check_floorplan
+test-check-spares:
+	@mkdir -p $(B)/spare_cases
+	@$(call spare_check,seq_domain,$(SPARE_CASES)/spare_good.def,) --clusters 2 > $(B)/spare_cases/spare_good.txt \
+	    || { cat $(B)/spare_cases/spare_good.txt; echo "the spare check failed two good clusters"; exit 1; }
+	@echo "spare_good: passed, as planned"
+	@for case in $(SPARE_CASES)/spare_*.def; do \
+	    name=$$(basename $$case .def); \
+	    expected=$$(sed -n 's/^# Fails with: //p' $$case); \
+	    [ -n "$$expected" ] || continue; \
+	    if $(call spare_check,seq_domain,$$case,) --clusters 2 > $(B)/spare_cases/$$name.txt; then \
+	        echo "the spare check passed $$case"; exit 1; fi; \
+	    grep -qF "FAIL  $$expected" $(B)/spare_cases/$$name.txt \
+	        || { echo "$$name: the spare check failed without the planned fault"; cat $(B)/spare_cases/$$name.txt; exit 1; }; \
+	    echo "$$name: rejected, as planned"; \
+	done
+
+# Positions of the spare clusters for the Integration Notes, from each
+# level's placed database. RUN names the run that built it.
+SPARE_STAGE ?= placed
+
+.PHONY: spare-table
+spare-table: $(foreach level,$(LEVELS),$(B)/$(level)/layout/$(SPARE_STAGE).def)
+	@mkdir -p doc/spares
+	$(foreach level,$(LEVELS),scripts/spare_table $(level) $(B)/$(level)/layout/$(SPARE_STAGE).def \
+	    doc/spares/$(level).rst --source "the $(SPARE_STAGE) database of run $(RUN)" &&) true
+
 # Exactly the four regional gates drive the partitions' clk_seq pins, one
 # each and in order. The placed top is checked by olesno_seq-check, and
 # this target checks the final one.
@@ -367,7 +407,8 @@ ci-flow:
 ci-floorplan:
 	$(MAKE) --no-print-directory VIEW_STAGE=placed ci-floorplan-steps
 ci-flow-steps: $(B)/seq_domain/equiv/passed $(B)/seq_domain/early/passed $(B)/olesno_seq/early/passed
-ci-floorplan-steps: test-check-floorplan test-check-gates test-check-views test-antenna-strict $(foreach level,$(LEVELS),$(level)-check)
+ci-floorplan-steps: test-check-floorplan test-check-gates test-check-spares test-check-views test-antenna-strict \
+                    $(foreach level,$(LEVELS),$(level)-check)
 $(foreach level,$(LEVELS),ci-early-$(level)): ci-early-%: $(B)/%/early/passed
 
 # ---------------------------------------------------------------------------
@@ -381,7 +422,7 @@ $(foreach level,$(LEVELS),ci-early-$(level)): ci-early-%: $(B)/%/early/passed
 # if any of them failed.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?= --record
-MEASUREMENTS  ?= measure report-reset-tree olesno_seq-check-gates
+MEASUREMENTS  ?= measure report-reset-tree olesno_seq-check-gates $(foreach level,$(LEVELS),$(level)-check-spares)
 SIGNOFF_BUILT  = $(B)/seq_domain/final/seq_domain.gds $(olesno_seq_VIEWS) $(B)/olesno_seq/final/olesno_seq.gds
 
 # The measurements are made through a name of its own, because make -n

@@ -23,6 +23,41 @@ set macro_orientations {R0 MX}
 set macro_halo         2.0
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Each cluster holds this mix, in one row, with the tie cells that hold its
+# inputs: low, but for the flops' resets, which are held inactive.
+set spare_prefix       spare_
+set spare_cluster {
+    sg13g2_inv_2    2
+    sg13g2_nand2_2  2
+    sg13g2_nor2_2   2
+    sg13g2_a21oi_1  1
+    sg13g2_o21ai_1  1
+    sg13g2_mux2_1   1
+    sg13g2_xor2_1   1
+    sg13g2_buf_4    1
+    sg13g2_sdfrbp_1 2
+}
+set spare_flops        {sg13g2_sdfrbp_1}
+set spare_tie_high     {{sg13g2_sdfrbp_1 RESET_B}}
+set spare_tie_cells    {low sg13g2_tielo high sg13g2_tiehi}
+set spare_tie_pins     {low L_LO high L_HI}
+set spare_tie_fanout   8
+
+# Every cell stands within spare_reach of a cluster's centre. A square grid
+# leaves no point further than pitch / sqrt(2) from a grid point, and a
+# cluster may stand up to spare_shift from its grid point, so the pitch is
+# sqrt(2) * (150 - 23) = 180 um. Row areas that the grid leaves beyond
+# reach, beside macros and along narrow strips, get clusters of their own.
+set spare_reach        150.0
+set spare_shift        23.0
+set spare_pitch        180.0
+set spare_edge         10.0
+set spare_sample       10.0
+
+# ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
 

@@ -23,10 +23,11 @@ if {$enable_net eq "NULL"} {
 # under its own name with the same connections. SCD takes the flop's own Q
 # until the chains are stitched by location after the first global
 # placement, so that it is neither open nor an unconstrained endpoint.
+# Spare cells keep their tied pins.
 set swapped 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {![dict exists $scan_twins $master_name]} {
+    if {![dict exists $scan_twins $master_name] || [string match $spare_prefix* [$inst getName]]} {
         continue
     }
     set name [$inst getName]

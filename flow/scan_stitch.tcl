@@ -8,10 +8,11 @@ source flow/load.tcl
 # Flops by clock
 # ---------------------------------------------------------------------------
 
+# Spare flops are tied off and join no chain.
 set scan_masters [dict values $scan_twins]
 set flops_by_clock {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $scan_masters} {
+    if {[[$inst getMaster] getName] ni $scan_masters || [string match $spare_prefix* [$inst getName]]} {
         continue
     }
     set clocks [get_property [get_pins [$inst getName]/CLK] clocks]

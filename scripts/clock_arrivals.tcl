@@ -19,6 +19,9 @@ set early [dict create]
 puts $result [join {pin pin level clock late_ns early_ns} \t]
 foreach pin [all_registers -clock_pins] {
     set name   [get_full_name $pin]
+    if {[is_spare $name]} {
+        continue
+    }
     set clocks [lmap clock [get_property $pin clocks] {get_full_name $clock}]
     if {[llength $clocks] != 1} {
         puts $result [join [list pin $name [level_of $name] "[llength $clocks] clocks" - -] \t]

@@ -82,6 +82,12 @@ proc level_of {name} {
     return top
 }
 
+# Spare cells are tied off and reached by no clock, so register lists
+# leave them out. Takes a cell or pin name.
+proc is_spare {name} {
+    return [regexp {(^|/)spare_c\d+_[^/]+(/[^/]+)?$} $name]
+}
+
 proc stage_label {} {
     set label "stage $::env(STAGE), corner $::corner"
     if {$::tree} {

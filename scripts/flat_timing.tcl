@@ -40,6 +40,9 @@ foreach inst $partitions {
 }
 set top_registers {}
 foreach inst [all_registers -cells] {
+    if {[is_spare [get_full_name $inst]]} {
+        continue
+    }
     set level [level_of [get_full_name $inst]]
     dict lappend cells $level $inst
     if {$level eq "top"} {

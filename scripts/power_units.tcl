@@ -345,7 +345,8 @@ dict for {name inst} $insts {
 
 # A register or memory carries its unit in its name, and a generate index
 # folds the copies of a loop into one row. The reset trees are named
-# ROOT_tree_N, and the cells on a port's net are its buffers.
+# ROOT_tree_N, the spare clusters spare_cN_*, and the cells on a port's
+# net are its buffers.
 set row {}
 set basis {}
 set open {}
@@ -369,6 +370,9 @@ dict for {name inst} $insts {
     } elseif {[regexp {^\w+_tree_\d+$} $name]} {
         dict set row $name "reset tree"
         dict set basis $name name
+    } elseif {[regexp {^spare_c\d+_} $name]} {
+        dict set row $name "spare cells"
+        dict set basis $name name
     } elseif {$signals == 0} {
         dict set row $name "fill cells"
         dict set basis $name name
@@ -389,7 +393,7 @@ dict for {name inst} $insts {
 # first in name order.
 proc unit_of {name} {
     if {[dict exists $::basis $name] && [dict get $::basis $name] ni {partition clock port none}
-        && [dict get $::row $name] ni {"reset tree" "fill cells"}} {
+        && [dict get $::row $name] ni {"reset tree" "spare cells" "fill cells"}} {
         return [dict get $::row $name]
     }
     return {}

@@ -3,7 +3,8 @@
 # ===========================================================================
 # Written by hand. The rollback SRAM stands turned (R90), away from the
 # left edge and partly outside the core, an fmt_ pin lies on the bottom
-# edge, and only one of the four scan chains is stitched.
+# edge, only one of the four scan chains is stitched, and no spare
+# cluster is placed.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

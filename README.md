@@ -152,7 +152,7 @@ SG13G2 kit under `$PDK_ROOT`. Make `build/` a link to a folder under
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants of both levels, the partition flow through global placement with equivalence and early sign-off, the floorplan check and the bad inputs of the view, antenna and sign-off comparison checks, of the DRC marker reader and of the power tables (also `.ci/run`) |
 | `make seq_domain-gds olesno_seq-gds` | each level from RTL to GDS |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then `make measure`, the reset tree report and the regional-gate check of the final top |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then `make measure`, the reset tree report, the regional-gate check of the final top and the spare cell check of each final level |
 | `make sram-gap` | the least gap between two of the kit's SRAMs, by pair and orientation |
 | `make drc-kit-seq_domain`, `make drc-kit-olesno_seq` | the kit's own DRC deck (tables nwell and metaln) on a level's GDS as built |
 | `make handoff` | the hand-off views of both levels in build/handoff/: GDS, LEF, Liberty at three corners, netlists, the SPEF of each corner from the level's sign-off run (after `make signoff`) and a stand-alone SDC for each mode, read back by scripts/check_views |
@@ -164,6 +164,8 @@ SG13G2 kit under `$PDK_ROOT`. Make `build/` a link to a folder under
 | `make power-compare-LEVEL POWER_BEFORE=DIR POWER_AFTER=DIR` | two earlier power tables of a level side by side |
 | `make power-doc POWER_BEFORE=DIR POWER_AFTER=DIR` | two runs' power tables side by side as fragments for a document, in doc/power/ (the specification's section 9) or `POWER_DOC=DIR` |
 | `make test-check-gates`, `make olesno_seq-check-gates` | the regional-gate check on its bad DEFs (in CI), and on the final top (in make signoff) |
+| `make test-check-spares`, `make seq_domain-check-spares olesno_seq-check-spares` | the spare cell check on its bad DEFs (in CI), and on each final level (in make signoff) |
+| `make spare-table RUN=rNN` | the spare clusters' positions for the Integration Notes, in doc/spares/, from each level's placed database |
 | `make test-response-compare` | the response compare run beside its release 1.1 form on four seeds, compared output by output in every cycle, then a bad unit that takes ROUND_TRIP 0 as a distance of 0, which must fail |
 | `make response-compare-reference` | the release 1.1 form in tests/cases/response_compare, generated again from commit e99a7a5 |
 | `signoff run signoff/olesno_seq_drc.toml --only drc --out build/signoff/olesno_seq_drc` | the top's DRC with the kit's extra rules |
