@@ -18,7 +18,8 @@ while the budgets of the Olesno-SEQ Specification were derived, and D3 while
 its halt sequence was written. D4 came from the DRC reports of release
 1.0, inside the SRAM outlines, where sign-off counts no marker. P1 to P4
 came from a review of the power plan of release 1.2 against the released
-RTL, scripts and run r19. Sections
+RTL, scripts and run r19, and C1 to C3 from a review of the release 1.3
+plan against the release 1.2 layout (run r20). Sections
 cited below are those of the
 Olesno-SEQ Specification and the Olesno-SEQ Interface Datasheet.
 
@@ -202,6 +203,33 @@ P4   The top's tree pads each tap until the medium Trees balance on register clo
      registers came later by the gate and          registers through the gates, 0.15 ns ahead
      its subtree, about 0.70 ns of skew            of the partition leaves. Specification,
      against 0.6 ns.                               sections 4.1 and 5.4.
+
+C1   The plan's limit of 0.25 ns from a     high   The limit is withdrawn. A gate, or a copy    clock_power_mw goal of the
+     local gate to its last register               of it, drives a buffered subtree of at least top, sign-off's gating
+     cannot be met, since the kit's gate           8 registers of its own group, and the        checks in both modes, skew
+     cells have drive strength 1 and take          enable, balance and formatter registers are  measures and the formatter
+     about 0.26 ns alone into eight flops.         held by their own checks. Specification,     clock cap in flat timing
+     The top met it only by copying its 136        section 4.1.                                 (release 1.3 run)
+     gates into 2,259, whose clock pins
+     switch in every cycle, and its clock
+     group rose from 16.28 to 23.27 mW.
+
+C2   At the top a gate's tap cannot get     high   A local tap at each of the five trunk        skew within the top,
+     less delay than the registers beside          points, drawn alike. Subtrees are built      port-register skew and skew
+     it: each point had one leaf tap,              first, each gate is padded to the leaf       across the boundary at
+     padded as a whole, so registers               target less its own delay, clk_host and      global route and in the
+     behind subtrees of 0.48 to 0.72 ns            clk_sync get a gate branch at their port,    release 1.3 run
+     land about 0.42 ns late and the top's         and tap padding counts ungated registers
+     spread reaches about 0.78 ns against          only. Specification, section 4.1.
+     0.6 ns. clk_host and clk_sync had no
+     taps at all.
+
+C3   Spare flops, the design's scan flop    medium Every script that picks flops by cell name   CI's flow through global
+     with its clock tied low, stop the scan        or takes all registers leaves out the        placement with spares
+     stitcher, fail the floorplan check's          ``spare_`` prefix, and the floorplan check's placed, the floorplan
+     count of chained flops, and fail the          bad inputs include a spare flop on a chain   check's bad inputs, the
+     clock arrival table, which finds a            and a design flop off every chain.           clock measures of the
+     register pin with no clock.                   Specification, section 6.1.                  release 1.3 run
 ==== ====================================== ====== ============================================ ============================
 
 2 Results

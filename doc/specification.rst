@@ -470,11 +470,12 @@ those of the following table.
 Point             x (um)                       Feeds
 ================= ============================ ==================================
 root buffer       at the clk_seq port          middle split
-middle split      2,377                        both pair splits, top leaves
+middle split      2,377                        both pair splits, leaf tap, local
+                                               tap
 pair split 0      1,387                        gate points 0 and 1
 pair split 1      3,367                        gate points 2 and 3
-gate point k      892, 1,882, 2,872, 3,862     regional gate k, top leaves, the
-                                               strip branch of domain k
+gate point k      892, 1,882, 2,872, 3,862     regional gate k, leaf tap, local
+                                               tap, the strip branch of domain k
 ================= ============================ ==================================
 
 Each pair split is 990 um from the middle split and feeds two arms of
@@ -491,8 +492,9 @@ trunk as built, with the layers, repeaters and measured arrivals.
 
 The clk_seq registers of the top are fed ungated from the middle split and
 from the four gate points, so the sync controller keeps its clock while
-domains are halted. Top leaf taps hang on these points through equal
-buffers. From each gate point an ungated branch also runs up the channel to
+domains are halted. Each point has a leaf tap for the top's ungated
+registers and a local tap for the top's local clock gates (section 4.1),
+both sg13g2_buf_8, so every gate point carries the same load. From each gate point an ungated branch also runs up the channel to
 the right of its partition (for partition 3, the die margin) to the
 formatter strip, where it clocks the copy of q_k described in section 5.7.
 The channels hold no cells, so this branch runs unbuffered on TopMetal1 for
@@ -584,19 +586,34 @@ cannot be cleared without loading it.
 
 A gate's enable comes from a register or a few levels of logic after
 one, because the gate's clock arrives before its registers' clock by the
-gate and its subtree. The partition's tree is built through the gates and
-balanced on register clock pins, with a subtree behind each gate. The top
-builds trees only on the trunk's taps and its two other clocks, and a
-tree builder given such nets balances no tree behind a gate, so at the top
-every local gate is copied to drive at most four registers within 30 um
-directly, and the tree builder balances the copies by their own delay.
-The top's taps are balanced on the registers behind the gates, 0.15 ns
-ahead of the partition leaves, so that the top's own spread stays within
-0.6 ns under the 3.0 ns cap of the strip copies of q_k (section 5.7). The
-plan held each gate with its subtree to 0.25 ns. At the top every gate
-meets it; in the partition the 75 gates take 0.48 to 0.72 ns from their
-clock pin to their last register (run r20), since the cell alone takes
-about 0.26 ns at the slow corner into eight flops.
+gate and its subtree. Since release 1.3 a gate, or a copy of it, drives a
+buffered subtree of its own registers, and no limit is set on the delay
+of a gate with its subtree. The kit's only gate cells, sg13g2_slgcp_1 and
+sg13g2_lgcp_1, have drive strength 1 and take about 0.26 ns alone into
+eight flops at the slow corner, so such a limit could only be met by
+copying gates down to a few registers each, whose clock pins switch in
+every cycle. The enable is held by sign-off's gating checks in both
+modes, the balance by the skew limits and the formatter registers by
+their cap (section 5.7).
+
+In the partition the tree builder draws the subtrees behind the gates
+and balances them from the clock pin. The formatter output registers
+leave that tree and hang on a branch of their own from a buffer beside
+the clock pin, padded to 0.25 ns before the mean of the other registers,
+so that the balance of the gated registers does not make them later.
+
+At the top each of the five trunk points has a local tap beside its leaf
+tap, drawn alike at every point, and every clk_seq local gate hangs on
+the local tap of the point nearest to its registers. Each gate is moved
+to the centre of its registers before the trunk is drawn. A gate is
+copied only where its registers lie nearer to different points, and each
+copy serves at least 8 registers. The subtrees are built first, then the
+trees of the local taps and of the leaf taps. The leaf taps are padded to
+the partition leaf target less 0.15 ns, counting ungated registers only,
+and each gate is padded in front of its clock pin until the mean arrival
+of its registers reaches the same target. clk_host and clk_sync split at
+their port into a branch for their gates and a branch for their other
+registers, and both are padded to the later of the two.
 
 5 Derivations
 =============
