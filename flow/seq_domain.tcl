@@ -76,6 +76,12 @@ set pins_bottom {vq_* cmd_* evt_* fail_* rst_n scan_*}
 set pin_layer_vertical   Metal2
 set pin_layer_horizontal Metal3
 
+# A port buffer is never resized, and placement may leave an output's
+# register far from its pin (run r21: evt_slot_free 570 um from its pin on
+# an sg13g2_buf_1, 316.7 fF at sign-off against 300), so the outputs get
+# buffers that drive such a wire.
+set output_port_buffer sg13g2_buf_4
+
 # ---------------------------------------------------------------------------
 # Power grid
 # ---------------------------------------------------------------------------
