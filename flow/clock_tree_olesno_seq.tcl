@@ -105,6 +105,11 @@ foreach clock {clk_host clk_sync} {
 }
 clock_tree_synthesis -clk_nets [concat $tap_nets $register_branches $other_clocks] \
     -sink_clustering_size $tree_cluster_size -max_skew $tree_skew -buf_list $tree_buffers
+
+# The middle point's local tap had ten gates and no tree in run r21, and
+# the padding buffer behind it drove all ten against the fanout limit of 8.
+set split [split_wide_clock_nets $tree_cluster_size $tap_cell]
+puts "clock nets split: [llength $split] buffers"
 detailed_placement
 estimate_parasitics -placement
 

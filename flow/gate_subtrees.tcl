@@ -286,3 +286,48 @@ proc balance_gates {branch target log} {
     }
     return $added
 }
+
+# ---------------------------------------------------------------------------
+# Fanout
+# ---------------------------------------------------------------------------
+
+# The tree builder leaves a net of ten sinks or fewer without a tree, so a
+# tap with nine or ten gates drives them all. Such a net's loads are split
+# by x into groups of at most limit, each behind a buffer of its own.
+# Returns the buffers added.
+proc split_wide_clock_nets {limit cell} {
+    set added {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+            }
+        }
+        if {[llength $loads] <= $limit} {
+            continue
+        }
+        set loads [lsort -integer -index 1 $loads]
+        set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+        set size [expr {int(ceil([llength $loads] / double($groups)))}]
+        for {set first 0} {$first < [llength $loads]} {incr first $size} {
+            set group [lrange $loads $first [expr {$first + $size - 1}]]
+            set sum_x 0
+            set sum_y 0
+            foreach load $group {
+                incr sum_x [lindex $load 1]
+                incr sum_y [lindex $load 2]
+            }
+            set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [lmap load $group {lindex $load 0}]] \
+                            -location [list [microns [expr {$sum_x / [llength $group]}]] \
+                                           [microns [expr {$sum_y / [llength $group]}]]] \
+                            -buffer_name [$net getName]_split]
+            lappend added [get_full_name $buffer]
+        }
+    }
+    return $added
+}
