@@ -52,98 +52,135 @@ read_signoff_parasitics
 report_stage eco_before
 
 # ---------------------------------------------------------------------------
-# Repair
+# Rounds of repair
 # ---------------------------------------------------------------------------
 
-# Each cell's master is noted, so that the nets of new and resized cells
-# can be found after the repair.
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-global_route -start_incremental
-
-# The tree stage's estimates miss the long strip branches by up to 0.6 ns,
-# so these are balanced again on the extracted wires.
-if {[info exists strip_pattern]} {
-    set leaves {}
-    foreach net [$block getNets] {
-        if {[string match clk_seq_trunk_tap* [$net getName]]} {
-            lappend leaves {*}[tree_leaves $net]
-        }
+# A round notes each cell's master, runs its repair on the placed wires,
+# and routes again the nets of the cells that were added or resized.
+proc eco_round {name repair} {
+    set masters [dict create]
+    foreach inst [$::block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
     }
-    set target [expr {min([mean_arrival $leaves] - $strip_lead, $strip_cap)}]
-    set log [open $reports/eco_balance.txt w]
-    puts $log [format "%-22s %8.3f ns" "strip target" $target]
-    set added [balance_strips $target $log 0]
-    close $log
-    if {[llength $added] > 0} {
-        set_dont_touch $added
-    }
-}
 
-repair_design -cap_margin $cap_margin -slew_margin $slew_margin
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+    global_route -start_incremental
+    uplevel #0 $repair
+    detailed_placement
 
-# SRAM inputs that meet hold by less than their own margin get delay cells
-# in front of the pin, one at a time.
-if {[info exists sram_hold_margin]} {
-    set delays 0
-    foreach inst [$block getInsts] {
-        if {![string match $sram_pattern [[$inst getMaster] getName]]} {
+    set touched {}
+    foreach inst [$::block getInsts] {
+        set inst_name [$inst getName]
+        if {[dict exists $masters $inst_name] && [dict get $masters $inst_name] eq [[$inst getMaster] getName]} {
             continue
         }
         foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"
-                || [string match *CLK* [[$iterm getMTerm] getName]]} {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {net_name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    puts "eco $name: [dict size $touched] nets rerouted"
+
+    detailed_route -output_drc $::reports/eco_${name}_drc.rpt \
+        -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer -verbose 1
+}
+
+proc electrical_violations {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+                  + [sta::max_fanout_violation_count]}]
+}
+
+# ---------------------------------------------------------------------------
+# First round
+# ---------------------------------------------------------------------------
+
+eco_round timing {
+    # The tree stage's estimates miss the long strip branches by up to 0.6 ns,
+    # so these are balanced again on the extracted wires.
+    if {[info exists strip_pattern]} {
+        set leaves {}
+        foreach net [$block getNets] {
+            if {[string match clk_seq_trunk_tap* [$net getName]]} {
+                lappend leaves {*}[tree_leaves $net]
+            }
+        }
+        set target [expr {min([mean_arrival $leaves] - $strip_lead, $strip_cap)}]
+        set log [open $reports/eco_balance.txt w]
+        puts $log [format "%-22s %8.3f ns" "strip target" $target]
+        set added [balance_strips $target $log 0]
+        close $log
+        if {[llength $added] > 0} {
+            set_dont_touch $added
+        }
+    }
+
+    repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+
+    # Setup is repaired on the functional paths alone. With scan_en free the
+    # scan hops are timed at the functional period too, and in run r21 this
+    # repair hung a pair of sg13g2_inv_1 on one of them whose routed wire
+    # reached 554 fF at sign-off, against 300. Hold stays repaired on both.
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin $eco_setup_margin
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $eco_hold_margin
+
+    # SRAM inputs that meet hold by less than their own margin get delay cells
+    # in front of the pin, one at a time.
+    if {[info exists sram_hold_margin]} {
+        set delays 0
+        foreach inst [$block getInsts] {
+            if {![string match $sram_pattern [[$inst getMaster] getName]]} {
                 continue
             }
-            set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-            set added 0
-            while {[get_property $pin slack_min] < $sram_hold_margin && $added < $sram_hold_limit} {
-                set box [$iterm getBBox]
-                insert_buffer -buffer_cell $sram_hold_cell -load_pins [list $pin] \
-                    -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name sram_hold
-                incr added
-                incr delays
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"
+                    || [string match *CLK* [[$iterm getMTerm] getName]]} {
+                    continue
+                }
+                set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+                set added 0
+                while {[get_property $pin slack_min] < $sram_hold_margin && $added < $sram_hold_limit} {
+                    set box [$iterm getBBox]
+                    insert_buffer -buffer_cell $sram_hold_cell -load_pins [list $pin] \
+                        -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name sram_hold
+                    incr added
+                    incr delays
+                }
             }
         }
-    }
-    puts "eco: $delays delay cells at SRAM inputs"
-}
-detailed_placement
-
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            dict set touched [$net getName] $net
-        }
+        puts "eco: $delays delay cells at SRAM inputs"
     }
 }
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-global_route -end_incremental
-puts "eco: [dict size $touched] nets rerouted"
-
-# ---------------------------------------------------------------------------
-# Routing of the changes
-# ---------------------------------------------------------------------------
-
-detailed_route -output_drc $reports/eco_drc.rpt \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 set antennas [check_antennas -report_file $reports/eco_antennas.txt]
 puts "antenna violations after the ECO: $antennas"
+
+# ---------------------------------------------------------------------------
+# Second round
+# ---------------------------------------------------------------------------
+
+# New nets were sized on estimates, and a routed one can come out far
+# longer (run r21: a repair buffer on a scan hop at 391.6 fF). On the
+# extracted wires, slew, capacitance and fanout are repaired once more.
+read_signoff_parasitics
+set violations [electrical_violations]
+puts "eco: $violations slew, capacitance and fanout violations after the first round"
+if {$violations > 0} {
+    eco_round electrical {
+        repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+    }
+    set antennas [check_antennas -report_file $reports/eco_antennas.txt]
+    puts "antenna violations after the second round: $antennas"
+    read_signoff_parasitics
+    puts "eco: [electrical_violations] slew, capacitance and fanout violations after the second round"
+}
 
 save_stage eco
 
