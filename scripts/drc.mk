@@ -14,6 +14,26 @@ DRC_RUNS_seq_domain = $(B)/signoff/seq_domain
 DRC_RUNS_olesno_seq = $(B)/signoff/olesno_seq $(B)/signoff/olesno_seq_drc
 
 # ---------------------------------------------------------------------------
+# Extra rules of the top
+# ---------------------------------------------------------------------------
+
+# Sign-off cuts a partition down to a black box only once the partition's
+# own run has passed. Started while that run still went (run r20), the
+# top's extra rules checked the four partitions whole, with about ten
+# times the shapes, and each report ran about eight times as long. So the
+# run waits for a partition report that says PASS and is newer than the
+# partition's GDS.
+DRC_EXTRA_CORES ?= 4
+
+.PHONY: drc-extra-olesno_seq
+drc-extra-olesno_seq: $(B)/olesno_seq/final/olesno_seq.gds
+	@report=$(B)/signoff/seq_domain/report.json; \
+	    $(or $(PYTHON_EXE),python3) -c "import json,sys; sys.exit(json.load(open('$$report'))['verdict'] != 'PASS')" \
+	        2>/dev/null && test $$report -nt $(B)/seq_domain/final/seq_domain.gds \
+	    || { echo "drc-extra-olesno_seq: $$report is missing, older than the partition's GDS or not PASS"; exit 1; }
+	signoff run signoff/olesno_seq_drc.toml --only drc -j $(DRC_EXTRA_CORES) --out $(B)/signoff/olesno_seq_drc
+
+# ---------------------------------------------------------------------------
 # Marker counts
 # ---------------------------------------------------------------------------
 

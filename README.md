@@ -168,5 +168,5 @@ SG13G2 kit under `$PDK_ROOT`. Make `build/` a link to a folder under
 | `make spare-table RUN=rNN` | the spare clusters' positions for the Integration Notes, in doc/spares/, from each level's placed database |
 | `make test-response-compare` | the response compare run beside its release 1.1 form on four seeds, compared output by output in every cycle, then a bad unit that takes ROUND_TRIP 0 as a distance of 0, which must fail |
 | `make response-compare-reference` | the release 1.1 form in tests/cases/response_compare, generated again from commit e99a7a5 |
-| `signoff run signoff/olesno_seq_drc.toml --only drc --out build/signoff/olesno_seq_drc` | the top's DRC with the kit's extra rules |
+| `make drc-extra-olesno_seq` | the top's DRC with the kit's extra rules (`signoff/olesno_seq_drc.toml`, in build/signoff/olesno_seq_drc), once the partition's sign-off run has passed |
 | `make drc-markers-seq_domain`, `make drc-markers-olesno_seq` | the DRC markers of a level's sign-off runs, counted inside, across and outside the outlines of its macros and partitions (runs other than build/signoff/LEVEL and build/signoff/olesno_seq_drc by `DRC_RUNS=...`) |
