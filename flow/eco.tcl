@@ -92,11 +92,6 @@ proc eco_round {name repair} {
         -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer -verbose 1
 }
 
-proc electrical_violations {} {
-    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
-                  + [sta::max_fanout_violation_count]}]
-}
-
 # ---------------------------------------------------------------------------
 # First round
 # ---------------------------------------------------------------------------
@@ -122,14 +117,7 @@ eco_round timing {
     }
 
     repair_design -cap_margin $cap_margin -slew_margin $slew_margin
-
-    # Setup is repaired on the functional paths alone. With scan_en free the
-    # scan hops are timed at the functional period too, and in run r21 this
-    # repair hung a pair of sg13g2_inv_1 on one of them whose routed wire
-    # reached 554 fF at sign-off, against 300. Hold stays repaired on both.
-    set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin $eco_setup_margin
-    unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin $eco_hold_margin
 
     # SRAM inputs that meet hold by less than their own margin get delay cells
@@ -167,20 +155,16 @@ puts "antenna violations after the ECO: $antennas"
 # ---------------------------------------------------------------------------
 
 # New nets were sized on estimates, and a routed one can come out far
-# longer (run r21: a repair buffer on a scan hop at 391.6 fF). On the
-# extracted wires, slew, capacitance and fanout are repaired once more.
+# longer: in run r21 a pair of sg13g2_inv_1 that setup repair hung on a
+# scan hop drove 554 fF at sign-off, and a repair buffer on another 391.6
+# fF, against 300. On the extracted wires, slew, capacitance and fanout are
+# repaired once more.
 read_signoff_parasitics
-set violations [electrical_violations]
-puts "eco: $violations slew, capacitance and fanout violations after the first round"
-if {$violations > 0} {
-    eco_round electrical {
-        repair_design -cap_margin $cap_margin -slew_margin $slew_margin
-    }
-    set antennas [check_antennas -report_file $reports/eco_antennas.txt]
-    puts "antenna violations after the second round: $antennas"
-    read_signoff_parasitics
-    puts "eco: [electrical_violations] slew, capacitance and fanout violations after the second round"
+eco_round electrical {
+    repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 }
+set antennas [check_antennas -report_file $reports/eco_antennas.txt]
+puts "antenna violations after the second round: $antennas"
 
 save_stage eco
 
