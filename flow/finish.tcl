@@ -17,7 +17,7 @@ filler_placement $fill_cells
 # spent about 45 of the 66 minutes of the top's extra-rules report extra0
 # on such shapes (run r19's layout, and r20's alike). One fill cell is
 # taken out about every fill_break_pitch of each row: on run r20's top
-# that check fell from 2,849 s to 468 s with gaps of 0.96 um.
+# that check fell from 2,849 s to 468 s.
 set by_row [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

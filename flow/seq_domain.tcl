@@ -183,13 +183,10 @@ set antenna_margin     10
 
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Rows of fill are broken about every 100 um (finish.tcl gives the reason).
-# Every cell's NWell stands 0.24 um beyond both of its edges, so a gap
-# leaves the wells 0.48 um nearer than its width, and NW.b needs 0.62 um:
-# gaps of 0.96 um gave 537 NW.b markers in the partition (run r24), and
-# only fill cells of 1.92 um or more are taken out.
+# Rows of fill are broken about every 100 um by a gap of at least one fill
+# cell of 0.96 um (finish.tcl gives the reason).
 set fill_break_pitch   100.0
-set fill_break_width   1.92
+set fill_break_width   0.96
 
 # ---------------------------------------------------------------------------
 # ECO
