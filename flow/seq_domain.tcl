@@ -183,11 +183,6 @@ set antenna_margin     10
 
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Rows of fill are broken about every 100 um by a gap of at least one fill
-# cell of 0.96 um (finish.tcl gives the reason).
-set fill_break_pitch   100.0
-set fill_break_width   0.96
-
 # ---------------------------------------------------------------------------
 # ECO
 # ---------------------------------------------------------------------------
