@@ -114,3 +114,15 @@ reason = "each reset port asserts asynchronously and is released through the two
 [[goal]]
 figure = "power_mw"
 max = 205.0
+
+# Release 1.3 adds no more than the spare cells' leakage of the top and its
+# four partitions, 0.9 uW (run r27), to release 1.2's 111.836 mW (run r20),
+# and the top's own clock group draws no more than before the local gates,
+# 16.28 mW in run r19 (specification, sections 4.1 and 9)
+[[goal]]
+figure = "power_mw"
+max = 111.837
+
+[[goal]]
+figure = "clock_power_mw"
+max = 16.28

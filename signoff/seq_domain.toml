@@ -73,6 +73,12 @@ output_ns = [0.0, 4.5]
 figure = "power_mw"
 max = 38.0
 
+# Release 1.3 adds no more than the spare cells' leakage, 0.17 uW a
+# partition (run r27), to release 1.2's 14.7595 mW (run r20)
+[[goal]]
+figure = "power_mw"
+max = 14.760
+
 # ---------------------------------------------------------------------------
 # Extra bench, the top's, with the rest of the top's RTL
 # ---------------------------------------------------------------------------
