@@ -31,3 +31,12 @@ r19_release,seq_domain,signoff,0.141,0.000,0.121,164,0,486045,21066,0d0935b
 r19_release,olesno_seq,signoff,0.128,0.000,0.086,0,0,693493,34246,0d0935b
 r20_power,seq_domain,signoff,0.410,0.000,0.113,0,0,444513,17005,6c842ba
 r20_power,olesno_seq,signoff,0.122,0.000,0.086,0,0,712023,31120,6c842ba
+r21_closure,seq_domain,signoff,n/a,n/a,n/a,n/a,n/a,n/a,n/a,6899c63
+r21_closure,olesno_seq,signoff,n/a,n/a,n/a,n/a,n/a,n/a,n/a,6899c63
+r22_closure,seq_domain,signoff,n/a,n/a,n/a,n/a,n/a,n/a,n/a,4914f77
+r23_closure,seq_domain,eco,n/a,n/a,n/a,n/a,n/a,n/a,n/a,5e19844
+r24_closure,seq_domain,drc_kit,n/a,n/a,n/a,n/a,537,n/a,n/a,edadecf
+r25_closure,olesno_seq,grouted,n/a,n/a,n/a,n/a,n/a,n/a,n/a,d8913fa
+r26_closure,seq_domain,signoff,0.467,0.000,0.108,0,0,463093,18063,122f125
+r27_closure,seq_domain,signoff,0.467,0.000,0.108,0,0,463093,18063,122f125
+r27_closure,olesno_seq,signoff,0.252,0.000,0.101,0,0,694630,30576,122f125
