@@ -289,4 +289,20 @@ P4   Skew within the top 0.364 ns (clk_seq, slow corner, own measure),  closed
      0.25 ns of its registers (run r20). The formatter registers see
      their clock at 3.129 ns against the cap of 3.0 ns, which stays
      open (Specification, section 5.7).
+C1   The top's own clock group draws 12.158 mW against its goal of      open
+     16.28 mW with 145 local gates (136 and 9 copies), and the gate
+     enables meet setup and hold in both modes at both levels at
+     sign-off, the top's worst setup path ending at a gate (run r27). The
+     formatter registers' clock is 3.027 ns against the cap of 3.0 ns
+     in flat timing, which fails on it (run r27, Specification,
+     section 5.7).
+C2   Skew within the top 0.441 ns (clk_seq, slow corner, own measure;   closed
+     clk_host 0.131, clk_sync 0.197 ns), across the boundary 0.471 ns,
+     port-register skew 0.283 ns at sign-off (run r27); at global
+     route on run r20's views 0.388 ns within and 0.596 ns across.
+C3   CI's flow through global placement runs with the spares placed,    closed
+     make test-check-spares rejects its 13 bad DEFs (a spare flop on a
+     chain and a design flop off every chain among them), and the
+     clock measures and the floorplan check of run r27 pass with 864
+     and 1,224 spare cells.
 ==== ================================================================== ======

@@ -88,11 +88,11 @@ Clock    Period   Uncertainty  Duty cycle       Clocks
          (ns)     setup / hold
                   (ns)
 ======== ======== ============ ================ ===============================
-clk_seq  7.518    0.226 / 0.05 50%              all seqy = 11.34
+clk_seq  7.518    0.226 / 0.05 50%              all sequencing logic, the four
                                                 partitions through their
                                                 regional gates
-clk_host 10.000   0.300 / 0.05 50%              host siy = 196.14
-clk_sync 20.000   0.600 / 0.05 50%              sync buy = 210.42
+clk_host 10.000   0.300 / 0.05 50%              host side of the host FIFOs
+clk_sync 20.000   0.600 / 0.05 50%              sync bus side and time base
 ======== ======== ============ ================ ===============================
 
 The setup uncertainty is 3% of the period and must cover the jitter of the
@@ -102,7 +102,7 @@ duty cycle enters only the minimum pulse widths, which sign-off checked at
 driven by an sg13g2_buf_4, and every output as loaded by 20 fF, so the
 chip's drivers and loads must be no weaker and no heavier.
 
-clk_seq enters at the lower-left corner, 11.34 um abovey = 11.34
+clk_seq enters at the lower-left corner, 11.34 um above the bottom edge,
 where the root buffer of the trunk stands beside the pin. The chip places
 the clk_seq pad of each copy at that corner and brings the clock to the pin
 with a wire as short as the pad ring allows. The hand-off sheet allows 5.9
@@ -115,9 +115,10 @@ setup uncertainty, and scan_en is 1 (section 6).
 
 Since release 1.2 most register groups that load on a condition are
 clocked through local clock gates of the kit (sg13g2_slgcp_1) inside the
-block: 75 in each partition and 136 in the top's RTL, copied by the flow
-to drive clusters of registers (Olesno-SEQ Specification, section 4.1).
-scan_en opens every gate through its test enable, and ex = 2,107.68
+block: 75 in each partition and 136 in the top's RTL, each driving a
+buffered subtree of its own registers (Olesno-SEQ Specification, section
+4.1).
+scan_en opens every gate through its test enable, and each local gate is held
 open while its registers are in reset. Only the four regional gates,
 u_trunk.g_gate[k].u_gate.u_gate, stop whole partitions. A chip-level
 tool that finds clock gates by cell name finds all of them, so the
@@ -188,17 +189,17 @@ after the Olesno-SEQ Interface Datasheet, section 4.
 ============ ===================================================================
 Reset alone  Effect
 ============ ===================================================================
-rst_seq_n    All sequencing logic is reset, every regioy = 207.90
+rst_seq_n    All sequencing logic is reset, every regional gate opens, and every
              domain is idle with both banks free and its counters at 0. All four
              asynchronous FIFOs are flushed. host_rx_ready, host_tx_valid and
              sync_tx_valid are 0 until the clk_seq side is out of reset and its
              release has been seen through a synchronizer. BANK_STATE words
              follow for every bank.
-rst_host_n   host_rx_ready and host_tx_valid are 0, andy = 124.74
+rst_host_n   host_rx_ready and host_tx_valid are 0, and both host FIFOs are
              flushed. A packet that was partly received is dropped and counted,
              and every fail record flushed from the egress FIFO is counted as
              lost. Playback and sequencing go on. BANK_STATE words follow.
-rst_sync_n   Both token FIFOs are flushed and sync_tx_vy = 186.90
+rst_sync_n   Both token FIFOs are flushed and sync_tx_valid is 0. The time is
              invalid until a new time has been loaded from the sync bus.
              Playback goes on, and instructions that wait on time wait.
 ============ ===================================================================
@@ -379,39 +380,42 @@ at the slow and fast corners.
 ===================
 
 The figures measured on the layout are given in the following table. All
-come from run r20, the clean build and sign-off of commit 6c842ba, whose
-layout is that of release 1.2. The mean arrivals are those of the sign-off
-command, and the chain lengths those of the scan stitching step.
+come from run r27, the clean build and sign-off of commit 122f125, whose
+layout is that of release 1.3 so far; it is not released, and release
+1.2's figures are those of these notes at the tag v1.2. The mean arrivals
+are those of the sign-off command, and the chain lengths those of the
+scan stitching step.
 
 ================================================== ====================== ================
 Figure                                             Value                  Run
 ================================================== ====================== ================
-outline                                            3,955.20 x 1,878.66 um r20
-placed cells, top's own, fill and decap excluded   31,120                 r20
-placed cells, each partition                       17,005                 r20
-setup slack, both modes, slow corner               +0.122 ns              r20
-hold slack, fast corner                            +0.086 ns              r20
-clk_seq insertion, pin to latest register, slow    3.42y = 11.34
-mean clk_seq arrival at the top's registers        2.892 / 1.285 ns       r20
+outline                                            3,955.20 x 1,920.24 um r27
+placed cells, top's own, fill and decap excluded   30,576                 r27
+placed cells, each partition                       18,063                 r27
+spare cells, top / each partition                  1,224 / 864            r27
+setup slack, both modes, slow corner               +0.252 ns              r27
+hold slack, fast corner                            +0.101 ns              r27
+clk_seq insertion, pin to latest register, slow    3.742 ns (limit 5.9)   r27 measures
+mean clk_seq arrival at the top's registers        3.131 / 1.389 ns       r27
 (slow / fast)
-mean clk_host arrival at the top's registers       1.430 / 0.576 ns       r20
+mean clk_host arrival at the top's registers       1.432 / 0.607 ns       r27
 (slow / fast)
-mean clk_sync arrival at the top's registers       1.783 / 0.723 ns       r20
+mean clk_sync arrival at the top's registers       1.403 / 0.591 ns       r27
 (slow / fast)
-latest clk_seq arrival at the formatter output     3.129 ns (cap 3.0,     r20 measures
+latest clk_seq arrival at the formatter output     3.027 ns (cap 3.0,     r27 measures
 registers, slow, without the derate                missed, Specification
                                                    section 5.7)
-clock skew within the top                          0.339 ns (limit 0.6)   r20
-port register skew                                 0.204 ns (limit 0.5)   r20
-trunk arrival spread at the four gates,            0.012 / 0.006 / 0.003  r20 measures
+clock skew within the top                          0.403 ns (limit 0.6)   r27
+port register skew                                 0.283 ns (limit 0.5)   r27
+trunk arrival spread at the four gates,            0.008 / 0.007 / 0.006  r27 measures
 slow / typical / fast                              ns (limit 0.25)
-power of the workload run, typical corner,         111.8 mW               r20
+power of the workload run, typical corner,         102.6 mW               r27
 partitions included
-static IR drop, top / partition, worst rail        0.14% / 0.13%          r20
+static IR drop, top / partition, worst rail        0.15% / 0.14%          r27
                                                    (limits 1.0% / 2.0%)
-scan chain lengths, chains 16 / 17 / 18 / 19       2,503 / 2,503 / 1,449  r20
+scan chain lengths, chains 16 / 17 / 18 / 19       2,503 / 2,503 / 1,449  r27
                                                    / 304
-scan chain lengths, partition chains 0 / 1 / 2 / 3 1,274 / 1,274 / 1,274  r20
+scan chain lengths, partition chains 0 / 1 / 2 / 3 1,274 / 1,274 / 1,274  r27
                                                    / 1,273
 ================================================== ====================== ================
 
@@ -431,8 +435,10 @@ The following were not checked for chip integration:
   (section 4 above). Release 1.2 meets the second with 2.084 ns of setup
   slack flat at the formatter ports, and misses the cap by 0.129 ns
   (3.129 ns), since the partition's tree balances its ungated registers
-  to those behind its local gates. A chip that clocks the capture
-  registers from the pad, not as section 4 states, has 0.129 ns less.
+  to those behind its local gates. The release 1.3 layout so far (run
+  r27) misses it by 0.027 ns and keeps 1.876 ns of setup slack there. A
+  chip that clocks the capture registers from the pad, not as section 4
+  states, has that much less.
 - The kit's extra DRC rules are left out of the top's main sign-off
   configuration and run in a configuration of their own. On release 1.1
   they passed (run r19); on release 1.2 the run did not finish in the
@@ -444,8 +450,8 @@ The following were not checked for chip integration:
   arrays, whose wells have no taps in that copy, and no other report of
   either level's main run holds a marker (``make drc-markers-LEVEL``).
   The kit's own nwell and metal tables on release 1.1's GDS found no
-  marker (``make drc-kit-LEVEL``, run r19); they were not run on release
-  1.2's. The kit's full deck has not been run flat on the merged GDS.
+  marker (``make drc-kit-LEVEL``, run r19), and none on the release 1.3
+  layout so far (run r27); they were not run on release 1.2's. The kit's full deck has not been run flat on the merged GDS.
   The strict antenna check of the top's GDS (``make antenna-strict``)
   passed on the release GDS with no marker (run r20), though on an earlier
   layout some gates of the top's own wiring came within 1% of the limit.

@@ -615,6 +615,10 @@ of its registers reaches the same target. clk_host and clk_sync split at
 their port into a branch for their gates and a branch for their other
 registers, and both are padded to the later of the two.
 
+In run r27 the top's 136 gates of the RTL became 145 with 9 copies, for
+its 4,028 gated registers, and its own clock group drew 12.16 mW (23.27
+mW with 2,259 gates in release 1.2, 16.28 mW before any gating).
+
 5 Derivations
 =============
 
@@ -892,7 +896,17 @@ them, to the registers behind its local gates, and its mean arrival rose
 from 1.286 ns (run r19) to 1.557 ns at the slow corner. The formatter
 outputs keep 2.084 ns of setup slack flat and meet sign-off at the top, so
 a chip that clocks its capture registers as section 4 of the Olesno-SEQ
-Integration Notes states is not affected. The cap stays open.
+Integration Notes states is not affected.
+
+Since release 1.3 the formatter output registers hang on a branch of their
+own, 0.25 ns before the partition's other leaves (section 4.1), and the
+flat timing measure fails when the cap is missed. With the spare cells in
+the rows the partition's tree came out later (main leaves 1.905 ns at the
+tree stage), and run r27 measured 2.997 to 3.027 ns over the four copies
+(3.178 ns with the derates), so the cap is still missed, by 0.027 ns. A
+larger lead would put the partition's own skew, 0.578 ns in run r27, over
+its limit of 0.6 ns, because these registers are its earliest leaves. The
+formatter outputs keep 1.876 ns of setup slack flat. The cap stays open.
 
 5.8 Compare data at the fast corner
 -----------------------------------
@@ -1053,16 +1067,17 @@ cells, so placement, repair and the ECO leave them in place. Every spare
 cell and tie net also carries dont_touch, against resizing, removal and
 buffering. The floorplan check holds each level's placed database, and
 make signoff each final layout, to the rules of this section, with the
-cluster counts of the following table. The figures are those of the
-floorplan and final reports of release 1.3.
+cluster counts of the following table. The areas are those of the
+floorplan and final reports of run r27, and the leakage that of its power
+tables at the typical corner.
 
-============ ======== =========== ====== =========== =====================
-Level        Clusters On the grid Cells  Area (um2)  Share of the final
-                                                     cell area
-============ ======== =========== ====== =========== =====================
-seq_domain   48       45          864    14,283      3.1% of 462,050 um2
-olesno_seq   68       35          1,224  20,234      2.7% of 742,324 um2
-============ ======== =========== ====== =========== =====================
+============ ======== =========== ====== =========== ==================== =======
+Level        Clusters On the grid Cells  Area (um2)  Share of the final   Leakage
+                                                     cell area            (uW)
+============ ======== =========== ====== =========== ==================== =======
+seq_domain   48       45          864    14,283      3.1% of 463,093 um2  0.17
+olesno_seq   68       35          1,224  20,234      2.9% of 694,630 um2  0.24
+============ ======== =========== ====== =========== ==================== =======
 
 7 Scan
 ======
@@ -1195,18 +1210,24 @@ report, a review finding or a failing test, named in its commit message.
 Power is sign-off's power_mw figure: the workload run of the testbench
 (test=workload) at the signed-off period, with its activity on the final
 netlist and the extracted parasitics, at the typical corner. At the top the
-four partitions count, each with its own run's power. Release 1.2 holds
-the targets in the following table, which the project's sign-off
-configurations hold as goals.
+four partitions count, each with its own run's power. The targets are
+given in the following table, and the project's sign-off configurations
+hold them as goals. Release 1.3 adds no more to either level than the
+leakage of its spare cells, 0.17 uW a partition and 0.24 uW at the top
+(run r27), and holds the top's own clock group, sign-off's clock_power_mw,
+to its release 1.1 figure from before the local gates.
 
-=========================================== ================= ===========
-Level                                       Release 1.1 (r19) Release 1.2
-=========================================== ================= ===========
-seq_domain, each copy                       51.2 mW           at most
-                                                              38.0 mW
-olesno_seq, with its four partitions        268.0 mW          at most
-                                                              205.0 mW
-=========================================== ================= ===========
+=========================================== ========== =========== ===========
+Level                                       Release    Release 1.2 Release 1.3
+                                            1.1 (r19)
+=========================================== ========== =========== ===========
+seq_domain, each copy                       51.2 mW    at most     at most
+                                                       38.0 mW     14.760 mW
+olesno_seq, with its four partitions        268.0 mW   at most     at most
+                                                       205.0 mW    111.837 mW
+olesno_seq, own clock group                 16.28 mW   ..          at most
+                                                                   16.28 mW
+=========================================== ========== =========== ===========
 
 In release 1.1 about 88% of a partition's power was registers and their
 clock. The expectation delay line (about 2,050 registers) shifted in every
@@ -1228,11 +1249,18 @@ enable rises only on a read. At the top the registers fell from 38.57 to
 21.99 mW, while the clock group rose from 16.28 to 23.27 mW: its 2,259 local
 gates, each driving at most four registers, are clocked in every cycle.
 
+The release 1.3 layout so far (run r27) draws 102.59 mW at the top with
+its partitions, and the top's own clock group 12.16 mW with 145 local
+gates that drive subtrees (section 4.1). The partition draws 15.12 mW,
+0.36 mW over its target, all of it in its clock tree (4.35 mW): the
+formatter registers' branch and the upper levels of a tree that spans the
+taller outline with the spare cells.
+
 make power-units-LEVEL writes a level's power by group and by unit from a
 sign-off run's layout, typical parasitics and workload activity, and fails
 unless its totals agree with that run's figures within 1%. The following
-tables set release 1.1 (run r19) beside release 1.2 (run r20), generated by
-make power-doc. Registers and memories carry their unit in their instance
+tables set release 1.2 (run r20) beside the release 1.3 layout (run r27),
+generated by make power-doc. Registers and memories carry their unit in their instance
 name, and other cells join the unit that holds most of the pins that they
 drive.
 
