@@ -11,119 +11,112 @@ communicating domains on a common clock edge.
 
 ![olesno_seq, routed](doc/images/olesno_seq_routed.png)
 
-**Status: release 1.2, both levels signed off.** Release 1.2 is the
-commit tagged v1.2. It recovers power with local clock gates on loaded
-register groups and an addressed expectation buffer, and changes nothing
-that the ports, the Interface Datasheet or the testbench can see. Its
-layout was built and judged in run r20, a `make signoff` from a clean
-checkout of commit 6c842ba that rebuilt both levels to GDS and said SIGNOFF
-PASS at both levels with the power goals met. Every own measure passed,
-the top's scan shift after a fix of its chain tracer (commit d67daab),
-rerun on the same build; the formatter registers' clock misses its cap
-(below). The commits after 6c842ba change that tracer, comments in two
-flow scripts, documents and run records only. `signoff/pending` holds
-three rows: the top's extra-rules DRC, which did not finish, the formatter
-clock cap and the plan's gate limit in the partition, each with its figure
-and cause.
-Release 1.1 stays buildable from its tag: `git checkout v1.1` (commit
-e99a7a5), then `make THREADS=8 signoff` (run r19); release 1.0 likewise
-from v1.0 (commit 81e1868, run r17).
+**Status: release 1.2 is the current release; release 1.3 is in
+preparation and is not released.** Release 1.2 is the commit tagged v1.2
+(1a89089), built and judged in run r20 (commit 6c842ba): SIGNOFF PASS at
+both levels. The work of release 1.3 on main changes nothing that the
+ports, the Interface Datasheet or the locked testbench can see: the top's
+local gates drive subtrees from local taps at the trunk points, the
+partition's formatter registers hang on an early clock branch, both
+levels carry spare cells for metal-only changes, and an extra bench
+answers the mutant survivors. Its last build is run r27, a `make
+signoff` from a clean checkout of commit 122f125: SIGNOFF PASS at both
+levels, with two release 1.3 targets missed in the partition (the
+formatter registers' clock by 0.027 ns and the power goal by 0.36 mW) and
+the top's extra-rules DRC not yet run on its layout. These stand in
+`signoff/pending` with their figures and causes. Release 1.2 builds from
+its tag: `git checkout v1.2`, then `make THREADS=12 signoff` (run r20);
+releases 1.1 (v1.1, e99a7a5, run r19) and 1.0 (v1.0, 81e1868, run r17)
+likewise.
 
 ## Targets and results
 
 The targets are those of the hand-off sheet, the locked sign-off limits
-and the power targets of release 1.2 (Olesno-SEQ Specification, section
-9). Each figure names the run that made it (runs/); r20 is commit 6c842ba.
+and the power targets of release 1.3 (Olesno-SEQ Specification, section
+9). Each figure names the run that made it (runs/): r27 is commit
+122f125 on main. The sign-off configurations hold the release 1.3 power
+goals since the commit after that run, so run r27 judged the partition's
+power only against release 1.2's bound of 38.0 mW.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off verdict, seq_domain | SIGNOFF PASS | SIGNOFF PASS, release run PASS (30 checks) | r20 | met |
-| Sign-off verdict, olesno_seq | SIGNOFF PASS | SIGNOFF PASS, release run PASS (31 checks) | r20 | met |
-| Power, workload run, each partition | at most 38.0 mW | 14.76 mW (51.18 in r19) | r20 | met |
-| Power, workload run, top with its four partitions | at most 205.0 mW | 111.84 mW (268.03 in r19) | r20 | met |
-| Setup, both modes, slow corner, 5% OCV | 0 ns or more | partition +0.410 ns, top +0.122 ns | r20 | met |
-| Hold, both modes, slow and fast corners | 0 ns or more | partition +0.113 ns, top +0.086 ns (fast) | r20 | met |
-| Flat timing of the top with its partitions | met | setup +0.122 ns, hold +0.086 ns, across boundaries +0.640 / +0.135 ns | r20 measures | met |
-| Gate enables: one cycle, no exception | met | +2.050 ns setup flat, one cycle, no exception | r20 measures | met |
-| clk_seq insertion delay from the port | at most 5.9 ns | 3.427 ns | r20 measures | met |
-| Skew within a partition / within the top | at most 0.6 ns | 0.218 / 0.364 ns (own measure, clk_seq; clk_host 0.154, clk_sync 0.075); 0.207 / 0.339 ns (sign-off) | r20 | met |
-| Skew across a partition boundary | at most 0.8 ns | 0.417 ns | r20 measures | met |
-| Port-register skew (sign-off) | at most 0.5 ns | partition 0.145 ns, top 0.204 ns | r20 | met |
-| Trunk arrivals at the four gates | within 0.25 ns | 0.012 ns (slow), 0.006 ns (typ), 0.003 ns (fast); 0.093 ns in r19 | r20 measures | met |
-| Formatter registers' clock (Specification, section 5.7) | at most 3.0 ns | 3.129 ns (2.968 in r19); the formatter outputs keep +2.084 ns flat | r20 measures | open |
-| Partition utilization | 52% | 52.5% | r20 measures | met |
-| Channels between partitions | at most 30 um | 30 um, no cells | r20 measures | met |
-| Static IR drop per rail, both levels summed | at most 3% | VDD 0.253%, VSS 0.270% (0.287 / 0.255% in r19) | r20 measures | met |
-| Die area (locked goals) | 1.5 / 8.0 mm2 | 1.395 / 7.430 mm2 | r20 | met |
-| Throughput, cycles per full bank | at most 256 | 256 | r20 bench | met |
-| Refill stall cycles | 0 | 0 | r20 bench | met |
-| Halt latency, registered match to last edge | at most 5 cycles, same edge | 4, same edge in all domains | r20 bench, measure | met |
-| Local gate with its registers (plan, Specification section 4.1) | at most 0.25 ns | top: all 2,259 within; partition: 0.48 to 0.72 ns, all 75 over | r20 | open |
-| DRC markers inside macro and partition outlines (not counted by sign-off) | none | partition 516 NW.b1 in sign-off's black-box copy of the SRAM arrays, none elsewhere; top main run none; top extra rules: seven of nine reports none, two not finished | r20 | see below |
-| Size, as placed | about 71,000 cells (hand-off sheet) | 99,140 with tie cells (4 x 17,005 + 31,120) | r20 | open |
+| Sign-off verdict, seq_domain | SIGNOFF PASS | SIGNOFF PASS (29 checks); with the release 1.3 power goal, which that run did not hold, OPEN | r27 | open |
+| Sign-off verdict, olesno_seq | SIGNOFF PASS | SIGNOFF PASS (30 checks) | r27 | met |
+| Power, each partition (release 1.3 goal) | at most 14.760 mW (r20's 14.7595 mW and the spares' 0.17 uW) | 15.121 mW, of which the clock tree 4.347 mW (3.91 in r20) | r27 | open |
+| Power, top with its four partitions (release 1.3 goal) | at most 111.837 mW | 102.585 mW (111.836 in r20) | r27 | met |
+| Top's own clock group (release 1.3 goal) | at most 16.28 mW | 12.158 mW (23.27 in r20) | r27 | met |
+| Setup, both modes, slow corner, 5% OCV | 0 ns or more | partition +0.467 ns, top +0.252 ns | r27 | met |
+| Hold, both modes, slow and fast corners | 0 ns or more | partition +0.108 ns, top +0.101 ns (fast) | r27 | met |
+| Flat timing of the top with its partitions | met, formatter clock cap included | setup +0.252 ns, hold +0.101 ns, across boundaries +0.826 / +0.169 ns; cap missed (next row) | r27 measures | open |
+| Formatter registers' clock (Specification, section 5.7) | at most 3.0 ns in every copy | 2.997 to 3.027 ns (3.129 in r20) | r27 measures | open |
+| Gate enables: one cycle, no exception | met | +2.468 ns setup flat, one cycle, no exception | r27 measures | met |
+| clk_seq insertion delay from the port | at most 5.9 ns | 3.742 ns | r27 measures | met |
+| Skew within a partition / within the top | at most 0.6 ns | 0.578 / 0.441 ns (own measure, clk_seq; clk_host 0.131, clk_sync 0.197); 0.529 / 0.403 ns (sign-off) | r27 | met |
+| Skew across a partition boundary | at most 0.8 ns | 0.471 ns | r27 measures | met |
+| Port-register skew (sign-off) | at most 0.5 ns | partition 0.314 ns, top 0.283 ns | r27 | met |
+| Trunk arrivals at the four gates | within 0.25 ns | 0.008 ns (slow), 0.007 ns (typ), 0.006 ns (fast) | r27 measures | met |
+| Partition utilization, spares counted | 52% | 52.7% | r27 measures | met |
+| Channels between partitions | at most 30 um | 30 um, no cells | r27 measures | met |
+| Static IR drop per rail, both levels summed | at most 3% | VDD 0.285%, VSS 0.288% | r27 measures | met |
+| Die area (locked goals) | 1.5 / 8.0 mm2 | 1.424 / 7.595 mm2 | r27 | met |
+| Spare cells (Specification, section 6.1) | clusters within about 150 um of every cell | 48 clusters (864 cells) a partition, 68 (1,224) at the top; floorplan check passes on both final layouts | r27 | met |
+| Throughput, cycles per full bank | at most 256 | 256 | r27 bench | met |
+| Refill stall cycles | 0 | 0 | r27 bench | met |
+| Halt latency, registered match to last edge | at most 5 cycles, same edge | 4, same edge in all domains | r27 bench, measure | met |
+| Mutants, locked testbench with the extra bench | sign-off's bars | partition 100% (control 95%), top 100% (control 100%) | r27 | met |
+| DRC, kit's nwell and metaln tables | no marker | 0 markers at both levels | r27 | met |
+| DRC of the top with the kit's extra rules | no marker, run to the end | not run on the release 1.3 layout | -- | open |
+| Size, as placed | about 71,000 cells (hand-off sheet) | 102,828 with tie and spare cells (4 x 18,063 + 30,576) | r27 | open |
 
 ## What is closed and what is open
 
 Closed: the specification, interface datasheet, trunk plan, integration
-notes and review table (with the release 1.2 findings P1 to P4); the full
+notes and review table (with the release 1.3 findings C1 to C3); the full
 RTL with all 14 SRAMs (FAIL_DEPTH 16, run r07); the self-checking bench
-with twelve runs, locked for this release and unchanged; coverage (98.4%
-of lines and 96.8% of branches at the top, 100% in the partition) and
-mutants (90% at the top with control 85%, 93% in the partition with
-control 95%), run r20; both levels signed off from a clean rebuild (r20),
-and the release bars; every own measure passing, while the formatter
-clock cap that the flat timing measure reports is missed (below).
+with twelve runs, locked and unchanged, and an extra bench of five runs
+(tests/olesno_seq_extra_tb.sv) that sign-off counts in coverage and
+mutants; both levels signed off from a clean rebuild (r27), with every own
+measure passing except the formatter registers' clock cap.
 
-Release 1.2 (run r20, runs/r20_power.rst) cut the partition from 51.2 to
-14.8 mW and the top with its partitions from 268.0 to 111.8 mW. The rise
-from release 1.0 to 1.1 (44.6 to 51.2 mW a partition) was the partition's
-clock tree, which the tree builder had filled with single-sink delay
-buffers to spend skew on data paths; it is now built without looking at
-them. The expectation delay line is an addressed buffer of 31 entries,
-and 4,044 of the partition's 5,095 registers and 4,028 of the top's 6,759
-sit behind 211 local clock gates written in the RTL (Specification,
-section 4.1). A unit testbench runs the response compare beside its
-release 1.1 form in every cycle (`make test-response-compare`, in CI).
-The regional gates are found by instance path, and a check in CI and in
-make signoff fails unless exactly they drive the partitions' clocks. The
-trunk no longer detours on Metal4. `make power-units-LEVEL` gives each
-level's power by group and unit from its sign-off run (Specification,
-section 9).
+Release 1.3 so far (runs r21 to r27, whose record is in runs/): the top's
+local gates drive buffered subtrees from a local tap at each trunk point,
+145 gates for 4,028 registers where release 1.2 had 2,259, and the top's
+own clock group fell from 23.27 to 12.16 mW. Both levels carry spare-cell
+clusters, placed and fixed at the floorplan, tied and kept by every stage,
+which the floorplan check holds on the final layouts and on 13 bad inputs
+in CI. The flat timing measure fails on a missed formatter clock cap
+(bad inputs in CI). The partitions' extra-rules DRC time was traced to
+run r20's run checking the partitions whole; `make drc-extra-olesno_seq`
+now starts only after a passed partition sign-off.
 
-Open: the formatter output registers see their clock at 3.129 ns from
-the clk_seq pin against the cap of 3.0 ns (2.968 ns in r19), because the
-partition's tree balances them to the registers behind its local gates;
-the formatter outputs meet timing flat with 2.084 ns of setup slack and
-meet sign-off at the top (Specification, section 5.7). The plan's limit
-of 0.25 ns from a local gate's clock pin to its
-last register is met at the top, where every gate is copied to drive at
-most four registers within 30 um, but not in the partition, whose 75
-gates take 0.48 to 0.72 ns through their subtrees; the cell alone takes
-0.26 ns at the slow corner into eight flops, copies of four registers
-still left 285 of 2,222 gates over it, and the gate enables pass
-sign-off's gating checks in both modes (runs/r20_power.rst, section 3).
-The top's mutant score fell from 93% to 90% and its control score from
-90% to 85% (bars 26 of 30 and 14 of 20); the survivors are listed in the run
-record. The design is 40% over the hand-off sheet's estimate of about
-71,000 cells with FAIL_DEPTH at its lower bound; the specification's
-section 2 gives the corrected plan by unit. The top's DRC with the
-kit's extra rules, in its own configuration (`signoff/olesno_seq_drc.toml`),
-did not finish in the session of run r20: started at 02:59, it had
-written seven of its nine reports by 06:12 (extra1 to extra5, front and
-wells), none with a marker, when it was stopped with extra0 and back
-still running (run r19 took 67 minutes for all nine); it has to be run
-again on the release GDS. The partition's wells report keeps its 516 NW.b1 markers
-inside the SRAM outlines, from sign-off's black-box copy and not from the
-layout, as in release 1.1. The kit's full deck
-has not been run flat on the merged GDS, and no chip-level run or scan
-capture patterns exist.
+Open:
+
+- The formatter registers' clock, 2.997 to 3.027 ns against 3.0 ns (run
+  r27). With the spares the partition's tree came out later, and a lead
+  larger than 0.25 ns would break the partition's skew limit (0.578 of
+  0.6 ns). A tree that clocks them through a negative latency came 0.1 ns
+  earlier, but its detailed routing did not close.
+- The partition's power, 15.121 mW against release 1.2's 14.76 mW, all in
+  the clock tree: the formatter branch and the taller outline. Seven tree
+  tries found no fix (run record, section 7).
+- The top's DRC with the kit's extra rules has not been run on the
+  release 1.3 layout. The Act.c rule takes most of its time because the
+  fill closes each row into one Activ shape; row breaks in the fill were
+  tried and taken out, since they break the NWell rules.
+- The partition's detailed routing is close to its limit where the
+  vq_data bus passes the vector banks at the die's left edge.
+- The design is 45% over the hand-off sheet's estimate of about 71,000
+  cells with FAIL_DEPTH at its lower bound; the specification's section 2
+  gives the corrected plan by unit. The kit's full deck has not been run
+  flat on the merged GDS, and no chip-level run or scan capture patterns
+  exist.
 
 ## Layout
 
 | Level | Die (um) | Placed cells | Picture |
 |---|---|---|---|
-| seq_domain | 956.16 x 1,459.08 | 17,005 (r20, 6c842ba) | [routed](doc/images/seq_domain_routed.png) |
-| olesno_seq | 3,955.20 x 1,878.66 | 31,120 (r20, 6c842ba) | [routed](doc/images/olesno_seq_routed.png) |
+| seq_domain | 956.16 x 1,489.32 | 18,063 (r27, 122f125) | [routed](doc/images/seq_domain_routed.png) |
+| olesno_seq | 3,955.20 x 1,920.24 | 30,576 (r27, 122f125) | [routed](doc/images/olesno_seq_routed.png) |
 
 ## Repository
 
@@ -160,6 +153,7 @@ SG13G2 kit under `$PDK_ROOT`. Make `build/` a link to a folder under
 | `make antenna-strict` | the strict antenna check of the top's GDS |
 | `make unit-sizes` | cells and registers of each unit, for the specification's size tables |
 | `make measure`, `make measure-negative` | the project's own measures, and their bad inputs |
+| `make test-flat-timing-report` | the flat timing report on written sessions: a missed formatter clock cap, a lost port group and a missing cap section must fail, the cap met must pass (in CI) |
 | `make power-units-seq_domain`, `make power-units-olesno_seq` | the workload power of a level by group and by unit, in build/power/, from the sign-off run in build/signoff/LEVEL (another by `SIGNOFF_RUN_LEVEL=...`), failing unless it agrees with that run's figures within 1%; `make test-power-units` runs its cases |
 | `make power-compare-LEVEL POWER_BEFORE=DIR POWER_AFTER=DIR` | two earlier power tables of a level side by side |
 | `make power-doc POWER_BEFORE=DIR POWER_AFTER=DIR` | two runs' power tables side by side as fragments for a document, in doc/power/ (the specification's section 9) or `POWER_DOC=DIR` |
