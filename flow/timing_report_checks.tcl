@@ -220,8 +220,9 @@ puts $report [format "%-10s %-16s %7d %8d %10s %10s" partition $pattern [llength
 # ---------------------------------------------------------------------------
 
 # A driver whose net has no load (an unread SRAM output) is left out of the
-# SPEF and is listed apart. Any other driver without parasitics fails the
-# session, since its net would be timed as a bare pin load.
+# SPEF and is listed apart, as is an output with no net at all (a spare
+# cell's). Any other driver without parasitics fails the session, since
+# its net would be timed as a bare pin load.
 section "Parasitics"
 set spef_nets 0
 foreach spef $spef_files {
@@ -245,7 +246,7 @@ proc driver_loads {name} {
         exit 1
     }
     set net [get_nets -quiet -of_objects $driver]
-    if {[llength $net] == 0} {
+    if {[llength $net] == 0 || $net eq "NULL"} {
         return 0
     }
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
