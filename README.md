@@ -105,6 +105,11 @@ Open:
   tried and taken out, since they break the NWell rules.
 - The partition's detailed routing is close to its limit where the
   vq_data bus passes the vector banks at the die's left edge.
+- On run r27's build `make timing-reports` reads the top's worst
+  setup-type path (an rst recovery path) 49 ps more optimistic than
+  sign-off, over its own bound of 10 ps: the two timers read the slew at
+  the far end of one net of the reset distribution as 0.047 and 0.143 ns.
+  `make handoff` passed on the same build.
 - The design is 45% over the hand-off sheet's estimate of about 71,000
   cells with FAIL_DEPTH at its lower bound; the specification's section 2
   gives the corrected plan by unit. The kit's full deck has not been run
