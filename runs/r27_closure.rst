@@ -194,8 +194,40 @@ release GDS therefore keeps the Act.c time of r19 and r20, about an hour
 for extra0.
 
 ``make drc-extra-olesno_seq`` was seen to refuse a start on run r21's
-partition report, which says FAIL. The run on the release GDS is left to
-the release run.
+partition report, which says FAIL. On run r27's build, after the
+partition's sign-off had passed, it ran from 13:55 to 15:14 on four cores
+while other runs held the machine at a load of about 12, and every report
+ended::
+
+    FAIL  drc          3 of 4 items passed, 4746 s
+        fail pending/*: nothing fails under the pending row
+                        olesno_seq-drc:drc: remove the row
+        note: black boxes, not checked inside: seq_domain (passed in
+              build/signoff/seq_domain/report.json)
+
+The one failed item is the pending row of the unfinished run, which has
+left signoff/pending. The following table gives each report's time.
+
+======== ========== ========================================================
+Report   r27 (min)  Markers
+======== ========== ========================================================
+extra0   71.1       none
+extra1   7.9        none
+extra2   17.1       none
+extra3   16.5       none
+extra4   40.1       none
+extra5   11.4       1 M3.d and 4 M4.d, inside partition outlines, not counted
+front    9.0        none
+back     7.8        none
+wells    4.5        none
+======== ========== ========================================================
+
+The five extra5 markers lie 0.7 to 2.9 um above the bottom edge of the
+partitions, at other places in each copy. Run r19's markers of the same
+rules were traced to Metal3 and Metal4 stubs of the partition that lose
+their via pads in sign-off's copy, which cuts each partition by the top's
+wiring around it; these five were not traced again. The run on the
+release GDS is left to the release run.
 
 5 Mutant survivors
 ==================
@@ -395,8 +427,30 @@ between vq_data nets stayed at the die's left edge, 1.6 to 5 um from it,
 over the vector bank u_vector_queue.u_bank1, where the router names the
 SRAM's Metal5 supply stripes among the causes. The same spot carries
 global route overflow in every try and in runs r20 and r27, whose routes
-closed. The try is not in the flow, and both misses stay in
-signoff/pending with these figures.
+closed. Built again with Metal5 kept out of an 8 um strip along the left
+edge over the SRAM stack, so that the bus takes the cell column on the
+stack's right, that layout routed clean at the first call, but its clock
+cells that switch in every cycle drew 4.61 mW against 4.15 mW, mostly in
+sg13g2_buf_8 at the upper levels. The keep-out alone on r27's own tree
+also routed clean and gave setup +0.363 ns against +0.375 ns, with 31
+more cells and about 0.07 mW more, so it is not in the flow either. Both
+misses stay in signoff/pending with these figures.
+
+On r27's build ``make handoff`` passed (1 min; the hand-off netlists hold
+the spare cells), and ``make antenna-strict`` passed with no gate over
+the limits (31 min). ``make timing-reports`` first stopped on the first
+spare cell's output, which has no net; such a driver now counts as one
+with no load (commit 2d485c1). It then compared 24 worst slacks with
+sign-off's and passed 23::
+
+    olesno_seq  func   slow    setup       0.301       0.252     49.4  OVER
+
+The path is the top's rst recovery path from u_reset_stage.release_q to
+u_vector_dist.g_port[3].u_port.cmd_arg[29], about 6.5 ns of buffers
+across the band. Both timers read the same SPEF, but at the far end of
+net _12782_, behind an sg13g2_nor2_2, sign-off reads a slew of 0.143 ns
+and the router's timer 0.047 ns, and the next sg13g2_buf_8 takes 0.182
+against 0.132 ns. The row timing_reports in signoff/pending holds it.
 
 8 Power by group and by unit
 ============================
