@@ -443,6 +443,7 @@ The following were not checked for chip integration:
   configuration and run in a configuration of their own. On release 1.1
   they passed (run r19); on release 1.2 the run did not finish in the
   session of run r20, after seven of its nine reports, none with a marker.
+  On the release 1.3 layout so far (run r27) they passed in 79 minutes.
   Sign-off counts no DRC marker inside the outline of an SRAM or of a
   partition that passed its own DRC, and checks a copy of the layout in
   which those are black boxes cut down to part of their layers. In run r20

@@ -22,9 +22,11 @@ levels carry spare cells for metal-only changes, and an extra bench
 answers the mutant survivors. Its last build is run r27, a `make
 signoff` from a clean checkout of commit 122f125: SIGNOFF PASS at both
 levels, with two release 1.3 targets missed in the partition (the
-formatter registers' clock by 0.027 ns and the power goal by 0.36 mW) and
-the top's extra-rules DRC not yet run on its layout. These stand in
-`signoff/pending` with their figures and causes. Release 1.2 builds from
+formatter registers' clock by 0.027 ns and the power goal by 0.36 mW).
+These stand in `signoff/pending` with their figures and causes, with a
+disagreement of the hand-off timing reports with sign-off. The top's
+extra-rules DRC passed on r27's layout; it has still to run on a release
+layout. Release 1.2 builds from
 its tag: `git checkout v1.2`, then `make THREADS=12 signoff` (run r20);
 releases 1.1 (v1.1, e99a7a5, run r19) and 1.0 (v1.0, 81e1868, run r17)
 likewise.
@@ -65,7 +67,8 @@ power only against release 1.2's bound of 38.0 mW.
 | Halt latency, registered match to last edge | at most 5 cycles, same edge | 4, same edge in all domains | r27 bench, measure | met |
 | Mutants, locked testbench with the extra bench | sign-off's bars | partition 100% (control 95%), top 100% (control 100%) | r27 | met |
 | DRC, kit's nwell and metaln tables | no marker | 0 markers at both levels | r27 | met |
-| DRC of the top with the kit's extra rules | no marker, run to the end | not run on the release 1.3 layout | -- | open |
+| DRC of the top with the kit's extra rules | no marker, run to the end | PASS in 79 min on 4 cores (extra0 71 min); extra5's 5 M3.d and M4.d markers lie inside partition outlines in sign-off's cut-down copy and are not counted | r27 build | met on r27, release layout not run |
+| Strict antenna check of the top's GDS | no gate over the limits | 0 gates over, 0 markers | r27 build | met |
 | Size, as placed | about 71,000 cells (hand-off sheet) | 102,828 with tie and spare cells (4 x 18,063 + 30,576) | r27 | open |
 
 ## What is closed and what is open
@@ -85,9 +88,10 @@ own clock group fell from 23.27 to 12.16 mW. Both levels carry spare-cell
 clusters, placed and fixed at the floorplan, tied and kept by every stage,
 which the floorplan check holds on the final layouts and on 13 bad inputs
 in CI. The flat timing measure fails on a missed formatter clock cap
-(bad inputs in CI). The partitions' extra-rules DRC time was traced to
-run r20's run checking the partitions whole; `make drc-extra-olesno_seq`
-now starts only after a passed partition sign-off.
+(bad inputs in CI). The top's extra-rules DRC time was traced to run
+r20's run checking the partitions whole; `make drc-extra-olesno_seq` now
+starts only after a passed partition sign-off, and on r27's layout it
+ended in 79 minutes with no counted marker.
 
 Open:
 
@@ -95,16 +99,20 @@ Open:
   r27). With the spares the partition's tree came out later, and a lead
   larger than 0.25 ns would break the partition's skew limit (0.578 of
   0.6 ns). A tree that clocks them through a negative latency came 0.1 ns
-  earlier, but its detailed routing did not close.
+  earlier, but its always-switching clock cells drew about 0.46 mW more,
+  and its detailed routing closed only with Metal5 kept off the left edge
+  of the SRAM stack.
 - The partition's power, 15.121 mW against release 1.2's 14.76 mW, all in
   the clock tree: the formatter branch and the taller outline. Seven tree
   tries found no fix (run record, section 7).
-- The top's DRC with the kit's extra rules has not been run on the
-  release 1.3 layout. The Act.c rule takes most of its time because the
-  fill closes each row into one Activ shape; row breaks in the fill were
-  tried and taken out, since they break the NWell rules.
+- The top's DRC with the kit's extra rules has not been run on a release
+  1.3 layout. Its extra0 report takes most of its time, Act.c above all,
+  because the fill closes each row into one Activ shape; row breaks in
+  the fill were tried and taken out, since they break the NWell rules.
 - The partition's detailed routing is close to its limit where the
-  vq_data bus passes the vector banks at the die's left edge.
+  vq_data bus passes the vector banks at the die's left edge. A Metal5
+  keep-out over that edge closed the route of a try that had failed, but
+  cost about 0.07 mW in the partition and is not in the flow.
 - On run r27's build `make timing-reports` reads the top's worst
   setup-type path (an rst recovery path) 49 ps more optimistic than
   sign-off, over its own bound of 10 ps: the two timers read the slew at
