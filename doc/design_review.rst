@@ -272,10 +272,10 @@ D1   clk_seq insertion delay is 3.388 ns and partition skew 0.389 ns    closed
 D2   Hold at the compare inputs is met flat at the fast corner (own     closed
      measures, run r09).
 D3   The table of the Interface Datasheet was corrected.                closed
-D4   The vector banks stand 2.25 um apart; the floorplan check passes    closed
-     at both levels and rejects the abutted stack. Sign-off's DRC
-     reports hold no Metal2 marker, and the kit's own deck on the GDS
-     finds no marker in the nwell and metal tables (run r19).
+D4   The vector banks stand 2.25 um apart; the floorplan check          closed
+     passes at both levels and rejects the abutted stack. Sign-off's
+     DRC reports hold no Metal2 marker, and the kit's own deck on the
+     GDS finds no marker in the nwell and metal tables (run r19).
 P1   make test-check-gates rejects its four bad DEFs (CI), and the      closed
      final top of run r20 passes the gate check: the four regional
      gates, one for each partition in order.
@@ -292,10 +292,10 @@ P4   Skew within the top 0.364 ns (clk_seq, slow corner, own measure),  closed
 C1   The top's own clock group draws 12.158 mW against its goal of      open
      16.28 mW with 145 local gates (136 and 9 copies), and the gate
      enables meet setup and hold in both modes at both levels at
-     sign-off, the top's worst setup path ending at a gate (run r27). The
-     formatter registers' clock is 3.027 ns against the cap of 3.0 ns
-     in flat timing, which fails on it (run r27, Specification,
-     section 5.7).
+     sign-off, the top's worst setup path ending at a gate (run
+     r27). The formatter registers' clock is 3.027 ns against the
+     cap of 3.0 ns in flat timing, which fails on it (run r27,
+     Specification, section 5.7).
 C2   Skew within the top 0.441 ns (clk_seq, slow corner, own measure;   closed
      clk_host 0.131, clk_sync 0.197 ns), across the boundary 0.471 ns,
      port-register skew 0.283 ns at sign-off (run r27); at global

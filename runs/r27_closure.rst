@@ -65,16 +65,18 @@ Try                                             Skew, top /  Clock    Clock    S
 r20: copies of at most 4 registers within 30 um 0.419 /      23.54    1,078 +  +0.476 / +0.102
                                                 0.623                 2,263
                                                                       gates
-gates left where placed, subtrees first         host egress subtrees 1.08 to 1.24 ns, clk_host
-                                                and clk_sync gated registers 1.8 ns late
+gates left where placed, subtrees first         --           --       --       -- (below)
 gates moved to their registers, clk_host and    0.389 /      12.07    1,551    +0.226 / +0.101
 clk_sync split at the port                      0.616
 as above, local-tap trees without insertion     0.388 /      12.14    1,600    +0.590 / +0.101
 delay (kept)                                    0.596
 =============================================== ============ ======== ======== ===============
 
-The second try hung ten gates directly on one local tap, over the fanout
-limit of 8, which the third avoided. Nine tries to place each gated group
+With the gates left where the placer put them, the host egress subtrees
+took 1.08 to 1.24 ns and the gated registers of clk_host and clk_sync came
+1.8 ns late, so that try was not judged further. The third try hung ten
+gates directly on one local tap, over the fanout limit of 8, which the
+fourth avoided. Nine tries to place each gated group
 compactly by its gate, with boxes of 0.40 to 0.55 density around spread
 groups and the level placed again, lowered the clock power to 11.35 mW but
 left setup at -0.323 to -1.139 ns or congested global route up to 145%,
@@ -395,28 +397,29 @@ Seven tries on run r27's placement followed, each built from the tree
 stage to the ECO stage and estimated the same way. The following table
 gives each at the tree stage and the always-switching clock power.
 
-================================================ ==================== ========= ============================
-Try                                              Main mean / formatter Always    Outcome
-                                                 mean / spread (ns)   switching
-                                                                      (mW)
-================================================ ==================== ========= ============================
-run r27 as built                                 1.905 / 1.632 /      4.15      reference
-                                                 0.501
-tree cells sg13g2_buf_4 and _8 only              2.189 / 1.889 /      3.98      formatter 0.26 ns later,
-                                                 0.544                          cap missed further
-as above, sg13g2_buf_4 at the leaves             2.058 / 1.809 /      4.03      no gain, 1,216 buffers
-                                                 0.485
-clk_seq split into gate and register branches,   balance target       --        101 single-gate delay
-each gate padded in front of its clock pin       2.031                          buffers; stopped
-split, gate branch balanced by the tree builder  1.883 / 1.610 /      4.13      no gain
-                                                 0.496
-formatter branch hung on the nearest ungated net 1.905 / 1.698 /      4.10      formatter later
-of the main tree                                 0.517
-formatter registers on the main tree, their      1.810 / 1.535 /      --        detailed routing left 6
-negative latency of 0.25 ns built as skew        0.480                          Metal5 shorts (below)
-as above, leaf slew aim 150 ps                   1.959 / 1.712 /      --        1,058 buffers, later;
-                                                 0.461                          stopped
-================================================ ==================== ========= ============================
+================================================ ============== ========= ============================
+Try                                              Main mean /    Always    Outcome
+                                                 formatter      switching
+                                                 mean / spread  (mW)
+                                                 (ns)
+================================================ ============== ========= ============================
+run r27 as built                                 1.905 / 1.632  4.15      reference
+                                                 / 0.501
+tree cells sg13g2_buf_4 and _8 only              2.189 / 1.889  3.98      formatter 0.26 ns later,
+                                                 / 0.544                  cap missed further
+as above, sg13g2_buf_4 at the leaves             2.058 / 1.809  4.03      no gain, 1,216 buffers
+                                                 / 0.485
+clk_seq split into gate and register branches,   target 2.031   --        101 single-gate delay
+each gate padded in front of its clock pin                                buffers; stopped
+split, gate branch balanced by the tree builder  1.883 / 1.610  4.13      no gain
+                                                 / 0.496
+formatter branch hung on the nearest ungated net 1.905 / 1.698  4.10      formatter later
+of the main tree                                 / 0.517
+formatter registers on the main tree, their      1.810 / 1.535  --        detailed routing left 6
+negative latency of 0.25 ns built as skew        / 0.480                  Metal5 shorts (below)
+as above, leaf slew aim 150 ps                   1.959 / 1.712  --        1,058 buffers, later;
+                                                 / 0.461                  stopped
+================================================ ============== ========= ============================
 
 The negative-latency try is the better tree: the formatter registers 0.1
 ns earlier with the same lead, the main leaves 0.095 ns earlier and the

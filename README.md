@@ -65,7 +65,7 @@ power only against release 1.2's bound of 38.0 mW.
 | Throughput, cycles per full bank | at most 256 | 256 | r27 bench | met |
 | Refill stall cycles | 0 | 0 | r27 bench | met |
 | Halt latency, registered match to last edge | at most 5 cycles, same edge | 4, same edge in all domains | r27 bench, measure | met |
-| Mutants, locked testbench with the extra bench | sign-off's bars | partition 100% (control 95%), top 100% (control 100%) | r27 | met |
+| Mutants, locked testbench with the extra bench | sign-off's bars | partition 100% (control 95%), top 100% (control 100%); the locked testbench alone 93.3% (95%) and 90% (85%) | r27 | met |
 | DRC, kit's nwell and metaln tables | no marker | 0 markers at both levels | r27 | met |
 | DRC of the top with the kit's extra rules | no marker, run to the end | PASS in 79 min on 4 cores (extra0 71 min); extra5's 5 M3.d and M4.d markers lie inside partition outlines in sign-off's cut-down copy and are not counted | r27 build | met on r27, release layout not run |
 | Strict antenna check of the top's GDS | no gate over the limits | 0 gates over, 0 markers | r27 build | met |
