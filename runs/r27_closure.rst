@@ -393,7 +393,7 @@ in the partition:
   upper levels of the main tree 0.12 mW more, for the taller outline and
   the spares in the rows.
 
-Seven tries on run r27's placement followed, each built from the tree
+Eight tries on run r27's placement followed, each built from the tree
 stage to the ECO stage and estimated the same way. The following table
 gives each at the tree stage and the always-switching clock power.
 
@@ -419,6 +419,8 @@ formatter registers on the main tree, their      1.810 / 1.535  --        detail
 negative latency of 0.25 ns built as skew        / 0.480                  Metal5 shorts (below)
 as above, leaf slew aim 150 ps                   1.959 / 1.712  --        1,058 buffers, later;
                                                  / 0.461                  stopped
+formatter branch tree of sg13g2_buf_4 only       1.905 / 1.588  4.02      0.13 mW less, but the
+                                                 / 0.555                  spread 0.054 ns larger
 ================================================ ============== ========= ============================
 
 The negative-latency try is the better tree: the formatter registers 0.1

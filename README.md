@@ -103,7 +103,7 @@ Open:
   and its detailed routing closed only with Metal5 kept off the left edge
   of the SRAM stack.
 - The partition's power, 15.121 mW against release 1.2's 14.76 mW, all in
-  the clock tree: the formatter branch and the taller outline. Seven tree
+  the clock tree: the formatter branch and the taller outline. Eight tree
   tries found no fix (run record, section 7).
 - The top's DRC with the kit's extra rules has not been run on a release
   1.3 layout. Its extra0 report takes most of its time, Act.c above all,
