@@ -1212,7 +1212,7 @@ Power is sign-off's power_mw figure: the workload run of the testbench
 netlist and the extracted parasitics, at the typical corner. At the top the
 four partitions count, each with its own run's power. The targets are
 given in the following table, and the project's sign-off configurations
-hold them as goals. Release 1.3 adds no more to either level than the
+hold those of release 1.3 as goals. Release 1.3 adds no more to either level than the
 leakage of its spare cells, 0.17 uW a partition and 0.24 uW at the top
 (run r27), and holds the top's own clock group, sign-off's clock_power_mw,
 to its release 1.1 figure from before the local gates.

@@ -107,18 +107,14 @@ from   = ["rst_seq_n", "rst_host_n", "rst_sync_n"]
 reason = "each reset port asserts asynchronously and is released through the two-flop reset synchronizer of its clock"
 
 # ---------------------------------------------------------------------------
-# Power on the workload run, release 1.2 (specification section 9)
+# Power on the workload run, release 1.3 (specification section 9)
 # ---------------------------------------------------------------------------
 
-# The four partitions count in this figure, each with its own run's power.
-[[goal]]
-figure = "power_mw"
-max = 205.0
-
-# Release 1.3 adds no more than the spare cells' leakage of the top and its
-# four partitions, 0.9 uW (run r27), to release 1.2's 111.836 mW (run r20),
-# and the top's own clock group draws no more than before the local gates,
-# 16.28 mW in run r19 (specification, sections 4.1 and 9)
+# The four partitions count in this figure, each with its own run's power:
+# release 1.2's 111.836 mW (run r20) and the spare cells' leakage of the top
+# and its partitions, 0.9 uW (run r27). It replaces release 1.2's 205.0 mW.
+# The top's own clock group draws no more than before the local gates,
+# 16.28 mW in run r19 (specification, section 4.1).
 [[goal]]
 figure = "power_mw"
 max = 111.837

@@ -66,15 +66,11 @@ input_ns  = [0.3, 4.5]
 output_ns = [0.0, 4.5]
 
 # ---------------------------------------------------------------------------
-# Power on the workload run, release 1.2 (specification section 9)
+# Power on the workload run, release 1.3 (specification section 9)
 # ---------------------------------------------------------------------------
 
-[[goal]]
-figure = "power_mw"
-max = 38.0
-
-# Release 1.3 adds no more than the spare cells' leakage, 0.17 uW a
-# partition (run r27), to release 1.2's 14.7595 mW (run r20)
+# Release 1.2's 14.7595 mW (run r20) and the spare cells' leakage, 0.17 uW
+# a partition (run r27). It replaces release 1.2's bound of 38.0 mW.
 [[goal]]
 figure = "power_mw"
 max = 14.760
