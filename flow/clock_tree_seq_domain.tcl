@@ -71,7 +71,7 @@ detailed_placement
 estimate_parasitics -placement
 
 clock_tree_synthesis -clk_nets [$branch_net getName] -sink_clustering_size $tree_cluster_size \
-    -max_skew $tree_skew -buf_list $tree_buffers -no_timing
+    -max_skew $tree_skew -buf_list $formatter_tree_buffers -no_timing
 detailed_placement
 estimate_parasitics -placement
 

@@ -92,6 +92,36 @@ proc eco_round {name repair} {
         -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer -verbose 1
 }
 
+# SRAM inputs that meet hold by less than their own margin get delay cells
+# in front of the pin, one at a time, up to a limit a pin.
+proc sram_hold_cells {round} {
+    if {![info exists ::sram_hold_margin]} {
+        return
+    }
+    set delays 0
+    foreach inst [$::block getInsts] {
+        if {![string match $::sram_pattern [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"
+                || [string match *CLK* [[$iterm getMTerm] getName]]} {
+                continue
+            }
+            set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            set added 0
+            while {[get_property $pin slack_min] < $::sram_hold_margin && $added < $::sram_hold_limit} {
+                set box [$iterm getBBox]
+                insert_buffer -buffer_cell $::sram_hold_cell -load_pins [list $pin] \
+                    -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name sram_hold
+                incr added
+                incr delays
+            }
+        }
+    }
+    puts "eco $round: $delays delay cells at SRAM inputs"
+}
+
 # ---------------------------------------------------------------------------
 # First round
 # ---------------------------------------------------------------------------
@@ -120,32 +150,7 @@ eco_round timing {
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
 
-    # SRAM inputs that meet hold by less than their own margin get delay cells
-    # in front of the pin, one at a time.
-    if {[info exists sram_hold_margin]} {
-        set delays 0
-        foreach inst [$block getInsts] {
-            if {![string match $sram_pattern [[$inst getMaster] getName]]} {
-                continue
-            }
-            foreach iterm [$inst getITerms] {
-                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"
-                    || [string match *CLK* [[$iterm getMTerm] getName]]} {
-                    continue
-                }
-                set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-                set added 0
-                while {[get_property $pin slack_min] < $sram_hold_margin && $added < $sram_hold_limit} {
-                    set box [$iterm getBBox]
-                    insert_buffer -buffer_cell $sram_hold_cell -load_pins [list $pin] \
-                        -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name sram_hold
-                    incr added
-                    incr delays
-                }
-            }
-        }
-        puts "eco: $delays delay cells at SRAM inputs"
-    }
+    sram_hold_cells first
 }
 set antennas [check_antennas -report_file $reports/eco_antennas.txt]
 puts "antenna violations after the ECO: $antennas"
@@ -158,10 +163,14 @@ puts "antenna violations after the ECO: $antennas"
 # longer: in run r21 a pair of sg13g2_inv_1 that setup repair hung on a
 # scan hop drove 554 fF at sign-off, and a repair buffer on another 391.6
 # fF, against 300. On the extracted wires, slew, capacitance and fanout are
-# repaired once more.
+# repaired once more. The first round's delay cells at SRAM inputs are
+# timed on estimated wires and legalized up to 65 um away, and one SRAM
+# input came out of that round at 0.000 ns of hold (tree of sg13g2_buf_2 to
+# _16 on run r27's placement), so SRAM hold is checked again here.
 read_signoff_parasitics
 eco_round electrical {
     repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+    sram_hold_cells second
 }
 set antennas [check_antennas -report_file $reports/eco_antennas.txt]
 puts "antenna violations after the second round: $antennas"

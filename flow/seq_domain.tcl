@@ -125,7 +125,13 @@ set scan_port_buffer          sg13g2_buf_2
 
 set tree_cluster_size  8
 set tree_skew          0.30
-set tree_buffers       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# sg13g2_buf_2 is among the tree's cells. Without it the tree builder drove
+# whole upper levels through single sg13g2_buf_4 stages at slow edges, and
+# the registers behind the local gates set a mean arrival of 1.905 ns at the
+# tree stage (run r27); with it, on r27's placement, the gates' clock pins
+# came 0.35 ns earlier, the mean 1.537 ns, and the clock cells that switch
+# in every cycle drew 3.74 mW against 4.15 mW (estimate at the ECO stage).
+set tree_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Local clock gates, whose subtrees the tree builder draws and balances
 set local_gate_cell    sg13g2_slgcp_1
@@ -135,10 +141,20 @@ set local_gate_cell    sg13g2_slgcp_1
 # clock under the cap of the formatter outputs at the top. On run r20's
 # placement, routed, a lead of 0.30 ns put them 0.315 ns before sign-off's
 # mean at the slow corner and 0.25 ns put them 0.272 ns before it, against
-# 0.5 ns for registers on port paths.
+# 0.5 ns for registers on port paths. With the tree's balance point 0.37 ns
+# lower (tree_buffers), a lead of 0.10 ns puts them about 0.26 ns earlier
+# than run r27's branch did, and keeps the partition's own skew and the
+# hold of the formatter outputs at the top.
 set formatter_ports     {fmt_pin_code[*] fmt_tset[*] fmt_valid}
 set formatter_root_cell sg13g2_buf_8
-set formatter_lead      0.25
+
+# The branch runs the partition's height up to the formatter registers by
+# the top edge. Built of the main tree's cells it took four sg13g2_buf_16
+# and ten sg13g2_buf_8 leaves for 69 registers, 0.35 mW in every cycle; of
+# sg13g2_buf_2 and _4 the always-switching clock cells drew 0.15 mW less
+# (estimate at the ECO stage on run r27's placement).
+set formatter_tree_buffers {sg13g2_buf_2 sg13g2_buf_4}
+set formatter_lead      0.10
 
 # A buf_4 in front of the branch tree adds about 0.14 ns there.
 set formatter_pad_cell  sg13g2_buf_4
