@@ -209,7 +209,7 @@ C1   The plan's limit of 0.25 ns from a     high   The limit is withdrawn. A gat
      cannot be met, since the kit's gate           8 registers of its own group, and the        checks in both modes, skew
      cells have drive strength 1 and take          enable, balance and formatter registers are  measures and the formatter
      about 0.26 ns alone into eight flops.         held by their own checks. Specification,     clock cap in flat timing
-     The top met it only by copying its 136        section 4.1.                                 (release 1.3 run)
+     The top met it only by copying its 136        section 4.1.                                 (run r28)
      gates into 2,259, whose clock pins
      switch in every cycle, and its clock
      group rose from 16.28 to 23.27 mW.
@@ -287,22 +287,25 @@ P3   make test-response-compare covers ROUND_TRIP 0, 1 and 31 across    closed
 P4   Skew within the top 0.364 ns (clk_seq, slow corner, own measure),  closed
      port-register skew 0.204 ns at sign-off, every top gate within
      0.25 ns of its registers (run r20). The formatter registers see
-     their clock at 3.129 ns against the cap of 3.0 ns, which stays
-     open (Specification, section 5.7).
-C1   The top's own clock group draws 12.158 mW against its goal of      open
-     16.28 mW with 145 local gates (136 and 9 copies), and the gate
-     enables meet setup and hold in both modes at both levels at
-     sign-off, the top's worst setup path ending at a gate (run
-     r27). The formatter registers' clock is 3.027 ns against the
-     cap of 3.0 ns in flat timing, which fails on it (run r27,
-     Specification, section 5.7).
-C2   Skew within the top 0.441 ns (clk_seq, slow corner, own measure;   closed
-     clk_host 0.131, clk_sync 0.197 ns), across the boundary 0.471 ns,
-     port-register skew 0.283 ns at sign-off (run r27); at global
+     their clock at 3.129 ns against the cap of 3.0 ns (run r20), a
+     miss that release 1.3 closes (C1, Specification, section 5.7).
+C1   The top's own clock group draws 11.976 mW against its goal of      closed
+     16.28 mW with 146 local gates (136 and 10 copies of 9 of
+     them), and the gate enables meet setup and hold in both modes
+     at both levels at sign-off, the top's worst setup path ending
+     at a gate (run r28). The formatter registers' clock is 2.767 ns
+     at most against the cap of 3.0 ns, and flat timing passes on it
+     (run r28, Specification, section 5.7). Both levels meet their
+     release 1.3 power goals, the partition with 14.534 mW against
+     14.760 mW and the top with 99.973 mW against 111.837 mW (run
+     r28).
+C2   Skew within the top 0.461 ns (clk_seq, slow corner, own measure;   closed
+     clk_host 0.145, clk_sync 0.065 ns), across the boundary 0.400 ns,
+     port-register skew 0.198 ns at sign-off (run r28); at global
      route on run r20's views 0.388 ns within and 0.596 ns across.
 C3   CI's flow through global placement runs with the spares placed,    closed
      make test-check-spares rejects its 13 bad DEFs (a spare flop on a
      chain and a design flop off every chain among them), and the
-     clock measures and the floorplan check of run r27 pass with 864
+     clock measures and the floorplan check of run r28 pass with 864
      and 1,224 spare cells.
 ==== ================================================================== ======

@@ -21,8 +21,8 @@ The block was built and signed off in orientation R0 only. The rules below
 are those of the constraints, the sign-off configurations and the layout
 settings. Every figure measured on a layout stands once, with the run that
 made it, in section 10, or for the pin positions in the pin table of
-section 2. The figures are those of run r20, the release run of
-release 1.2.
+section 2. Section 10 gives the figures of run r28, the release run of
+release 1.3.
 
 2 Outline and pins
 ==================
@@ -380,42 +380,41 @@ at the slow and fast corners.
 ===================
 
 The figures measured on the layout are given in the following table. All
-come from run r27, the clean build and sign-off of commit 122f125, whose
-layout is that of release 1.3 so far; it is not released, and release
-1.2's figures are those of these notes at the tag v1.2. The mean arrivals
-are those of the sign-off command, and the chain lengths those of the
-scan stitching step.
+come from run r28, the clean build and sign-off of commit b2d1e11 (tag
+v1.3), the release run of release 1.3. Release 1.2's figures are those of
+these notes at the tag v1.2. The mean arrivals are those of the sign-off
+command, and the chain lengths those of the scan stitching step.
 
 ================================================== ====================== ================
 Figure                                             Value                  Run
 ================================================== ====================== ================
-outline                                            3,955.20 x 1,920.24 um r27
-placed cells, top's own, fill and decap excluded   30,576                 r27
-placed cells, each partition                       18,063                 r27
-spare cells, top / each partition                  1,224 / 864            r27
-setup slack, both modes, slow corner               +0.252 ns              r27
-hold slack, fast corner                            +0.101 ns              r27
-clk_seq insertion, pin to latest register, slow    3.742 ns (limit 5.9)   r27 measures
-mean clk_seq arrival at the top's registers        3.131 / 1.389 ns       r27
+outline                                            3,955.20 x 1,920.24 um r28
+placed cells, top's own, fill and decap excluded   29,745                 r28
+placed cells, each partition                       17,911                 r28
+spare cells, top / each partition                  1,224 / 864            r28
+setup slack, both modes, slow corner               +0.126 ns              r28
+hold slack, fast corner                            +0.070 ns              r28
+clk_seq insertion, pin to latest register, slow    3.252 ns (limit 5.9)   r28 measures
+mean clk_seq arrival at the top's registers        2.778 / 1.243 ns       r28
 (slow / fast)
-mean clk_host arrival at the top's registers       1.432 / 0.607 ns       r27
+mean clk_host arrival at the top's registers       1.533 / 0.647 ns       r28
 (slow / fast)
-mean clk_sync arrival at the top's registers       1.403 / 0.591 ns       r27
+mean clk_sync arrival at the top's registers       1.307 / 0.548 ns       r28
 (slow / fast)
-latest clk_seq arrival at the formatter output     3.027 ns (cap 3.0,     r27 measures
-registers, slow, without the derate                missed, Specification
+latest clk_seq arrival at the formatter output     2.767 ns (cap 3.0,     r28 measures
+registers, slow, without the derate                met, Specification
                                                    section 5.7)
-clock skew within the top                          0.403 ns (limit 0.6)   r27
-port register skew                                 0.283 ns (limit 0.5)   r27
-trunk arrival spread at the four gates,            0.008 / 0.007 / 0.006  r27 measures
+clock skew within the top                          0.372 ns (limit 0.6)   r28
+port register skew                                 0.198 ns (limit 0.5)   r28
+trunk arrival spread at the four gates,            0.004 / 0.003 / 0.003  r28 measures
 slow / typical / fast                              ns (limit 0.25)
-power of the workload run, typical corner,         102.6 mW               r27
+power of the workload run, typical corner,         99.97 mW               r28
 partitions included
-static IR drop, top / partition, worst rail        0.15% / 0.14%          r27
+static IR drop, top / partition, worst rail        0.17% / 0.11%          r28
                                                    (limits 1.0% / 2.0%)
-scan chain lengths, chains 16 / 17 / 18 / 19       2,503 / 2,503 / 1,449  r27
+scan chain lengths, chains 16 / 17 / 18 / 19       2,503 / 2,503 / 1,449  r28
                                                    / 304
-scan chain lengths, partition chains 0 / 1 / 2 / 3 1,274 / 1,274 / 1,274  r27
+scan chain lengths, partition chains 0 / 1 / 2 / 3 1,274 / 1,274 / 1,274  r28
                                                    / 1,273
 ================================================== ====================== ================
 
@@ -435,28 +434,37 @@ The following were not checked for chip integration:
   (section 4 above). Release 1.2 meets the second with 2.084 ns of setup
   slack flat at the formatter ports, and misses the cap by 0.129 ns
   (3.129 ns), since the partition's tree balances its ungated registers
-  to those behind its local gates. The release 1.3 layout so far (run
-  r27) misses it by 0.027 ns and keeps 1.876 ns of setup slack there. A
-  chip that clocks the capture registers from the pad, not as section 4
-  states, has that much less.
+  to those behind its local gates. Release 1.3 (run r28) meets both. The
+  latest arrival is 2.767 ns, and the setup slack at the formatter
+  outputs is 1.959 ns flat, the worst of the four copies fmt0 to fmt3.
+  A chip that clocks the capture registers from the pad, not as section
+  4 states, has that much less.
 - The kit's extra DRC rules are left out of the top's main sign-off
   configuration and run in a configuration of their own. On release 1.1
   they passed (run r19); on release 1.2 the run did not finish in the
   session of run r20, after seven of its nine reports, none with a marker.
-  On the release 1.3 layout so far (run r27) they passed in 79 minutes.
+  On release 1.3 (run r28) they passed in 57 minutes, with 4 M4.d
+  markers inside partition outlines that only sign-off's cut-down copy
+  holds (the shapes on the GDS meet the rule).
   Sign-off counts no DRC marker inside the outline of an SRAM or of a
   partition that passed its own DRC, and checks a copy of the layout in
   which those are black boxes cut down to part of their layers. In run r20
-  the partition's wells report holds 516 NW.b1 markers inside the SRAM
-  arrays, whose wells have no taps in that copy, and no other report of
-  either level's main run holds a marker (``make drc-markers-LEVEL``).
+  and in run r28 the partition's wells report holds 516 NW.b1 markers
+  inside the SRAM arrays, whose wells have no taps in that copy, and no
+  other report of either level's main run holds a marker (``make
+  drc-markers-LEVEL``).
   The kit's own nwell and metal tables on release 1.1's GDS found no
-  marker (``make drc-kit-LEVEL``, run r19), and none on the release 1.3
-  layout so far (run r27); they were not run on release 1.2's. The kit's full deck has not been run flat on the merged GDS.
-  The strict antenna check of the top's GDS (``make antenna-strict``)
-  passed on the release GDS with no marker (run r20), though on an earlier
-  layout some gates of the top's own wiring came within 1% of the limit.
+  marker (``make drc-kit-LEVEL``, run r19), and none on release 1.3's
+  (run r28); they were not run on release 1.2's. The kit's full deck has
+  not been run flat on the merged GDS. The strict antenna check of the
+  top's GDS (``make antenna-strict``) passed on the release 1.3 GDS with
+  no gate over the limits and no marker (run r28), as on release 1.2's
+  (run r20), though on an earlier layout some gates of the top's own
+  wiring came within 1% of the limit.
   Antennas across the block's edge rest on the chip's own diodes.
+- On run r28's build ``make handoff`` passed, and ``make timing-reports``
+  found every worst slack of each level, mode and corner within 10 ps of
+  sign-off's (2.3 ps at most).
 - Scan capture, at speed or slow, is not constrained, and no test patterns
   were generated.
 - Orientations other than R0 were not built.

@@ -597,10 +597,12 @@ modes, the balance by the skew limits and the formatter registers by
 their cap (section 5.7).
 
 In the partition the tree builder draws the subtrees behind the gates
-and balances them from the clock pin. The formatter output registers
-leave that tree and hang on a branch of their own from a buffer beside
-the clock pin, padded to 0.25 ns before the mean of the other registers,
-so that the balance of the gated registers does not make them later.
+and balances them from the clock pin, with sg13g2_buf_2, _4, _8 and _16
+to choose from. The formatter output registers leave that tree and hang
+on a branch of their own from a buffer beside the clock pin, built of
+sg13g2_buf_2 and _4 and padded in steps of about 0.14 ns to within half
+a step of 0.10 ns before the mean of the other registers, so that the
+balance of the gated registers does not make them later.
 
 At the top each of the five trunk points has a local tap beside its leaf
 tap, drawn alike at every point, and every clk_seq local gate hangs on
@@ -615,9 +617,10 @@ of its registers reaches the same target. clk_host and clk_sync split at
 their port into a branch for their gates and a branch for their other
 registers, and both are padded to the later of the two.
 
-In run r27 the top's 136 gates of the RTL became 145 with 9 copies, for
-its 4,028 gated registers, and its own clock group drew 12.16 mW (23.27
-mW with 2,259 gates in release 1.2, 16.28 mW before any gating).
+In run r28 the top's 136 gates of the RTL became 146, with 10 copies of
+9 of them, for its 4,028 gated registers, and its own clock group drew
+11.98 mW (23.27 mW with 2,259 gates in release 1.2, 16.28 mW before any
+gating).
 
 5 Derivations
 =============
@@ -873,12 +876,13 @@ formatter ports:
 - The q_k copy for fmtk_valid is placed in the strip above its partition,
   on the ungated strip branch, with the same arrival cap.
 
-Release 1.1 met both, release 1.2 misses the first (below). The flat timing measure of run r19 gave the latest
-clk_seq arrival at the formatter output registers as 2.968 ns at the slow
-corner (3.116 ns with the derates, in u_domain1) against the cap of
-3.0 ns, and the formatter outputs keep 1.545 ns of setup slack flat. With
-the trunk of run r15, whose 12 repeaters reached the gates at 1.86 ns, the
-latest arrival was 3.519 ns and the cap was missed by 0.52 ns, yet the
+Release 1.1 and release 1.3 meet both, and release 1.2 misses the first
+(below). The flat timing measure of run r19 gave the latest clk_seq
+arrival at the formatter output registers as 2.968 ns at the slow corner
+(3.116 ns with the derates, in u_domain1) against the cap of 3.0 ns, and
+the formatter outputs keep 1.545 ns of setup slack flat. With the trunk
+of run r15, whose 12 repeaters reached the gates at 1.86 ns, the latest
+arrival was 3.519 ns and the cap was missed by 0.52 ns, yet the
 formatter outputs met timing. The reason is that the constraints, as
 sign-off reads them, count the chip's 2.6 ns output delay from the mean
 clk_seq arrival at the top's port registers (2.872 ns at the slow corner
@@ -899,14 +903,18 @@ a chip that clocks its capture registers as section 4 of the Olesno-SEQ
 Integration Notes states is not affected.
 
 Since release 1.3 the formatter output registers hang on a branch of their
-own, 0.25 ns before the partition's other leaves (section 4.1), and the
-flat timing measure fails when the cap is missed. With the spare cells in
-the rows the partition's tree came out later (main leaves 1.905 ns at the
-tree stage), and run r27 measured 2.997 to 3.027 ns over the four copies
-(3.178 ns with the derates), so the cap is still missed, by 0.027 ns. A
-larger lead would put the partition's own skew, 0.578 ns in run r27, over
-its limit of 0.6 ns, because these registers are its earliest leaves. The
-formatter outputs keep 1.876 ns of setup slack flat. The cap stays open.
+own, 0.10 ns before the partition's other leaves (section 4.1), and the
+flat timing measure fails when the cap is missed. In run r27 the tree
+builder had sg13g2_buf_4, _8 and _16 only, drove the upper levels of the
+partition's tree through single sg13g2_buf_4 stages at slow edges, and
+set the main leaves at 1.905 ns at the tree stage. Even a lead of 0.25 ns
+then missed the cap, at 3.027 ns. Given sg13g2_buf_2 among its cells, the
+tree builder sets the main leaves 0.37 ns earlier at the tree stage
+(1.537 ns), so a lead of 0.10 ns holds the cap. Run r28 measured 2.705 to
+2.767 ns over the four copies (2.905 ns with the derates). The small lead
+also keeps the partition's own skew at 0.395 ns against its limit of
+0.6 ns, because these registers are its earliest leaves. The formatter
+outputs keep 1.959 ns of setup slack flat.
 
 5.8 Compare data at the fast corner
 -----------------------------------
@@ -1068,15 +1076,15 @@ cell and tie net also carries dont_touch, against resizing, removal and
 buffering. The floorplan check holds each level's placed database, and
 make signoff each final layout, to the rules of this section, with the
 cluster counts of the following table. The areas are those of the
-floorplan and final reports of run r27, and the leakage that of its power
+floorplan and final reports of run r28, and the leakage that of its power
 tables at the typical corner.
 
 ============ ======== =========== ====== =========== ==================== =======
 Level        Clusters On the grid Cells  Area (um2)  Share of the final   Leakage
                                                      cell area            (uW)
 ============ ======== =========== ====== =========== ==================== =======
-seq_domain   48       45          864    14,283      3.1% of 463,093 um2  0.17
-olesno_seq   68       35          1,224  20,234      2.9% of 694,630 um2  0.24
+seq_domain   48       45          864    14,283      3.1% of 458,755 um2  0.17
+olesno_seq   68       35          1,224  20,234      2.9% of 687,888 um2  0.24
 ============ ======== =========== ====== =========== ==================== =======
 
 7 Scan
@@ -1214,7 +1222,7 @@ four partitions count, each with its own run's power. The targets are
 given in the following table, and the project's sign-off configurations
 hold those of release 1.3 as goals. Release 1.3 adds no more to either level than the
 leakage of its spare cells, 0.17 uW a partition and 0.24 uW at the top
-(run r27), and holds the top's own clock group, sign-off's clock_power_mw,
+(run r28), and holds the top's own clock group, sign-off's clock_power_mw,
 to its release 1.1 figure from before the local gates.
 
 =========================================== ========== =========== ===========
@@ -1249,20 +1257,30 @@ enable rises only on a read. At the top the registers fell from 38.57 to
 21.99 mW, while the clock group rose from 16.28 to 23.27 mW: its 2,259 local
 gates, each driving at most four registers, are clocked in every cycle.
 
-The release 1.3 layout so far (run r27) draws 102.59 mW at the top with
-its partitions, and the top's own clock group 12.16 mW with 145 local
-gates that drive subtrees (section 4.1). The partition draws 15.12 mW,
-0.36 mW over its target, all of it in its clock tree (4.35 mW): the
-formatter registers' branch and the upper levels of a tree that spans the
-taller outline with the spare cells.
+Release 1.3 (run r28) draws 14.534 mW a partition against its goal of
+14.760 mW, and 99.973 mW at the top with its partitions against
+111.837 mW. The top's own clock group draws 11.976 mW against 16.28 mW,
+with 146 local gates that drive subtrees (section 4.1). An earlier build
+of release 1.3 (run r27), whose tree builder had no sg13g2_buf_2
+(section 5.7), drew 15.121 mW a partition, 0.36 mW over the goal and all
+of it in the clock tree.
 
 make power-units-LEVEL writes a level's power by group and by unit from a
 sign-off run's layout, typical parasitics and workload activity, and fails
 unless its totals agree with that run's figures within 1%. The following
-tables set release 1.2 (run r20) beside the release 1.3 layout (run r27),
-generated by make power-doc. Registers and memories carry their unit in their instance
-name, and other cells join the unit that holds most of the pins that they
-drive.
+tables set release 1.2 (run r20) beside release 1.3 (run r28), and are
+generated by make power-doc. Registers and memories carry their unit in
+their instance name, and other cells join the unit that holds most of the
+pins that they drive.
+
+Against release 1.2 the partition's clock group draws 0.094 mW less with
+the formatter branch in it, its combinational cells 0.152 mW less and its
+registers 0.021 mW more. Of its units the vector queue falls most, by
+0.171 mW. At the top the clock group falls by 11.298 mW and the clock
+tree row by 6.864 mW, and the registers by 0.516 mW, while the
+combinational cells rise by 0.852 mW. Of the top's units, host ingress
+and host egress fall by 2.019 and 1.405 mW, and vector distribution rises
+by 0.610 mW.
 
 .. include:: power/seq_domain.rst
 
