@@ -11,114 +11,105 @@ communicating domains on a common clock edge.
 
 ![olesno_seq, routed](doc/images/olesno_seq_routed.png)
 
-**Status: release 1.2 is the current release; release 1.3 is in
-preparation and is not released.** Release 1.2 is the commit tagged v1.2
-(1a89089), built and judged in run r20 (commit 6c842ba): SIGNOFF PASS at
-both levels. The work of release 1.3 on main changes nothing that the
-ports, the Interface Datasheet or the locked testbench can see: the top's
-local gates drive subtrees from local taps at the trunk points, the
-partition's formatter registers hang on an early clock branch, both
-levels carry spare cells for metal-only changes, and an extra bench
-answers the mutant survivors. Its last build is run r27, a `make
-signoff` from a clean checkout of commit 122f125: SIGNOFF PASS at both
-levels, with two release 1.3 targets missed in the partition (the
-formatter registers' clock by 0.027 ns and the power goal by 0.36 mW).
-These stand in `signoff/pending` with their figures and causes, with a
-disagreement of the hand-off timing reports with sign-off. The top's
-extra-rules DRC passed on r27's layout; it has still to run on a release
-layout. Release 1.2 builds from
-its tag: `git checkout v1.2`, then `make THREADS=12 signoff` (run r20);
-releases 1.1 (v1.1, e99a7a5, run r19) and 1.0 (v1.0, 81e1868, run r17)
-likewise.
+**Status: release 1.3 is the current release.** Release 1.3 is the
+commit tagged v1.3 (b2d1e11), built and judged in run r28, a `make
+THREADS=12 signoff` from a clean checkout of that commit: SIGNOFF PASS at
+both levels, every own measure passing and every power goal met. The
+figures below come from that run and from the release steps on its build.
+The documents that give them follow in later commits, which change no
+design input. One of them takes out of `signoff/pending` a row that names
+none of sign-off's own items. Release 1.3 builds from its tag: `git
+checkout v1.3`, then `make THREADS=12 signoff`. It changes nothing that
+the ports, the Interface Datasheet or the locked testbench can see. The top's local
+gates drive subtrees from local taps at the trunk points, the partition's
+clock tree is built with sg13g2_buf_2 among its cells and clocks the
+formatter registers from an early branch, and both levels carry spare
+cells for metal-only changes. Release 1.2 builds from its own tag: `git
+checkout v1.2`, then `make THREADS=12 signoff` (run r20); releases 1.1
+(v1.1, e99a7a5, run r19) and 1.0 (v1.0, 81e1868, run r17) likewise.
 
 ## Targets and results
 
 The targets are those of the hand-off sheet, the locked sign-off limits
 and the power targets of release 1.3 (Olesno-SEQ Specification, section
-9). Each figure names the run that made it (runs/): r27 is commit
-122f125 on main. The sign-off configurations hold the release 1.3 power
-goals since the commit after that run, so run r27 judged the partition's
-power only against release 1.2's bound of 38.0 mW.
+9). Each figure names the run that made it (runs/): r28 is commit b2d1e11,
+tag v1.3.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off verdict, seq_domain | SIGNOFF PASS | SIGNOFF PASS (29 checks); with the release 1.3 power goal, which that run did not hold, OPEN | r27 | open |
-| Sign-off verdict, olesno_seq | SIGNOFF PASS | SIGNOFF PASS (30 checks) | r27 | met |
-| Power, each partition (release 1.3 goal) | at most 14.760 mW (r20's 14.7595 mW and the spares' 0.17 uW) | 15.121 mW, of which the clock tree 4.347 mW (3.91 in r20) | r27 | open |
-| Power, top with its four partitions (release 1.3 goal) | at most 111.837 mW | 102.585 mW (111.836 in r20) | r27 | met |
-| Top's own clock group (release 1.3 goal) | at most 16.28 mW | 12.158 mW (23.27 in r20) | r27 | met |
-| Setup, both modes, slow corner, 5% OCV | 0 ns or more | partition +0.467 ns, top +0.252 ns | r27 | met |
-| Hold, both modes, slow and fast corners | 0 ns or more | partition +0.108 ns, top +0.101 ns (fast) | r27 | met |
-| Flat timing of the top with its partitions | met, formatter clock cap included | setup +0.252 ns, hold +0.101 ns, across boundaries +0.826 / +0.169 ns; cap missed (next row) | r27 measures | open |
-| Formatter registers' clock (Specification, section 5.7) | at most 3.0 ns in every copy | 2.997 to 3.027 ns (3.129 in r20) | r27 measures | open |
-| Gate enables: one cycle, no exception | met | +2.468 ns setup flat, one cycle, no exception | r27 measures | met |
-| clk_seq insertion delay from the port | at most 5.9 ns | 3.742 ns | r27 measures | met |
-| Skew within a partition / within the top | at most 0.6 ns | 0.578 / 0.441 ns (own measure, clk_seq; clk_host 0.131, clk_sync 0.197); 0.529 / 0.403 ns (sign-off) | r27 | met |
-| Skew across a partition boundary | at most 0.8 ns | 0.471 ns | r27 measures | met |
-| Port-register skew (sign-off) | at most 0.5 ns | partition 0.314 ns, top 0.283 ns | r27 | met |
-| Trunk arrivals at the four gates | within 0.25 ns | 0.008 ns (slow), 0.007 ns (typ), 0.006 ns (fast) | r27 measures | met |
-| Partition utilization, spares counted | 52% | 52.7% | r27 measures | met |
-| Channels between partitions | at most 30 um | 30 um, no cells | r27 measures | met |
-| Static IR drop per rail, both levels summed | at most 3% | VDD 0.285%, VSS 0.288% | r27 measures | met |
-| Die area (locked goals) | 1.5 / 8.0 mm2 | 1.424 / 7.595 mm2 | r27 | met |
-| Spare cells (Specification, section 6.1) | clusters within about 150 um of every cell | 48 clusters (864 cells) a partition, 68 (1,224) at the top; floorplan check passes on both final layouts | r27 | met |
-| Throughput, cycles per full bank | at most 256 | 256 | r27 bench | met |
-| Refill stall cycles | 0 | 0 | r27 bench | met |
-| Halt latency, registered match to last edge | at most 5 cycles, same edge | 4, same edge in all domains | r27 bench, measure | met |
-| Mutants, locked testbench with the extra bench | sign-off's bars | partition 100% (control 95%), top 100% (control 100%); the locked testbench alone 93.3% (95%) and 90% (85%) | r27 | met |
-| DRC, kit's nwell and metaln tables | no marker | 0 markers at both levels | r27 | met |
-| DRC of the top with the kit's extra rules | no marker, run to the end | PASS in 79 min on 4 cores (extra0 71 min); extra5's 5 M3.d and M4.d markers lie inside partition outlines in sign-off's cut-down copy and are not counted | r27 build | met on r27, release layout not run |
-| Strict antenna check of the top's GDS | no gate over the limits | 0 gates over, 0 markers | r27 build | met |
-| Size, as placed | about 71,000 cells (hand-off sheet) | 102,828 with tie and spare cells (4 x 18,063 + 30,576) | r27 | open |
+| Sign-off verdict, seq_domain | SIGNOFF PASS | SIGNOFF PASS (29 checks); release run SIGNOFF PASS (30 checks) | r28 | met |
+| Sign-off verdict, olesno_seq | SIGNOFF PASS | SIGNOFF PASS (30 checks); release run SIGNOFF PASS (31 checks) | r28 | met |
+| Power, each partition (release 1.3 goal) | at most 14.760 mW (r20's 14.7595 mW and the spares' 0.17 uW) | 14.534 mW, of which the clock group 3.813 mW (3.906 in r20) | r28 | met |
+| Power, top with its four partitions (release 1.3 goal) | at most 111.837 mW | 99.973 mW (111.836 in r20) | r28 | met |
+| Top's own clock group (release 1.3 goal) | at most 16.28 mW | 11.976 mW (23.274 in r20) | r28 | met |
+| Setup, both modes, slow corner, 5% OCV | 0 ns or more | partition +0.319 ns, top +0.126 ns | r28 | met |
+| Hold, both modes, slow and fast corners | 0 ns or more | partition +0.094 ns, top +0.070 ns (fast) | r28 | met |
+| Flat timing of the top with its partitions | met, formatter clock cap included | setup +0.219 ns, hold +0.094 ns, across boundaries +0.696 / +0.134 ns | r28 measures | met |
+| Formatter registers' clock (Specification, section 5.7) | at most 3.0 ns in every copy | 2.750 to 2.767 ns, latest register of each copy (3.129 in r20) | r28 measures | met |
+| Gate enables: one cycle, no exception | met | +2.712 ns setup flat, one cycle, no exception | r28 measures | met |
+| clk_seq insertion delay from the port | at most 5.9 ns | 3.252 ns | r28 measures | met |
+| Skew within a partition / within the top | at most 0.6 ns | 0.395 / 0.461 ns (own measure, clk_seq; clk_host 0.145, clk_sync 0.065); 0.376 / 0.372 ns (sign-off) | r28 | met |
+| Skew across a partition boundary | at most 0.8 ns | 0.400 ns | r28 measures | met |
+| Port-register skew (sign-off) | at most 0.5 ns | partition 0.248 ns, top 0.198 ns | r28 | met |
+| Trunk arrivals at the four gates | within 0.25 ns | 0.004 ns (slow), 0.003 ns (typ), 0.003 ns (fast) | r28 measures | met |
+| Partition utilization, spares counted | 52% | 52.4% | r28 measures | met |
+| Channels between partitions | at most 30 um | 30 um, no cells | r28 measures | met |
+| Static IR drop per rail, both levels summed | at most 3% | VDD 0.255%, VSS 0.288% | r28 measures | met |
+| Die area (locked goals) | 1.5 / 8.0 mm2 | 1.424 / 7.595 mm2 | r28 | met |
+| Spare cells (Specification, section 6.1) | clusters within about 150 um of every cell | 48 clusters (864 cells) a partition, 68 (1,224) at the top; floorplan check passes on both final layouts | r28 | met |
+| Throughput, cycles per full bank | at most 256 | 256 | r28 bench | met |
+| Refill stall cycles | 0 | 0 | r28 bench | met |
+| Halt latency, registered match to last edge | at most 5 cycles, same edge | 4, same edge in all domains | r28 bench, measure | met |
+| Mutants, locked testbench with the extra bench | sign-off's bars | partition 100% (control 95%), top 100% (control 100%); the locked testbench alone 93.3% (95%) and 90% (85%) | r28 | met |
+| DRC, kit's nwell and metaln tables | no marker | 0 markers at both levels | r28 | met |
+| DRC of the top with the kit's extra rules | no marker, run to the end | PASS in 57 min on 4 cores (extra0 52 min); extra5's 4 M4.d markers lie inside partition outlines in sign-off's cut-down copy only, and are not counted | r28 build | met |
+| Strict antenna check of the top's GDS | no gate over the limits | 0 gates over, 0 markers | r28 build | met |
+| Size, as placed | about 71,000 cells (hand-off sheet) | 101,389 with tie and spare cells (4 x 17,911 + 29,745) | r28 | open |
 
 ## What is closed and what is open
 
 Closed: the specification, interface datasheet, trunk plan, integration
-notes and review table (with the release 1.3 findings C1 to C3); the full
-RTL with all 14 SRAMs (FAIL_DEPTH 16, run r07); the self-checking bench
-with twelve runs, locked and unchanged, and an extra bench of five runs
-(tests/olesno_seq_extra_tb.sv) that sign-off counts in coverage and
-mutants; both levels signed off from a clean rebuild (r27), with every own
-measure passing except the formatter registers' clock cap.
+notes and review table (with the release 1.3 findings C1 to C3); the full RTL with all 14 SRAMs (FAIL_DEPTH 16, run r07); the
+self-checking bench with twelve runs, locked and unchanged, and an extra
+bench of five runs (tests/olesno_seq_extra_tb.sv) that sign-off counts in
+coverage and mutants; both levels signed off from a clean checkout of the
+release commit (r28), with every own measure passing.
 
-Release 1.3 so far (runs r21 to r27, whose record is in runs/): the top's
+Release 1.3 (runs r21 to r28, whose records are in runs/): the top's
 local gates drive buffered subtrees from a local tap at each trunk point,
-145 gates for 4,028 registers where release 1.2 had 2,259, and the top's
-own clock group fell from 23.27 to 12.16 mW. Both levels carry spare-cell
+146 gates for 4,028 registers where release 1.2 had 2,259, and the top's
+own clock group fell from 23.27 to 11.98 mW. Both levels carry spare-cell
 clusters, placed and fixed at the floorplan, tied and kept by every stage,
 which the floorplan check holds on the final layouts and on 13 bad inputs
-in CI. The flat timing measure fails on a missed formatter clock cap
-(bad inputs in CI). The top's extra-rules DRC time was traced to run
-r20's run checking the partitions whole; `make drc-extra-olesno_seq` now
-starts only after a passed partition sign-off, and on r27's layout it
-ended in 79 minutes with no counted marker.
+in CI. The partition's clock tree, built with sg13g2_buf_2 among its
+cells, brought its registers 0.37 ns earlier at the tree stage, so the
+formatter registers meet their cap with 0.233 ns to spare and the
+partition draws 0.225 mW less than in release 1.2. The flat timing
+measure fails on a missed formatter clock cap (bad inputs in CI). The
+top's extra-rules DRC time was traced to run r20's run checking the
+partitions whole; `make drc-extra-olesno_seq` now starts only after a
+passed partition sign-off.
 
 Open:
 
-- The formatter registers' clock, 2.997 to 3.027 ns against 3.0 ns (run
-  r27). With the spares the partition's tree came out later, and a lead
-  larger than 0.25 ns would break the partition's skew limit (0.578 of
-  0.6 ns). A tree that clocks them through a negative latency came 0.1 ns
-  earlier, but its always-switching clock cells drew about 0.46 mW more,
-  and its detailed routing closed only with Metal5 kept off the left edge
-  of the SRAM stack.
-- The partition's power, 15.121 mW against release 1.2's 14.76 mW, all in
-  the clock tree: the formatter branch and the taller outline. Eight tree
-  tries found no fix (run record, section 7).
-- The top's DRC with the kit's extra rules has not been run on a release
-  1.3 layout. Its extra0 report takes most of its time, Act.c above all,
-  because the fill closes each row into one Activ shape; row breaks in
-  the fill were tried and taken out, since they break the NWell rules.
+- Nothing is left in `signoff/pending`. The hand-off timing reports agree
+  with sign-off within 2.3 ps on the release build, and the row that run
+  r27's build left there went after the release commit.
+- The top's extra-rules DRC of the release GDS was started during the
+  release run's top sign-off, 58 minutes into the session, not at its
+  start. It passed in 57 minutes. Its extra0 report takes most of that
+  time, Act.c above all, because the fill closes each row into one Activ
+  shape; row breaks in the fill were tried and taken out, since they break
+  the NWell rules.
 - The partition's detailed routing is close to its limit where the
-  vq_data bus passes the vector banks at the die's left edge. A Metal5
-  keep-out over that edge closed the route of a try that had failed, but
-  cost about 0.07 mW in the partition and is not in the flow.
-- On run r27's build `make timing-reports` reads the top's worst
-  setup-type path (an rst recovery path) 49 ps more optimistic than
-  sign-off, over its own bound of 10 ps: the two timers read the slew at
-  the far end of one net of the reset distribution as 0.047 and 0.143 ns.
-  `make handoff` passed on the same build.
-- The design is 45% over the hand-off sheet's estimate of about 71,000
+  vq_data bus passes the vector banks at the die's left edge (12 tracks of
+  global-route overflow after repair in run r28). A clock net of run r27's
+  tree ran round the SRAM stack there, and the partition's latest clock
+  pins are still vector queue registers beside the stack.
+- The formatter branch leads the partition's other registers in steps of
+  about 0.14 ns, so it leads by 0.162 ns at the tree stage where 0.10 ns
+  is set.
+- The design is 43% over the hand-off sheet's estimate of about 71,000
   cells with FAIL_DEPTH at its lower bound; the specification's section 2
   gives the corrected plan by unit. The kit's full deck has not been run
   flat on the merged GDS, and no chip-level run or scan capture patterns
@@ -128,8 +119,8 @@ Open:
 
 | Level | Die (um) | Placed cells | Picture |
 |---|---|---|---|
-| seq_domain | 956.16 x 1,489.32 | 18,063 (r27, 122f125) | [routed](doc/images/seq_domain_routed.png) |
-| olesno_seq | 3,955.20 x 1,920.24 | 30,576 (r27, 122f125) | [routed](doc/images/olesno_seq_routed.png) |
+| seq_domain | 956.16 x 1,489.32 | 17,911 (r28, b2d1e11) | [routed](doc/images/seq_domain_routed.png) |
+| olesno_seq | 3,955.20 x 1,920.24 | 29,745 (r28, b2d1e11) | [routed](doc/images/olesno_seq_routed.png) |
 
 ## Repository
 
