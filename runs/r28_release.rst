@@ -187,22 +187,28 @@ ran. It ran to the end in 57 minutes on 4 cores::
               build/signoff/seq_domain/report.json)
         note: density was not checked
 
-The following table gives each report's time beside run r27's, from the
-deck's own log of each report.
+The following table gives each report's time beside those of runs r20
+and r27, from the deck's own log of each report. Run r20's run checked the
+partitions whole and was stopped unfinished, and run r27's record
+(section 4) gives its time for six of the reports only.
 
-======== ========== ========== ==============================================
-Report   r27 (min)  r28 (min)  Markers in r28
-======== ========== ========== ==============================================
-extra0   71.1       51.9       none
-extra1   7.9        7.4        none
-extra2   17.1       14.8       none
-extra3   16.5       11.5       none
-extra4   40.1       28.1       none
-extra5   11.4       6.7        4 M4.d, inside partition outlines, not counted
-front    9.0        4.8        none
-back     7.8        4.9        none
-wells    4.5        2.5        none
-======== ========== ========== ==============================================
+======== ============ ========== ========== ==============================================
+Report   r20 (min)    r27 (min)  r28 (min)  Markers in r28
+======== ============ ========== ========== ==============================================
+extra0   182 or more  71.1       51.9       none
+extra1   64           7.9        7.4        none
+extra2   112          17.1       14.8       none
+extra3   106          16.5       11.5       none
+extra4   --           40.1       28.1       none
+extra5   53           11.4       6.7        4 M4.d, inside partition outlines, not counted
+front    --           9.0        4.8        none
+back     --           7.8        4.9        none
+wells    12           4.5        2.5        none
+======== ============ ========== ========== ==============================================
+
+Run r27's run shared the machine with other runs at a load of about 12,
+run r28's with the top's sign-off of the release run, so the times are
+not those of a quiet machine.
 
 Three of the M4.d markers lie at the same place in u_domain0, u_domain2
 and u_domain3, about 185 um above the partition's bottom edge, and one in
