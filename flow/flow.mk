@@ -306,14 +306,18 @@ $(foreach level,$(LEVELS),$(level)-check-spares): %-check-spares: $(B)/%/final/$
 SPARE_CASES = tests/cases/check_floorplan
 test-check-spares:
 	@mkdir -p $(B)/spare_cases
-	@$(call spare_check,seq_domain,$(SPARE_CASES)/spare_good.def,) --clusters 2 > $(B)/spare_cases/spare_good.txt \
-	    || { cat $(B)/spare_cases/spare_good.txt; echo "the spare check failed two good clusters"; exit 1; }
-	@echo "spare_good: passed, as planned"
+	@[ -f $(SPARE_CASES)/spare_good.def ] && [ -f $(SPARE_CASES)/spare_used_good.def ] \
+	    || { echo "the good spare cases are missing"; exit 1; }
 	@for case in $(SPARE_CASES)/spare_*.def; do \
 	    name=$$(basename $$case .def); \
+	    list=$(SPARE_CASES)/$$name.used.tsv; \
+	    used=$$([ -f $$list ] && echo "--used $$list"); \
 	    expected=$$(sed -n 's/^# Fails with: //p' $$case); \
-	    [ -n "$$expected" ] || continue; \
-	    if $(call spare_check,seq_domain,$$case,) --clusters 2 > $(B)/spare_cases/$$name.txt; then \
+	    if [ -z "$$expected" ]; then \
+	        $(call spare_check,seq_domain,$$case,) --clusters 2 $$used > $(B)/spare_cases/$$name.txt \
+	            || { cat $(B)/spare_cases/$$name.txt; echo "the spare check failed the good case $$case"; exit 1; }; \
+	        echo "$$name: passed, as planned"; continue; fi; \
+	    if $(call spare_check,seq_domain,$$case,) --clusters 2 $$used > $(B)/spare_cases/$$name.txt; then \
 	        echo "the spare check passed $$case"; exit 1; fi; \
 	    grep -qF "FAIL  $$expected" $(B)/spare_cases/$$name.txt \
 	        || { echo "$$name: the spare check failed without the planned fault"; cat $(B)/spare_cases/$$name.txt; exit 1; }; \
