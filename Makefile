@@ -9,6 +9,7 @@ include scripts/power.mk
 include scripts/sizes.mk
 include tools/reports.mk
 include flow/handoff.mk
+include flow/eco.mk
 include scripts/antenna.mk
 include scripts/drc.mk
 include scripts/response_compare.mk

@@ -411,7 +411,7 @@ ci-flow:
 ci-floorplan:
 	$(MAKE) --no-print-directory VIEW_STAGE=placed ci-floorplan-steps
 ci-flow-steps: $(B)/seq_domain/equiv/passed $(B)/seq_domain/early/passed $(B)/olesno_seq/early/passed
-ci-floorplan-steps: test-check-floorplan test-check-gates test-check-spares test-check-views test-antenna-strict \
+ci-floorplan-steps: test-check-floorplan test-check-gates test-check-spares test-check-views test-antenna-strict test-check-start \
                     $(foreach level,$(LEVELS),$(level)-check)
 $(foreach level,$(LEVELS),ci-early-$(level)): ci-early-%: $(B)/%/early/passed
 
@@ -419,14 +419,17 @@ $(foreach level,$(LEVELS),ci-early-$(level)): ci-early-%: $(B)/%/early/passed
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# Both levels are built to their GDS and views, then judged whole, the
-# partition first and one run at a time. The project's own measurements
-# (the target measure of scripts/measure.mk) follow as MEASUREMENTS, to
-# which other targets may be added. Every step runs, and the target fails
-# if any of them failed.
+# Both levels are built to their GDS and views at the thread count of
+# release 1.3's run, then the change on the top (flow/eco.mk), and all are
+# judged whole: the partition, release 1.3's top and the changed top, one
+# run at a time. The project's own measurements of both tops (the target
+# measure of scripts/measure.mk and the change's own) follow as
+# MEASUREMENTS, to which other targets may be added. Every step runs, and
+# the target fails if any of them failed.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?= --record
-MEASUREMENTS  ?= measure report-reset-tree olesno_seq-check-gates $(foreach level,$(LEVELS),$(level)-check-spares)
+MEASUREMENTS  ?= measure report-reset-tree olesno_seq-check-gates $(foreach level,$(LEVELS),$(level)-check-spares) \
+                 $(ECO)-check-spares $(ECO)-check-gates $(ECO)-masks $(ECO)-gate-sim $(ECO)-measure
 SIGNOFF_BUILT  = $(B)/seq_domain/final/seq_domain.gds $(olesno_seq_VIEWS) $(B)/olesno_seq/final/olesno_seq.gds
 
 # The measurements are made through a name of its own, because make -n
@@ -434,15 +437,17 @@ SIGNOFF_BUILT  = $(B)/seq_domain/final/seq_domain.gds $(olesno_seq_VIEWS) $(B)/o
 MEASURE_MAKE   = $(MAKE) --no-print-directory
 
 signoff_level = signoff run $(SIGNOFF_CONFIGS)/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
-                    --out $(B)/signoff/$(1) > $(B)/$(1)/logs/signoff.log 2>&1; \
-                echo "$(1): $$(tail -1 $(B)/$(1)/logs/signoff.log)"; \
-                grep -q '^SIGNOFF PASS' $(B)/$(1)/logs/signoff.log || touch $(B)/signoff/failed
+                    --out $(2)/signoff/$(3) > $(2)/$(3)/logs/signoff.log 2>&1; \
+                echo "$(1): $$(tail -1 $(2)/$(3)/logs/signoff.log)"; \
+                grep -q '^SIGNOFF PASS' $(2)/$(3)/logs/signoff.log || touch $(B)/signoff/failed
 
 .PHONY: signoff
-signoff: $(SIGNOFF_BUILT)
+signoff:
+	@$(MEASURE_MAKE) THREADS=$(BASE_THREADS) $(SIGNOFF_BUILT) $(ECO)
 	@mkdir -p $(B)/signoff
 	@rm -f $(B)/signoff/failed
-	@$(call signoff_level,seq_domain)
-	@$(call signoff_level,olesno_seq)
+	@$(call signoff_level,seq_domain,$(B),seq_domain)
+	@$(call signoff_level,olesno_seq,$(B),olesno_seq)
+	@$(call signoff_level,olesno_seq_eco,$(ECO_DIR),olesno_seq)
 	@for step in $(MEASUREMENTS); do $(MEASURE_MAKE) $$step || touch $(B)/signoff/failed; done
 	@test ! -e $(B)/signoff/failed
