@@ -164,9 +164,10 @@ puts "antenna violations after the ECO: $antennas"
 # scan hop drove 554 fF at sign-off, and a repair buffer on another 391.6
 # fF, against 300. On the extracted wires, slew, capacitance and fanout are
 # repaired once more. The first round's delay cells at SRAM inputs are
-# timed on estimated wires and legalized up to 65 um away, and one SRAM
-# input came out of that round at 0.000 ns of hold (tree of sg13g2_buf_2 to
-# _16 on run r27's placement), so SRAM hold is checked again here.
+# timed on estimated wires, and one SRAM input came out of that round at
+# 0.000 ns of hold (tree of sg13g2_buf_2 to _16 on run r27's placement), so
+# SRAM hold is checked again here. The cause at that input was not traced;
+# legalization moved another of those cells 65.7 um.
 read_signoff_parasitics
 eco_round electrical {
     repair_design -cap_margin $cap_margin -slew_margin $slew_margin
