@@ -236,3 +236,12 @@ $(ECO)-handoff: $(filter-out %.parasitics.txt,$(ECO_VIEWS)) $(H)/olesno_seq/oles
 	    && echo "$(ECO): the abstract equals release 1.3's"
 	$(subst $(H)/olesno_seq/,$(H_ECO)/,$(call check_views,olesno_seq)) > $(H_ECO)/check_views.txt 2>&1; \
 	    status=$$?; cat $(H_ECO)/check_views.txt; exit $$status
+
+# The top's spare clusters after the change, with the spares in use and
+# those left in each cluster, for the Integration Notes. RUN names the run
+# that built the change.
+.PHONY: $(ECO)-spare-table
+$(ECO)-spare-table: $(ECO_OUT)/final/olesno_seq.def
+	scripts/spare_table olesno_seq $< doc/spares/olesno_seq_$(ECO).rst \
+	    --source "the final database of $(ECO) in run $(RUN)" \
+	    --used $(ECO_SPARES) --used-source "the list of spares that the stage used" --target $(ECO)-spare-table

@@ -411,7 +411,7 @@ ci-flow:
 ci-floorplan:
 	$(MAKE) --no-print-directory VIEW_STAGE=placed ci-floorplan-steps
 ci-flow-steps: $(B)/seq_domain/equiv/passed $(B)/seq_domain/early/passed $(B)/olesno_seq/early/passed
-ci-floorplan-steps: test-check-floorplan test-check-gates test-check-spares test-check-views test-antenna-strict test-check-start \
+ci-floorplan-steps: test-check-floorplan test-check-gates test-check-spares test-check-views test-antenna-strict test-check-start test-spare-table \
                     $(foreach level,$(LEVELS),$(level)-check)
 $(foreach level,$(LEVELS),ci-early-$(level)): ci-early-%: $(B)/%/early/passed
 
