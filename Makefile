@@ -13,6 +13,7 @@ include flow/eco.mk
 include scripts/antenna.mk
 include scripts/drc.mk
 include scripts/response_compare.mk
+include scripts/masks.mk
 include scripts/spare_table.mk
 
 .PHONY: ci

@@ -245,3 +245,38 @@ $(ECO)-spare-table: $(ECO_OUT)/final/olesno_seq.def
 	scripts/spare_table olesno_seq $< doc/spares/olesno_seq_$(ECO).rst \
 	    --source "the final database of $(ECO) in run $(RUN)" \
 	    --used $(ECO_SPARES) --used-source "the list of spares that the stage used" --target $(ECO)-spare-table
+
+# The change's own run must fail on release 1.3's RTL, which sends no
+# command token and lets a burst of host tokens crowd out a halt token.
+.PHONY: test-$(ECO)-run
+test-$(ECO)-run: $(ECO_DIR)/src/patched
+	$(call need_simulator,SIM_RUN)
+	@mkdir -p $(ECO_DIR)/base_run
+	printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(olesno_seq_RTL) $(ECO_BENCH) > $(ECO_DIR)/base_run/files.f
+	@if $(call SIM_RUN,olesno_seq_tb,$(ECO_DIR)/base_run/files.f,$(ECO_RUN)) > $(ECO_DIR)/base_run/sim.log 2>&1; then \
+	    echo "the change's run passed on release 1.3's RTL"; exit 1; fi
+	@grep -m1 -iE 'error|fail' $(ECO_DIR)/base_run/sim.log | sed 's/^/first failure on release 1.3: /'
+
+# The locked testbench, unpatched, on the patched RTL: it must fail in the
+# runs that give HALT commands with SYNC_TX_ON_HALT set, and only there,
+# on the halt token that it does not expect.
+ECO_LOCKED_FAILS = halt_traffic resume
+ECO_LOCKED_RUNS  = $(shell jq -r '.bench.plusargs[] | gsub(" "; ",")' designs/olesno_seq.json)
+
+.PHONY: $(ECO)-locked-runs
+$(ECO)-locked-runs: $(ECO_DIR)/designs/olesno_seq.json
+	$(call need_simulator,SIM_RUN)
+	@mkdir -p $(ECO_DIR)/locked_runs
+	@printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(ECO_RTL) $(bench_files) \
+	    > $(ECO_DIR)/locked_runs/files.f
+	@failed=""; for run in $(ECO_LOCKED_RUNS); do \
+	    args=$$(echo $$run | tr ',' ' '); name=$$(echo $$run | sed 's/+test=//; s/,+seed=/_/'); \
+	    if $(call SIM_RUN,olesno_seq_tb,$(ECO_DIR)/locked_runs/files.f,$$args) > $(ECO_DIR)/locked_runs/$$name.log 2>&1; then \
+	        echo "$$name: passed"; \
+	    else \
+	        failed="$$failed $$name"; \
+	        echo "$$name: failed, first: $$(grep -m1 'ERROR' $(ECO_DIR)/locked_runs/$$name.log)"; \
+	    fi; \
+	done; \
+	test "$$(echo $$failed)" = "$(ECO_LOCKED_FAILS)" \
+	    || { echo "the locked testbench failed in '$$(echo $$failed)', planned '$(ECO_LOCKED_FAILS)'"; exit 1; }

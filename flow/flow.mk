@@ -412,6 +412,7 @@ ci-floorplan:
 	$(MAKE) --no-print-directory VIEW_STAGE=placed ci-floorplan-steps
 ci-flow-steps: $(B)/seq_domain/equiv/passed $(B)/seq_domain/early/passed $(B)/olesno_seq/early/passed
 ci-floorplan-steps: test-check-floorplan test-check-gates test-check-spares test-check-views test-antenna-strict test-check-start test-spare-table \
+                    test-gds-compare \
                     $(foreach level,$(LEVELS),$(level)-check)
 $(foreach level,$(LEVELS),ci-early-$(level)): ci-early-%: $(B)/%/early/passed
 
@@ -429,7 +430,8 @@ $(foreach level,$(LEVELS),ci-early-$(level)): ci-early-%: $(B)/%/early/passed
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?= --record
 MEASUREMENTS  ?= measure report-reset-tree olesno_seq-check-gates $(foreach level,$(LEVELS),$(level)-check-spares) \
-                 $(ECO)-check-spares $(ECO)-check-gates $(ECO)-masks $(ECO)-gate-sim $(ECO)-measure
+                 $(ECO)-check-spares $(ECO)-check-gates $(ECO)-masks test-$(ECO)-run $(ECO)-gate-sim \
+                 $(ECO)-locked-runs $(ECO)-measure
 SIGNOFF_BUILT  = $(B)/seq_domain/final/seq_domain.gds $(olesno_seq_VIEWS) $(B)/olesno_seq/final/olesno_seq.gds
 
 # The measurements are made through a name of its own, because make -n

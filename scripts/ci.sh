@@ -20,6 +20,20 @@ step_function() {
   tail -n 1 "$log_dir/function_$level.log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
+step_function_eco() {
+  # the patched copies, then the change's bench; its coverage and mutants
+  # run in make signoff
+  make build/eco/designs/olesno_seq.json || return 1
+  signoff run signoff/olesno_seq_eco.toml --only lock,design,bench -j 4 --out build/signoff/ci_function_olesno_seq_eco
+  local status=$?
+  [ $status -eq 0 ] || return $status
+  tail -n 1 "$log_dir/function_olesno_seq_eco.log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+step_eco_run() {
+  make test-eco1-run
+}
+
 step_flow() {
   # partition through global placement, equivalence, early sign-off of both levels
   make ci-flow
@@ -81,6 +95,8 @@ collect() {
 
 launch function_seq_domain step_function seq_domain
 launch function_olesno_seq step_function olesno_seq
+launch function_olesno_seq_eco step_function_eco
+launch eco_run step_eco_run
 launch flow step_flow
 launch signoff_compare step_signoff_compare
 launch drc_markers step_drc_markers
@@ -93,11 +109,13 @@ collect drc_markers
 collect power_units
 collect response_compare
 collect flat_timing_cases
+collect eco_run
 collect flow
 launch floorplan step_floorplan
 collect floorplan
 collect function_seq_domain
 collect function_olesno_seq
+collect function_olesno_seq_eco
 
 echo
 echo "ci: $passed passed, $failed failed"
