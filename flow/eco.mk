@@ -280,3 +280,41 @@ $(ECO)-locked-runs: $(ECO_DIR)/designs/olesno_seq.json
 	done; \
 	test "$$(echo $$failed)" = "$(ECO_LOCKED_FAILS)" \
 	    || { echo "the locked testbench failed in '$$(echo $$failed)', planned '$(ECO_LOCKED_FAILS)'"; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Decks on the changed top
+# ---------------------------------------------------------------------------
+
+# The extra rules and the kit's own tables, as for release 1.3's top
+# (scripts/drc.mk), on the change's GDS.
+.PHONY: $(ECO)-drc-extra $(ECO)-drc-kit
+$(ECO)-drc-extra: $(ECO_OUT)/final/olesno_seq.gds
+	@report=$(B)/signoff/seq_domain/report.json; \
+	    $(or $(PYTHON_EXE),python3) -c "import json,sys; sys.exit(json.load(open('$$report'))['verdict'] != 'PASS')" \
+	        2>/dev/null && test $$report -nt $(B)/seq_domain/final/seq_domain.gds \
+	    || { echo "$@: $$report is missing, older than the partition's GDS or not PASS"; exit 1; }
+	signoff run signoff/olesno_seq_eco_drc.toml --only drc -j $(DRC_EXTRA_CORES) --out $(ECO_DIR)/signoff/olesno_seq_drc
+
+$(ECO)-drc-kit: $(ECO_OUT)/final/olesno_seq.gds
+	rm -rf $(ECO_DIR)/drc_kit/olesno_seq
+	mkdir -p $(ECO_DIR)/drc_kit/olesno_seq
+	python3 $(KIT_DRC) --path=$< --topcell=olesno_seq $(foreach table,$(KIT_DRC_TABLES),--table=$(table)) \
+	    --mp=$(THREADS) --run_dir=$(ECO_DIR)/drc_kit/olesno_seq > $(ECO_DIR)/drc_kit/olesno_seq.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/drc_kit/olesno_seq.log; exit 1; }
+	@ls $(ECO_DIR)/drc_kit/olesno_seq/*.lyrdb > /dev/null || { echo "$@: no report"; exit 1; }
+	@for table in $(KIT_DRC_TABLES); do \
+	    grep -qs "tables selected: $$table$$" $(ECO_DIR)/drc_kit/olesno_seq/*.log \
+	        && grep -qs "run for tables '$$table' completed" $(ECO_DIR)/drc_kit/olesno_seq/*.log \
+	        || { echo "$@: table $$table did not run"; exit 1; }; \
+	done
+	@for report in $(ECO_DIR)/drc_kit/olesno_seq/*.lyrdb; do \
+	    echo "$$(basename $$report): $$(grep -c '<item>' $$report) markers"; \
+	    grep -o "<category>'[^<]*'</category>" $$report | sort | uniq -c; \
+	done | tee $(ECO_DIR)/drc_kit/olesno_seq.txt
+
+# The change's start against release 1.3's GDS, layer by layer, with no
+# difference at all. RELEASE_GDS names release 1.3's top GDS.
+.PHONY: $(ECO)-start-gds
+$(ECO)-start-gds: $(B)/olesno_seq/final/olesno_seq.gds
+	@test -n "$(RELEASE_GDS)" || { echo "$@: RELEASE_GDS names no GDS of release 1.3"; exit 1; }
+	$(MEASURE_MAKE) masks-identical MASKS_BASE_GDS=$(RELEASE_GDS) MASKS_NEW_GDS=$< MASKS_OUT=$(ECO_DIR)/start_gds

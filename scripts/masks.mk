@@ -15,13 +15,15 @@ MASKS_NEW_GDS   ?= $(B)/olesno_seq/final/olesno_seq.gds
 MASKS_OUT        = $(B)/eco
 
 # $(call gds_compare_run,MODE,REPORT): the compare of the two files, its
-# report kept and shown, with the compare's exit status.
+# report kept and shown, with the compare's exit status. Each run writes
+# a file of its own and moves it into place whole, since two runs at once
+# into one report interleave their lines.
 define gds_compare_run
 @test -n "$(MASKS_BASE_GDS)" || { echo "$@: MASKS_BASE_GDS is not set"; exit 1; }
 @mkdir -p $(MASKS_OUT)
 $(GDS_COMPARE) --$(1) --threads $(MASKS_THREADS) --time-limit $(MASKS_TIME_LIMIT) \
-    $(MASKS_BASE_GDS) $(MASKS_NEW_GDS) > $(2) 2>&1; \
-    status=$$?; cat $(2); \
+    $(MASKS_BASE_GDS) $(MASKS_NEW_GDS) > $(2).$$$$ 2>&1; \
+    status=$$?; cat $(2).$$$$; mv -f $(2).$$$$ $(2); \
     test $$status -le 2 || echo "$@: the compare was stopped (exit $$status)"; exit $$status
 endef
 
@@ -36,7 +38,7 @@ masks:
 	$(call gds_compare_run,masks,$(MASKS_OUT)/masks.txt)
 
 masks-identical:
-	$(call gds_compare_run,identical,$(MASKS_OUT)/identical.txt)
+	$(call gds_compare_run,identical,$(MASKS_OUT)/masks_identical.txt)
 
 # ---------------------------------------------------------------------------
 # Bad inputs

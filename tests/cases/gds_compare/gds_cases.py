@@ -88,6 +88,8 @@ def build(library, variant):
         top.insert(db.CellInstArray(masters[name].cell_index(), db.Trans(x, y)))
 
     # Wires
+    # Each via's Metal1 pad lies inside the strap, so that a wire added
+    # changes Metal2 and Via1 alone.
     strap_right = max(x for _, x, _ in placements) + 14000
     box(top, layout, METAL1, 0, STRAP_Y - 250, strap_right, STRAP_Y + 250)
     via = via_cell(layout)
