@@ -57,13 +57,12 @@ lappend eco_cells \
 # command halt, since the command's request data reads 0x10 plus the mask;
 # the select is 0 for any command packet in release 1.3, so this adds the
 # command token as one more term. The enable of u_token_gate opens for a
-# command halt as for a match capture (request_valid is 1 with any command),
-# and the gate's own SYNC_TX_ON_HALT term keeps it shut otherwise.
+# command halt as for a match capture, and the gate's own SYNC_TX_ON_HALT
+# term keeps it shut otherwise.
 lappend eco_cells \
     {name token_load    kind mux2 pins {S command_halt_b A0 @_13858_/Y A1 sync_on_halt_b}
                                   takes @_13858_/Y} \
-    {name token_capture kind mux2 pins {S command_halt_b A0 @_12850_/X A1 @u_request_stage.request_valid$_DFF_PP0_/Q}
-                                  takes @_12850_/X}
+    {name token_capture kind mux2 pins {S command_halt_b A0 @_12850_/X A1 command_halt_b} takes @_12850_/X}
 
 # ---------------------------------------------------------------------------
 # Reserved last entry (token FIFO, write side)
