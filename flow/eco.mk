@@ -132,10 +132,12 @@ ECO_LINKS = seq_domain/layout/final.def seq_domain/layout/stitched.def seq_domai
             $(foreach corner,$(CORNERS),seq_domain/views/seq_domain_$(corner).lib) seq_domain/views/seq_domain.lef \
             olesno_seq/layout/stitched.def olesno_seq/reports/scan_chains.txt signoff/seq_domain
 
+# The partition's sign-off folder is linked before its run exists.
 $(ECO_DIR)/links: $(ECO_OUT)/final/olesno_seq.def
 	@for link in $(ECO_LINKS); do \
-	    mkdir -p $(ECO_DIR)/$$(dirname $$link); \
-	    ln -sfn $$(realpath --relative-to=$(ECO_DIR)/$$(dirname $$link) $(B)/$$link) $(ECO_DIR)/$$link; \
+	    mkdir -p $(ECO_DIR)/$$(dirname $$link) \
+	    && target=$$(realpath -m --relative-to=$(ECO_DIR)/$$(dirname $$link) $(B)/$$link) \
+	    && ln -sfn $$target $(ECO_DIR)/$$link || exit 1; \
 	done
 	@touch $@
 
