@@ -21,17 +21,14 @@ step_function() {
 }
 
 step_function_eco() {
-  # the patched copies, then the change's bench; its coverage and mutants
-  # run in make signoff
+  # the patched copies, the change's run on release 1.3's RTL, then the
+  # change's bench; its coverage and mutants run in make signoff
   make build/eco/designs/olesno_seq.json || return 1
+  make test-eco1-run || return 1
   signoff run signoff/olesno_seq_eco.toml --only lock,design,bench -j 4 --out build/signoff/ci_function_olesno_seq_eco
   local status=$?
   [ $status -eq 0 ] || return $status
   tail -n 1 "$log_dir/function_olesno_seq_eco.log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
-}
-
-step_eco_run() {
-  make test-eco1-run
 }
 
 step_flow() {
@@ -96,7 +93,6 @@ collect() {
 launch function_seq_domain step_function seq_domain
 launch function_olesno_seq step_function olesno_seq
 launch function_olesno_seq_eco step_function_eco
-launch eco_run step_eco_run
 launch flow step_flow
 launch signoff_compare step_signoff_compare
 launch drc_markers step_drc_markers
@@ -109,7 +105,6 @@ collect drc_markers
 collect power_units
 collect response_compare
 collect flat_timing_cases
-collect eco_run
 collect flow
 launch floorplan step_floorplan
 collect floorplan
