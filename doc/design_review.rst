@@ -19,7 +19,8 @@ its halt sequence was written. D4 came from the DRC reports of release
 1.0, inside the SRAM outlines, where sign-off counts no marker. P1 to P4
 came from a review of the power plan of release 1.2 against the released
 RTL, scripts and run r19, and C1 to C3 from a review of the release 1.3
-plan against the release 1.2 layout (run r20). Sections
+plan against the release 1.2 layout (run r20). The findings E1 to E4 of
+the release 1.4 plan are given in section 3. Sections
 cited below are those of the
 Olesno-SEQ Specification and the Olesno-SEQ Interface Datasheet.
 
@@ -308,4 +309,103 @@ C3   CI's flow through global placement runs with the spares placed,    closed
      chain and a design flop off every chain among them), and the
      clock measures and the floorplan check of run r28 pass with 864
      and 1,224 spare cells.
+E1   The frozen check of the change's sign-off passes 11 of 11 items:   closed
+     TopMetal1, TopMetal2 and their vias 0 changes, base layers and
+     placement 0 changes, 96 nets rerouted on Metal2 to Metal5
+     (run r29).
+E2   make signoff builds the start at 12 threads, and both final DEF    closed
+     digests equal run r28's in run r29 and in a clean build of
+     commit dfb6537; the start's top GDS equals release 1.3's layer
+     by layer (run r29's build). make test-check-start rejects a DEF
+     with one cell moved by one database unit (CI).
+E3   make signoff runs olesno_seq-eco as its third sign-off, SIGNOFF    closed
+     PASS (run r29). The spare check with the stage's list passes
+     the changed top, and make test-check-spares rejects a used spare
+     left out of the list (CI).
+E4   +test=halt_token sends bursts of 14, 16 and 18 TOKEN packets       closed
+     ahead of a HALT, and its halt token reaches the sync bus on the
+     patched RTL and the changed netlist; the run fails on release
+     1.3's RTL (make test-eco1-run, CI).
 ==== ================================================================== ======
+
+3 Release 1.4 plan review
+=========================
+
+Release 1.4 is the layout of release 1.3 with ECO 1, a functional change
+made in metal and vias alone. With SYNC_TX_ON_HALT set, a HALT command also
+sends a halt token on the sync bus, and the token FIFO keeps its last entry
+for tokens of 0x10 to 0x1F (Interface Datasheet, section 7).
+Section 13 of the plan, which describes the change, was reviewed once, by
+reading only, against the requirements, the whole plan, the released RTL,
+testbench and scripts, the record of run r28 and the documentation of the
+sign-off command. Four faults could be shown, and the plan now carries the
+fix of each.
+
+The findings are listed in the following table in the form of section 1,
+and their results are given in section 2.
+
+==== ====================================== ====== ============================================ ============================
+ID   Failing case                           Sev.   Fix                                          Covered by
+==== ====================================== ====== ============================================ ============================
+E1   The ``[frozen]`` table of the plan     high   ``layers`` names TopMetal1, TopMetal2 and    the frozen check of the
+     held unchanged the layers that the            their vias, which the change leaves alone.   change's sign-off run
+     change must route on. The sign-off            ``base_layers`` and ``placement`` hold the
+     command's ``layers`` names the layers         front end, and the ECO stage routes on
+     whose wires, vias and fill must stay          Metal1 to Metal5.
+     as they were, and the plan listed the
+     signal metals and vias there. Wiring
+     the input of a spare nand2 on Metal2
+     and Via1 then fails the layer item for
+     that net, as does every rerouted net,
+     so the change could never pass.
+
+E2   The start of the change, a rebuild of  high   The start is checked by the digests of the   the start check on a clean
+     release 1.3, could not be matched by a        final DEF of both levels and by a            build, and its bad input
+     GDS digest, and its thread count was          layer-by-layer comparison of the GDS that
+     not pinned. The GDS is written with           must find no difference. The rule that
+     the writer's default options, which           builds the start passes 12 threads itself.
+     store the write time. An otherwise
+     exact rebuild therefore gives a
+     different digest, and the start check
+     would stop every make. The tools run 4
+     threads by default, while run r28 was
+     built with 12.
+
+E3   make signoff left the change out, and  high   make signoff builds the change and runs its  the release run of make
+     the spare check rejected it. make             configuration as a third sign-off run. The   signoff, and a bad input of
+     signoff must rebuild every level with         spare check reads the ECO stage's list of    the spare check with a used
+     its ECOs, and no sign-off run would           used spares, holds every other spare to the  spare missing from the list
+     have reported release 1.4. Folded in          tie rules, and fails on a used spare that
+     as it stood, the change fails the             the list leaves out.
+     spare check on the changed top at the
+     cluster whose spare now drives a
+     design net, against the rule of inputs
+     tied, outputs open and no net shared
+     with the design.
+
+E4   A burst of TOKEN packets drops the new medium The last free entry is kept for a token of   the burst case of
+     halt token. The 8 entries of the token        0x10 to 0x1F, and any other token is written +test=halt_token in the
+     FIFO are written whenever one is free         only while at least two entries are free.    release 1.4 run
+     and drained one a clk_sync cycle (20          The Interface Datasheet, sections 7 and 16,
+     ns), while the host link can deliver a        states that two halt decisions within one
+     TOKEN packet every 10 ns. The host            drain time of a full FIFO can still lose
+     sends 12 TOKEN packets and then HALT          one, and gives the host's rule that avoids
+     with mask 0x1 and SYNC_TX_ON_HALT set.        it.
+     About 4 tokens have left, the FIFO is
+     full, and token 0x11 is dropped while
+     the earlier packets go out.
+==== ====================================== ====== ============================================ ============================
+
+The rest of section 13 was found sound. The change is local to the token
+logic of the sync controller and the write enable of the token FIFO, and
+needs no new register, because the request data of a HALT command already
+reads 0x10 plus its mask. A HALT command and a TOKEN packet are never
+decoded in one cycle, so the one-entry waiting register is enough, as it
+is for match halts. External halts, the armed halt and
+pending halts released after RESTART send no token, and nothing echoes
+between the sites. The new enable term of the token register's clock gate
+comes from the registers of the request stage through a few gates. The
+``clock_tree`` item of sign-off follows only the clock input of a clock
+gate, and a changed enable passes it. The LEF is written with its occupied
+layers filled, and it stays equal to that of release 1.3. The configuration
+of the change meets the lock by including the locked limits of the top.

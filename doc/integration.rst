@@ -301,6 +301,49 @@ relative to its own origin.
 
 .. include:: spares/olesno_seq.rst
 
+8.2 ECO 1 (release 1.4)
+-----------------------
+
+Release 1.4 is release 1.3's layout with ECO 1, a change of the top's
+function in metal and vias alone (Olesno-SEQ Specification, section 10).
+No cell is added, removed, moved or resized, so the top's outline, pins,
+abstract, placement, clock trees, power grid, TopMetal1 and TopMetal2 are
+release 1.3's, and the partition is release 1.3's in every view. The
+change takes spare logic cells of the top and wires them on Metal2 to
+Metal5. A chip that holds release 1.3's base masks takes release 1.4 by
+the metal and via masks of the following table, which make eco1-masks
+writes from a layer-by-layer comparison of the two top GDS files
+(scripts/gds_compare). No base layer (wells, diffusion, poly, implants and
+contacts) differs.
+
+=========== ========= ============= ============= =====================
+Layer       GDS       Release 1.3   Release 1.4   XOR pieces (changed)
+                      shapes        shapes
+=========== ========= ============= ============= =====================
+Via1        19/0      2,866,249     2,866,278     150
+Metal2      10/0      4,167,523     4,167,765     2,321
+Via2        29/0      1,629,832     1,629,970     921
+Metal3      30/0      1,971,873     1,972,527     1,819
+Via3        49/0      863,133       863,387       344
+Metal4      50/0      480,050       480,858       1,764
+Via4        66/0      441,639       441,869       388
+Metal5      67/0      277,074       277,418       544
+=========== ========= ============= ============= =====================
+
+The figures are those of run r29. An XOR piece count shows that a layer
+changed, not how many shapes did. Metal1, TopVia1, TopMetal1, TopVia2,
+TopMetal2 and every pin and text layer are unchanged, so 8 masks are made
+again.
+
+The spares that the change uses, and the logic spares left in each
+cluster, are given in the following tables, which make eco1-spare-table
+writes from the change's final database and the stage's list of used
+spares (run r29). The first repeats the cluster positions of the changed
+top, which are release 1.3's. A later change can take any spare that the
+second table leaves, and every spare flop.
+
+.. include:: spares/olesno_seq_eco1.rst
+
 9 Views and make targets
 ========================
 
@@ -310,8 +353,12 @@ levels. The targets that build them are given in the following table.
 ======================== ============================================================
 Target                   Result
 ======================== ============================================================
-``make signoff``         both levels from a clean checkout to GDS, the sign-off
-                         command on each, and the project's own measures
+``make signoff``         both levels from a clean checkout to GDS, ECO 1 on the
+                         top, the sign-off command on the partition, release 1.3's
+                         top and the changed top, and the project's own measures
+``make eco1-handoff``    build/eco/handoff/olesno_seq/: the changed top's GDS,
+                         netlist, Liberty, SPEF and SDC, its LEF checked equal to
+                         release 1.3's
 ``make handoff``         build/handoff/LEVEL/ for each level: GDS, LEF, Liberty at
                          the slow, typical and fast corners, netlist and power
                          netlist, the sign-off run's SPEF of each corner, and a
@@ -379,11 +426,13 @@ at the slow and fast corners.
 10 Measured figures
 ===================
 
-The figures measured on the layout are given in the following table. All
-come from run r28, the clean build and sign-off of commit b2d1e11 (tag
-v1.3), the release run of release 1.3. Release 1.2's figures are those of
-these notes at the tag v1.2. The mean arrivals are those of the sign-off
-command, and the chain lengths those of the scan stitching step.
+The figures measured on the layout are given in the following table. They
+come from run r28, the clean build and sign-off of commit b2d1e11, the
+release run of release 1.3. Run r29, the release run of release 1.4
+(commit cec5f1c), rebuilt release 1.3 to the same final DEFs and gave the
+same figures, and its changed top gives the figures of the second table.
+The mean arrivals are those of the sign-off command, and the chain lengths
+those of the scan stitching step.
 
 ================================================== ====================== ================
 Figure                                             Value                  Run
@@ -416,6 +465,22 @@ scan chain lengths, chains 16 / 17 / 18 / 19       2,503 / 2,503 / 1,449  r28
                                                    / 304
 scan chain lengths, partition chains 0 / 1 / 2 / 3 1,274 / 1,274 / 1,274  r28
                                                    / 1,273
+================================================== ====================== ================
+
+The changed top of release 1.4 differs from release 1.3's top in the
+figures of the following table (run r29). Its clock figures, IR drop,
+scan chains and outline are release 1.3's.
+
+================================================== ====================== ================
+Figure                                             Release 1.3 / 1.4      Run
+================================================== ====================== ================
+setup slack, both modes, slow corner               +0.126 / +0.096 ns     r29
+hold slack, fast corner                            +0.070 / +0.070 ns     r29
+flat setup slack of the top                        +0.219 / +0.161 ns     r28 / r29
+                                                                          measures
+power of the workload run, typical corner,         99.97 / 99.99 mW       r29
+partitions included
+spare logic cells in use at the top                0 / 29 of 748          r29
 ================================================== ====================== ================
 
 11 Not checked

@@ -21,6 +21,11 @@ enough to verify the design from it. Where two requests can meet on one
 address or resource, it gives the outcome, or says that the order is free.
 Time is counted in cycles of the clock named with each rule.
 
+This datasheet describes release 1.4, which is the layout of release 1.3
+changed by ECO 1 in metal and vias alone. ECO 1 changes the halt tokens sent
+on the sync bus and the write rule of the token FIFO toward it (section 7).
+In every other respect release 1.3 behaves as this datasheet states.
+
 2 Top-level ports
 =================
 
@@ -194,7 +199,9 @@ Code Name      Action
 0    RUN       Starts the domain's program at its START_PC. The partition
                is cleared of segments, its vector number returns to 0, and
                the sequencer fetches the first instruction.
-1    HALT      Sets the domain's halt condition (section 10).
+1    HALT      Sets the domain's halt condition (section 10). With
+               SYNC_TX_ON_HALT set and a mask other than 0, the command
+               also sends a halt token on the sync bus (section 7).
 2    RESUME    Resumes halted domains (section 10).
 3    STATUS    Sends the domain's five STATUS words and two BANK_STATE
                words.
@@ -306,9 +313,48 @@ Token        Action
 others       Sent to the host as a TOKEN word.
 ============ ===============================================================
 
-Tokens sent come from TOKEN packets and from halt decisions (section 10).
-They leave through an 8-entry FIFO, one a clk_sync cycle. A token that
-finds the FIFO full is dropped.
+Tokens sent come from TOKEN packets (section 5) and from halt decisions
+(section 10). A halt token is 0x10 plus a domain mask. The other test site
+of the die takes it as an external halt and stops the domains of its mask
+as well. Halt tokens are sent only while SYNC_TX_ON_HALT is set (section
+12). The sources of a halt and the halt token that each sends are given in
+the following table.
+
+=========================== ================================================
+Halt source (section 10)    Halt token sent
+=========================== ================================================
+HALT command, mask not 0    0x10 plus the command's mask, in the clk_seq
+                            cycle in which the command is decoded, whatever
+                            the state of the domains that it names (running,
+                            idle, halted or resuming)
+HALT command, mask 0        none
+match that halts            0x10 plus the union of the halting groups, at
+                            E3 with the halt condition
+external halt token         none, because the token came from the other
+                            site and an echo would bounce between the sites
+armed halt time             none, because the halt fires in both sites from
+                            the same time base
+release of a pending halt   none, because a HALT command or a match sends
+                            its token when it arrives, not when its halt is
+                            released
+=========================== ================================================
+
+A HALT command and matches that halt in the same clk_seq cycle make one halt
+decision, which sends one token, 0x10 plus the union of the command's mask
+and the halting groups. An external halt or the armed halt in that cycle
+adds nothing to the token.
+
+Tokens leave through an 8-entry FIFO, which is written with at most one
+token a clk_seq cycle and sends one token a clk_sync cycle (20 ns). The
+last free entry is kept for a token of 0x10 to 0x1F, whether a halt token
+or one from a TOKEN packet. Any other token is written only while at least
+two entries are free, and is dropped otherwise. A token of 0x10 to 0x1F is
+dropped only when it finds the FIFO full. The order of the tokens sent, and
+the one case in which a halt token can be lost, are given in section 16.
+
+Halt tokens for HALT commands and the kept entry of the FIFO apply from
+release 1.4. Release 1.3 sends a halt token for matches that halt only, and
+writes any token into the FIFO while an entry is free.
 
 8 Time base
 ===========
@@ -457,8 +503,10 @@ clock is stopped are lost. A fail record is stored for a vector before the
 halt point only.
 
 A HALTED word reports each new halt decision, with the domains that it
-stops and the time. When the halt was set by a match with SYNC_TX_ON_HALT
-set, token 0x10 plus the group mask is also sent on the sync bus.
+stops and the time. With SYNC_TX_ON_HALT set, a HALT command with a mask
+other than 0 and a match that halts also send a halt token on the sync bus
+(section 7). A HALT command sends it even when it stops no domain and no
+HALTED word is sent.
 
 A RESUME takes the domains of its mask that are halted (others are left
 alone) and runs these steps:
@@ -569,7 +617,8 @@ Address  Register        Bits  Reset Function
 0x09     HALT_TIME       32    0     time of the armed halt
 0x0A     HALT_ARM        5     0     bit 4 arms; bits 3:0 are the mask; the
                                      arm clears when the halt fires
-0x0B     SYNC_TX_ON_HALT 1     0     send a halt token for a match halt
+0x0B     SYNC_TX_ON_HALT 1     0     send halt tokens for HALT commands
+                                     and for matches that halt (section 7)
 ======== =============== ===== ===== =========================================
 
 A TCFG packet writes its register at the clk_seq edge that ends the cycle
@@ -732,9 +781,19 @@ completes, and a START that falls due during the halt is sent after the
 RESTART. A CALL inside a subroutine saves its own address, and RET returns
 to that address plus one, in the branch table.
 
-The halt token sent on the sync bus is 0x10 plus the union of the halting
-groups. It goes ahead of TOKEN packets, and a TOKEN packet that is already
-waiting when another arrives is dropped.
+A halt token (section 7) goes ahead of TOKEN packets. A TOKEN packet
+decoded in the cycle of a halt token, or one that is already waiting then,
+is held in a one-entry waiting register and follows the halt token. A
+TOKEN packet that arrives while another is waiting, in a cycle that sends a
+halt token, is dropped.
+
+A halt token is lost only when it finds the token FIFO full (section 7).
+That can happen only when two tokens of 0x10 to 0x1F, such as two halt
+decisions, fall within one drain time of a full FIFO (8 clk_sync cycles,
+160 ns). To avoid it, the host must send no TOKEN packets while a HALT
+command with SYNC_TX_ON_HALT set may follow, or must leave at least 8
+clk_sync cycles between the tokens of 0x10 to 0x1F that the block sends
+(HALT commands, matches that halt and TOKEN packets in that range).
 
 A command that reaches a partition at its last edge before a halt (E4)
 takes effect at R+1, the edge at which the hold flag is set. Both happen:

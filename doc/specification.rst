@@ -1285,3 +1285,135 @@ by 0.610 mW.
 .. include:: power/seq_domain.rst
 
 .. include:: power/olesno_seq.rst
+
+10 ECO 1 and release 1.4
+========================
+
+Release 1.4 is release 1.3's layout (commit b2d1e11, run r28) with ECO 1,
+a change of the top's function made in metal and vias alone, as a change
+to a block whose base masks are already made would be made. The
+partition, its views and its sign-off stay release 1.3's. With
+SYNC_TX_ON_HALT set, a HALT command whose mask is not 0 sends a halt token
+of 0x10 plus its mask, and the token FIFO keeps its last free entry for a
+token of 0x10 to 0x1F (Olesno-SEQ Interface Datasheet, sections 7 and 16).
+
+10.1 Change in the RTL
+----------------------
+
+The change is one patch, eco/eco1.patch, to release 1.3's RTL, reference
+model and testbench, which make applies to copies in build/eco/src. rtl/
+and tb/ stay release 1.3's. It touches two modules and adds no register,
+as the following table shows.
+
+================ =============================================================
+Module           Change
+================ =============================================================
+seq_sync_ctrl    command_token, a HALT command with a mask not 0 while
+                 SYNC_TX_ON_HALT is set, joins the halt token's valid, ORs
+                 its mask into the halt token's value and opens the token
+                 register's clock gate u_token_gate
+seq_sync_port    the token FIFO's write enable takes tx_room: a token of
+                 0x10 to 0x1F needs one free entry, any other token two
+================ =============================================================
+
+A spare flop could not be clocked without a new sink on a clock tree that
+the change keeps as it is, so the change is combinational only. The
+command's request data already reads 0x10 plus the mask, which the
+host-token path of tx_token loads.
+
+10.2 Mapping onto spare cells
+-----------------------------
+
+The difference was mapped by hand onto the top's spare logic cells
+(section 6.1) and is listed in eco/eco1.tcl, which names every existing
+net by the instance pin that drives or reads it in release 1.3's final
+layout. Registers keep their names, so the patched RTL's new terms are
+built from release 1.3's register outputs and from a few decode nets
+already in the netlist. The points at which the change joins the
+design are given in the following table.
+
+=========================== ========================== ====================================
+Point                       Release 1.3 net            Spare cells
+=========================== ========================== ====================================
+command halt and token      new, from the request      2 nor2, 2 nand2, a21oi, inv, 2 buf
+                            stage's decode
+halt token valid            _13852_/Y at five loads    2 mux2, one at each end of its wire
+waiting register select     _24638_/A1                 nor2
+tx_valid and hold select    _13854_/Y                  mux2
+host-token load select      _13858_/Y                  mux2
+token gate enable           _12850_/X                  mux2
+reserved last entry         _12827_/Y (FIFO full)      6 nor2, 3 nand2, 2 inv, 3 xor2, mux2
+=========================== ========================== ====================================
+
+A mux2 with the new term on its select and a net that is 1 whenever the
+term is 1 on its upper input serves as an OR gate in one cell. One entry
+left in the FIFO is wr_ptr - freed_bin = 7, which is built from the bits
+of the full-detect compare and freed_bin, exact over all 256 pointer
+pairs. The halt token's valid feeds tx_token's hold select through
+_13853_, a path that crosses the band twice, so the new term joins the
+select at the valid's other end, the D input of tx_valid, where the
+register's hold select also starts.
+
+The 29 cells come from 9 clusters. The plan expected the clusters near
+c25 to c27, c52, c53 and c55 for the sync controller and c00 to c02 for
+the token FIFO. In release 1.3's layout the token logic spans x = 1,590 to
+2,090 um and the FIFO's write side lies near x = 1,330 um, so the stage
+takes each spare by measured distance instead. The Integration Notes,
+section 8.1, list the spares in use and those left in each cluster.
+
+10.3 Build
+----------
+
+make signoff builds both levels at 12 threads, the count of release 1.3's
+run, since the router's results follow the thread count. make eco-start
+then checks both levels' final DEF against the digests of run r28 in
+eco/release_1.3.sha256, and the change's stage starts only when both
+agree. make eco1-start-gds compares the start's top GDS with release 1.3's
+layer by layer.
+
+The stage, flow/eco_spares.tcl, reads the top's final database. It takes
+the nearest free spare of each kind to the pins that the cell joins (or to
+an instance named in the list, for the cells on the longest path),
+disconnects its inputs from the tie cells, moves the loads it takes over
+and routes again only the nets whose pins changed. Global routing guides
+those nets on Metal2 to Metal5, and detailed routing keeps the level's
+full range, since with a lower top layer it routes anew every net with
+wire above it. The stage fails if any cell is added, removed, moved or
+resized, if a touched net is a clock net and if a rerouted net has wire
+above Metal5. It writes the database, DEF, netlist and extraction like
+every other stage, with the list of spares used, the nets rerouted and the
+paths through every used spare at both corners.
+
+10.4 Sign-off
+-------------
+
+The change is judged by signoff/olesno_seq_eco.toml (name olesno_seq-eco)
+as a third run of make signoff, after the partition and release 1.3's top.
+It shares the top's locked limits, modes, macros, crossings and power
+goals (signoff/olesno_seq.common.toml), and its [frozen] table holds the
+change to release 1.3's final top: ports, clock tree, placement, base
+layers, pins, pin order and outline, with TopMetal1, TopMetal2 and their
+vias unchanged and goals of 0 on cells added, removed, moved and resized.
+Equivalence is proved against the synthesis of the patched RTL and rtl
+against the patched RTL. The bench is the patched testbench, whose twelve
+runs are the most that one bench may hold, with the change's own run
+(+test=halt_token) and the extra bench as extra benches.
+
+The project's own checks of the change are given in the following table.
+make signoff runs them with every measure of the changed top and its
+partitions (flat timing, gate enables, skew, insertion delay, trunk
+arrivals, IR drop).
+
+===================== ========================================================
+Target                Check
+===================== ========================================================
+eco1-check-spares     the spare check with the stage's list of used spares:
+                      every other spare tied, and no used spare left out
+eco1-check-gates      the four regional gates still drive the partitions
+eco1-masks            no base layer differs from release 1.3's GDS, with the
+                      metal and via layers to remake
+test-eco1-run         the new run fails on release 1.3's RTL
+eco1-gate-sim         the new run passes on the changed top's netlist
+eco1-locked-runs      the locked testbench fails on the patched RTL in
+                      halt_traffic and resume only
+===================== ========================================================
