@@ -42,3 +42,6 @@ r27_closure,seq_domain,signoff,0.467,0.000,0.108,0,0,463093,18063,122f125
 r27_closure,olesno_seq,signoff,0.252,0.000,0.101,0,0,694630,30576,122f125
 r28_release,seq_domain,signoff,0.319,0.000,0.094,0,0,458755,17911,b2d1e11
 r28_release,olesno_seq,signoff,0.126,0.000,0.070,0,0,687888,29745,b2d1e11
+r29_release,seq_domain,signoff,0.319,0.000,0.094,0,0,458755,17911,cec5f1c
+r29_release,olesno_seq,signoff,0.126,0.000,0.070,0,0,687888,29745,cec5f1c
+r29_release,olesno_seq-eco,signoff,0.096,0.000,0.070,0,0,687888,29745,cec5f1c

@@ -15,6 +15,22 @@ olesno_seq,setup_slack_ns,0.126187
 olesno_seq,synth_cells,19229
 olesno_seq,timed_endpoints,36441
 olesno_seq,wire_length_um,4.66866e+06
+olesno_seq-eco,bench_halt_latency_cycles,4
+olesno_seq-eco,bench_play_cycles_per_bank,256
+olesno_seq-eco,bench_refill_stall_cycles,0
+olesno_seq-eco,cell_area_um2,687888
+olesno_seq-eco,core_area_um2,7.48791e+06
+olesno_seq-eco,die_area_um2,7.59493e+06
+olesno_seq-eco,excepted_endpoints,968
+olesno_seq-eco,exceptions,14
+olesno_seq-eco,hold_slack_ns,0.070031
+olesno_seq-eco,max_delays_ns,47.518
+olesno_seq-eco,period_ns,7.518
+olesno_seq-eco,power_mw,99.9917
+olesno_seq-eco,setup_slack_ns,0.096492
+olesno_seq-eco,synth_cells,19227
+olesno_seq-eco,timed_endpoints,36441
+olesno_seq-eco,wire_length_um,4.67663e+06
 seq_domain,bench_halt_latency_cycles,4
 seq_domain,bench_play_cycles_per_bank,256
 seq_domain,bench_refill_stall_cycles,0
