@@ -307,7 +307,7 @@ olesno_seq_eco.toml                 21:51-22:12  applicable: rebuilt, faults
 signoff run --only lock, both       seconds      PASS lock, 3 of 3 items at each level
 levels
 make eco1-drc-kit (nwell, metaln)   8 min        0 markers
-make antenna-strict on the change's 21 min PASS, 0 gates over the limits, 0 markers
+make antenna-strict on the change's 21 min       PASS, 0 gates over the limits, 0 markers
 GDS
 make B=build/eco drc-markers-       seconds      12 reports, 4 markers: 4 inside, 0 across and
 olesno_seq                                       0 outside the outlines
