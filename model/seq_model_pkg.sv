@@ -1031,4 +1031,119 @@ package seq_model_pkg;
     endfunction
   endclass
 
+  // =========================================================================
+  // Sync bus transmit
+  // =========================================================================
+
+  localparam logic [7:0] TOKEN_HALT       = 8'h10;
+  localparam int         TX_TOKEN_ENTRIES = 8;
+
+  // Tokens 0x10 to 0x1F halt the other site.
+  function automatic bit is_halt_token(logic [7:0] token);
+    return token[7:4] == TOKEN_HALT[7:4];
+  endfunction
+
+  function automatic logic [7:0] halt_token(logic [3:0] mask);
+    return TOKEN_HALT | 8'(mask);
+  endfunction
+
+  // A HALT command sends its own halt token whatever the state of the
+  // domains that it names, so the other site stops with this one.
+  function automatic bit command_sends_token(bit sync_tx_on_halt, logic [3:0] mask);
+    return sync_tx_on_halt && mask != 4'h0;
+  endfunction
+
+  // The last free entry of the transmit FIFO is kept for a halt token.
+  function automatic bit token_fits(logic [7:0] token, int free_entries);
+    return is_halt_token(token) ? free_entries >= 1 : free_entries >= 2;
+  endfunction
+
+  typedef struct {
+    logic [7:0] token;
+    bit         required;
+  } tx_token_t;
+
+  // Tokens written to the transmit FIFO from an empty start, in link order,
+  // and the tokens seen on the bus. The FIFO drains while it fills, so only
+  // a lower bound of its free entries is known: a token that fits that
+  // bound must be sent, and any other may be dropped.
+  class seq_sync_tx_model;
+    tx_token_t  expected[$];
+    logic [7:0] seen[$];
+    int         free_low;
+
+    function new();
+      start();
+    endfunction
+
+    // the FIFO is empty and both sides have settled
+    function void start();
+      expected.delete();
+      seen.delete();
+      free_low = TX_TOKEN_ENTRIES;
+    endfunction
+
+    // A token that may be dropped leaves the bound as it was: written, an
+    // ordinary token still leaves one entry free.
+    function void expect_token(logic [7:0] token);
+      tx_token_t entry;
+      entry.token = token;
+      entry.required = token_fits(token, free_low);
+      if (entry.required)
+        free_low--;
+      expected.push_back(entry);
+    endfunction
+
+    function void observe(logic [7:0] token);
+      seen.push_back(token);
+    endfunction
+
+    function string listing();
+      string text;
+      text = " expected";
+      foreach (expected[index])
+        text = {text, $sformatf(" %h%s", expected[index].token, expected[index].required ? "" : "?")};
+      text = {text, ", seen"};
+      foreach (seen[index])
+        text = {text, $sformatf(" %h", seen[index])};
+      return text;
+    endfunction
+
+    // Seen tokens must be expected ones, in order and each at most once,
+    // and every required token must be seen. Returns the number of
+    // expected tokens that were dropped.
+    function int unsigned check(string name);
+      int unsigned position;
+      int unsigned dropped;
+      position = 0;
+      dropped = 0;
+      foreach (seen[index]) begin
+        while (position < expected.size() && expected[position].token != seen[index]) begin
+          if (expected[position].required) begin
+            report_error($sformatf("%s: token %h was not sent on the sync bus;%s", name,
+                                   expected[position].token, listing()));
+            return dropped;
+          end
+          dropped++;
+          position++;
+        end
+        if (position >= expected.size()) begin
+          report_error($sformatf("%s: token %h on the sync bus was not expected there;%s", name, seen[index],
+                                 listing()));
+          return dropped;
+        end
+        position++;
+      end
+      for (; position < expected.size(); position++) begin
+        if (expected[position].required) begin
+          report_error($sformatf("%s: token %h was not sent on the sync bus;%s", name, expected[position].token,
+                                 listing()));
+          return dropped;
+        end
+        dropped++;
+      end
+      return dropped;
+    endfunction
+  endclass
+
 endpackage

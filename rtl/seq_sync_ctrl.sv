@@ -581,11 +581,15 @@ module seq_sync_ctrl (
 
   logic       halt_token_valid;
   logic [7:0] halt_token;
+  logic       command_token;
   logic       host_token_waiting;
   logic [7:0] host_token_value;
 
-  assign halt_token_valid = sync_tx_on_halt && (match_halts != 4'd0);
-  assign halt_token       = {4'h1, match_groups};
+  // A HALT command with a mask sends its own halt token, and a match halt
+  // in the same cycle shares it.
+  assign command_token    = sync_tx_on_halt && host_command && (command_code == CODE_HALT) && (command_mask != 4'd0);
+  assign halt_token_valid = (sync_tx_on_halt && (match_halts != 4'd0)) || command_token;
+  assign halt_token       = {4'h1, match_groups | (command_token ? command_mask : 4'd0)};
 
   logic token_clk;
   logic token_wait_clk;
@@ -607,12 +611,12 @@ module seq_sync_ctrl (
     end
   end
 
-  // The token gates open on any match capture or host token, and the
-  // halt decode, which passes the halt groups, stays in front of the
-  // registers.
+  // The token gates open on any match capture, command token or host
+  // token, and the halt decode, which passes the halt groups, stays in front
+  // of the registers.
   seq_clock_gate u_token_gate (
     .clk         (clk),
-    .enable      ((sync_tx_on_halt && (match_capture != 4'd0)) || host_token_waiting || host_token),
+    .enable      ((sync_tx_on_halt && (match_capture != 4'd0)) || command_token || host_token_waiting || host_token),
     .reset_n     (rst_n),
     .test_enable (scan_en),
     .gated_clk   (token_clk)

@@ -67,6 +67,7 @@ module seq_sync_port (
   // clk_seq side
   logic        tx_wr_run;
   logic [3:0]  tx_wr_free;
+  logic        tx_room;
   logic [1:0]  time_seq_state;
   logic        time_seq_linked;
   logic        time_seq_run;
@@ -262,6 +263,10 @@ module seq_sync_port (
     .rd_run       ()
   );
 
+  // The last free entry is kept for a halt token (0x10 to 0x1F), so a burst
+  // of host tokens cannot crowd out the halt that the other site must see.
+  assign tx_room = (tx_token[7:4] == 4'h1) ? (tx_wr_free != 4'd0) : (tx_wr_free > 4'd1);
+
   seq_async_fifo #(
     .WIDTH      (8),
     .ADDR_WIDTH (3)
@@ -269,7 +274,7 @@ module seq_sync_port (
     .scan_en      (scan_en),
     .wr_clk       (clk_seq),
     .wr_rst_n     (rst_seq_sync_n),
-    .wr_en        (tx_valid & tx_wr_run & (tx_wr_free != 4'd0)),
+    .wr_en        (tx_valid & tx_wr_run & tx_room),
     .wr_data      (tx_token),
     .wr_hold      (1'b0),
     .wr_linked    (),

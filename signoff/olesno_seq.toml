@@ -10,8 +10,15 @@ include = "signoff/olesno_seq.design.toml"
 extra_rules = false
 
 # ---------------------------------------------------------------------------
-# Extra bench
+# Extra benches
 # ---------------------------------------------------------------------------
+
+# The design's bench holds twelve runs of the testbench, the most that one
+# bench may hold, so its halt token run stands here.
+[[extra_bench]]
+top      = "olesno_seq_tb"
+files    = ["model/seq_model_pkg.sv", "tb/olesno_seq_tb.sv"]
+plusargs = ["+test=halt_token"]
 
 [[extra_bench]]
 top      = "olesno_seq_extra_tb"
