@@ -103,6 +103,8 @@ module olesno_seq (
   logic [7:0]  tx_token;
   logic        time_valid;
   logic [31:0] time_now;
+  logic [3:0]  config_blocked;
+  logic [3:0]  config_release;
 
   seq_host_ingress u_host_ingress (
     .clk_host        (clk_host),
@@ -119,7 +121,9 @@ module olesno_seq (
     .req_bank        (req_bank),
     .req_table       (req_table),
     .req_addr        (req_addr),
-    .req_data        (req_data)
+    .req_data        (req_data),
+    .config_blocked  (config_blocked),
+    .config_release  (config_release)
   );
 
   seq_host_egress u_host_egress (
@@ -206,6 +210,8 @@ module olesno_seq (
   logic             token_event;
   logic [7:0]       token_value;
   logic [3:0]       evt_match;
+
+  assign config_blocked = halt_condition | resuming;
 
   seq_request_stage u_request_stage (
     .clk            (clk_seq),
@@ -364,6 +370,7 @@ module olesno_seq (
     .underrun          (underrun),
     .fail_lost         (fail_lost),
     .dropped           (dropped),
+    .config_release    (config_release),
     .vq_valid          (vq_valid),
     .vq_bank           (vq_bank),
     .vq_addr           (vq_addr),

@@ -47,6 +47,7 @@ module seq_egress_mux (
   logic [3:0]       match_recorded_head;
   logic             halted_head_valid;
   logic [36:0]      halted_head;
+  logic             halted_full;
   logic             halted_pop;
   logic             token_head_valid;
   logic [7:0]       token_head;
@@ -70,9 +71,13 @@ module seq_egress_mux (
     .full       ()
   );
 
+  // While the egress waits, the one RESUMED word lets a single resume
+  // through, and each decision stops a domain that was running. At most
+  // four decisions fall before that resume and four after it, so eight
+  // entries are never exceeded.
   seq_event_queue #(
     .WIDTH (37),
-    .INDEX (2)
+    .INDEX (3)
   ) u_halted_queue (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -82,8 +87,10 @@ module seq_egress_mux (
     .pop        (halted_pop),
     .head_valid (halted_head_valid),
     .head_data  (halted_head),
-    .full       ()
+    .full       (halted_full)
   );
+
+  assert property (@(posedge clk) disable iff (!rst_n) halted_event |-> !halted_full);
 
   seq_event_queue #(
     .WIDTH (8),

@@ -17,7 +17,9 @@ module seq_host_ingress (
   output logic        req_bank,
   output logic        req_table,
   output logic [7:0]  req_addr,
-  output logic [63:0] req_data
+  output logic [63:0] req_data,
+  input  logic [3:0]  config_blocked,
+  input  logic [3:0]  config_release
 );
 
   localparam logic [3:0] TYPE_VLOAD  = 4'h1;
@@ -27,6 +29,7 @@ module seq_host_ingress (
   localparam logic [3:0] TYPE_CMD    = 4'h5;
   localparam logic [3:0] TYPE_TOKEN  = 4'h6;
 
+  localparam logic [2:0] KIND_DROP   = 3'd0;
   localparam logic [2:0] KIND_VLOAD  = 3'd1;
   localparam logic [2:0] KIND_DCFG   = 3'd2;
   localparam logic [2:0] KIND_TWRITE = 3'd3;
@@ -48,6 +51,12 @@ module seq_host_ingress (
 
   // clk_seq side
   logic        rd_valid;
+  logic        word_present;
+  logic        hold;
+  logic [3:0]  blocked_seen;
+  logic [3:0]  config_credit;
+  logic [3:0]  config_issue;
+  logic [1:0]  config_count [4];
   logic [64:0] rd_word;
   logic        rd_run;
   logic        word_valid;
@@ -164,7 +173,7 @@ module seq_host_ingress (
     .wr_peek_data (),
     .rd_clk       (clk_seq),
     .rd_rst_n     (rst_seq_sync_n),
-    .rd_ready     (1'b1),
+    .rd_ready     (!hold),
     .rd_valid     (rd_valid),
     .rd_data      (rd_word),
     .rd_run       (rd_run)
@@ -174,9 +183,67 @@ module seq_host_ingress (
   // clk_seq side
   // ===========================================================================
 
-  assign word_valid = rd_valid & rd_run;
-  assign word_first = rd_word[64];
-  assign word       = rd_word[63:0];
+  assign word_present = rd_valid & rd_run;
+  assign word_valid   = word_present & !hold;
+  assign word_first   = rd_word[64];
+  assign word         = rd_word[63:0];
+
+  // ---------------------------------------------------------------------------
+  // DCFG entries
+  // ---------------------------------------------------------------------------
+
+  // Each domain has two DCFG entries in front of its command tap. A DCFG
+  // leaves the decoder only with an entry kept for it, and otherwise waits
+  // here, so no DCFG of a running domain is lost behind a sequencer command.
+  // For a halted or resuming domain it never waits: it is passed on as a
+  // drop, because its entries may stay full until after the resume.
+  localparam logic [1:0] CONFIG_ENTRIES = 2'd2;
+
+  always_ff @(posedge clk_seq or negedge rst_seq_sync_n) begin
+    if (!rst_seq_sync_n) begin
+      blocked_seen <= 4'd0;
+    end else begin
+      blocked_seen <= config_blocked;
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_credit
+    assign config_credit[k] = !blocked_seen[k] && (config_count[k] != CONFIG_ENTRIES);
+    assign config_issue[k]  = word_valid
+                           && word_first
+                           && (word[63:60] == TYPE_DCFG)
+                           && (word[57:56] == 2'(k))
+                           && config_credit[k];
+
+    always_ff @(posedge clk_seq or negedge rst_seq_sync_n) begin
+      if (!rst_seq_sync_n) begin
+        config_count[k] <= 2'd0;
+      end else begin
+        config_count[k] <= config_count[k] + {1'b0, config_issue[k]} - {1'b0, config_release[k]};
+      end
+    end
+  end
+
+  assign hold = word_present
+             && word_first
+             && (word[63:60] == TYPE_DCFG)
+             && !blocked_seen[word[57:56]]
+             && (config_count[word[57:56]] == CONFIG_ENTRIES);
+
+  // A DCFG reaches its entry three cycles after the decoder, the entry is
+  // counted free two cycles after it drains, and a tap is taken by
+  // sequencer commands for at most two cycles in a row, so a DCFG waits
+  // five cycles at most.
+  assert property (@(posedge clk_seq) disable iff (!rst_seq_sync_n)
+                   !(hold && $past(hold, 1) && $past(hold, 2) && $past(hold, 3)
+                     && $past(hold, 4) && $past(hold, 5)));
+
+  for (genvar k = 0; k < 4; k++) begin : g_count_check
+    assert property (@(posedge clk_seq) disable iff (!rst_seq_sync_n)
+                     config_release[k] |-> (config_count[k] != 2'd0));
+    assert property (@(posedge clk_seq) disable iff (!rst_seq_sync_n)
+                     config_count[k] <= CONFIG_ENTRIES);
+  end
 
   // ---------------------------------------------------------------------------
   // Decoder
@@ -211,7 +278,7 @@ module seq_host_ingress (
         end
         TYPE_DCFG: begin
           req_valid_next       = 1'b1;
-          req_kind_next        = KIND_DCFG;
+          req_kind_next        = config_credit[word[57:56]] ? KIND_DCFG : KIND_DROP;
           req_domain_next      = word[57:56];
           req_addr_next        = word[47:40];
           req_data_next[39:0]  = word[39:0];

@@ -30,6 +30,7 @@ module seq_vector_dist (
   output logic [3:0]       underrun,
   output logic [3:0]       fail_lost,
   output logic [3:0]       dropped,
+  output logic [3:0]       config_release,
   output logic [3:0]       vq_valid,
   output logic [3:0]       vq_bank,
   output logic [3:0][7:0]  vq_addr,
@@ -55,6 +56,7 @@ module seq_vector_dist (
   input  logic [3:0]       record_taken
 );
 
+  localparam logic [2:0] KIND_DROP  = 3'd0;
   localparam logic [2:0] KIND_VLOAD = 3'd1;
   localparam logic [2:0] KIND_DCFG  = 3'd2;
   localparam logic [2:0] KIND_CUT   = 3'd7;
@@ -71,22 +73,22 @@ module seq_vector_dist (
   logic            vload;
   logic            dcfg;
   logic            cut;
+  logic            drop;
   logic            vload_accept;
   logic            dcfg_accept;
   logic [3:0]      config_valid;
   logic [3:0]      config_taken;
-  logic            request_queue_full;
 
   // D is never set without H, so H covers a halted domain too
   assign blocked            = halt_condition | resuming;
   assign request_bank_index = {request_domain, request_bank};
   assign request_pointer    = fill_pointer[request_bank_index];
   assign request_blocked    = blocked[request_domain];
-  assign request_queue_full = config_valid[request_domain] && !config_taken[request_domain];
 
   assign vload = request_valid && (request_kind == KIND_VLOAD);
   assign dcfg  = request_valid && (request_kind == KIND_DCFG);
   assign cut   = request_valid && (request_kind == KIND_CUT);
+  assign drop  = request_valid && (request_kind == KIND_DROP);
 
   // a word continues the fill of a bank that is not FULL, or is dropped
   assign vload_accept = vload
@@ -94,14 +96,14 @@ module seq_vector_dist (
                      && !request_pointer[8]
                      && (request_addr == request_pointer[7:0]);
 
-  // a DCFG that finds the domain's entry still waiting is dropped too
-  assign dcfg_accept = dcfg && !request_blocked && !request_queue_full;
+  // the decoder sends a DCFG only with one of its domain's entries free
+  assign dcfg_accept = dcfg && !request_blocked;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped <= 4'd0;
     end else begin
-      dropped <= ((vload && !vload_accept) || (dcfg && !dcfg_accept) || cut)
+      dropped <= ((vload && !vload_accept) || (dcfg && !dcfg_accept) || cut || drop)
                ? (4'd1 << request_domain)
                : 4'd0;
     end
@@ -207,39 +209,67 @@ module seq_vector_dist (
   // exactly when the tap loads.
   assign fill_load = vload_accept ? (4'd1 << request_domain) : 4'd0;
 
-  // One waiting DCFG per domain, behind a sequencer command in the same cycle
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      config_valid <= 4'd0;
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        if (dcfg_accept && (request_domain == 2'(k))) begin
-          config_valid[k] <= 1'b1;
-        end else if (config_taken[k]) begin
-          config_valid[k] <= 1'b0;
+  // Two DCFG entries per domain wait behind sequencer commands at the tap.
+  // Each entry returns to the decoder once its DCFG has gone to the tap or
+  // been dropped.
+  for (genvar k = 0; k < 4; k++) begin : g_config
+    logic        addressed;
+    logic        write;
+    logic        write_index;
+    logic        read_index;
+    logic [1:0]  count;
+    logic [47:0] entry [2];
+
+    assign addressed       = dcfg && (request_domain == 2'(k));
+    assign write           = dcfg_accept && (request_domain == 2'(k));
+    assign config_valid[k] = count != 2'd0;
+    assign config_arg[k]   = entry[read_index];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_index <= 1'b0;
+        read_index  <= 1'b0;
+        count       <= 2'd0;
+      end else begin
+        if (write) begin
+          write_index <= !write_index;
+        end
+        if (config_taken[k]) begin
+          read_index <= !read_index;
+        end
+        count <= count + {1'b0, write} - {1'b0, config_taken[k]};
+      end
+    end
+
+    // any DCFG for the entry opens its gate, and the drop test stays in front
+    for (genvar i = 0; i < 2; i++) begin : g_entry
+      logic entry_clk;
+
+      seq_clock_gate u_config_gate (
+        .clk         (clk),
+        .enable      (addressed && (write_index == 1'(i))),
+        .reset_n     (rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          entry[i] <= 48'd0;
+        end else if (write) begin
+          entry[i] <= {request_addr, request_data[39:0]};
         end
       end
     end
+
+    assert property (@(posedge clk) disable iff (!rst_n) write |-> (count != 2'd2));
   end
 
-  for (genvar k = 0; k < 4; k++) begin : g_config
-    logic config_clk;
-
-    // any DCFG for the domain opens the gate, and the drop test stays in front
-    seq_clock_gate u_config_gate (
-      .clk         (clk),
-      .enable      (dcfg && (request_domain == 2'(k))),
-      .reset_n     (rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (config_clk)
-    );
-
-    always_ff @(posedge config_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        config_arg[k] <= 48'd0;
-      end else if (dcfg_accept) begin
-        config_arg[k] <= {request_addr, request_data[39:0]};
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_release <= 4'd0;
+    end else begin
+      config_release <= config_taken | ((dcfg && !dcfg_accept) ? (4'd1 << request_domain) : 4'd0);
     end
   end
 
