@@ -9,12 +9,11 @@ include scripts/power.mk
 include scripts/sizes.mk
 include tools/reports.mk
 include flow/handoff.mk
-include flow/eco.mk
 include scripts/antenna.mk
 include scripts/drc.mk
 include scripts/response_compare.mk
-include scripts/masks.mk
 include scripts/spare_table.mk
+include scripts/extra_runs.mk
 
 .PHONY: ci
 ci:

@@ -411,8 +411,7 @@ ci-flow:
 ci-floorplan:
 	$(MAKE) --no-print-directory VIEW_STAGE=placed ci-floorplan-steps
 ci-flow-steps: $(B)/seq_domain/equiv/passed $(B)/seq_domain/early/passed $(B)/olesno_seq/early/passed
-ci-floorplan-steps: test-check-floorplan test-check-gates test-check-spares test-check-views test-antenna-strict test-check-start test-spare-table \
-                    test-gds-compare \
+ci-floorplan-steps: test-check-floorplan test-check-gates test-check-spares test-check-views test-antenna-strict test-spare-table \
                     $(foreach level,$(LEVELS),$(level)-check)
 $(foreach level,$(LEVELS),ci-early-$(level)): ci-early-%: $(B)/%/early/passed
 
@@ -420,36 +419,34 @@ $(foreach level,$(LEVELS),ci-early-$(level)): ci-early-%: $(B)/%/early/passed
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# Both levels are built to their GDS and views at the thread count of
-# release 1.3's run, then the change on the top (flow/eco.mk), and all are
-# judged whole: the partition, release 1.3's top and the changed top, one
-# run at a time. The project's own measurements of both tops (the target
-# measure of scripts/measure.mk and the change's own) follow as
-# MEASUREMENTS, to which other targets may be added. Every step runs, and
-# the target fails if any of them failed.
-SIGNOFF_CORES ?= 8
-SIGNOFF_FLAGS ?= --record
-MEASUREMENTS  ?= measure report-reset-tree olesno_seq-check-gates $(foreach level,$(LEVELS),$(level)-check-spares) \
-                 $(ECO)-check-spares $(ECO)-check-gates $(ECO)-masks test-$(ECO)-run $(ECO)-gate-sim \
-                 $(ECO)-locked-runs $(ECO)-measure
-SIGNOFF_BUILT  = $(B)/seq_domain/final/seq_domain.gds $(olesno_seq_VIEWS) $(B)/olesno_seq/final/olesno_seq.gds
+# Both levels are built to their GDS and views at a fixed thread count,
+# since the router's results follow it, then judged whole, the partition
+# first and one run at a time. The project's own measurements (the target
+# measure of scripts/measure.mk and the runs of scripts/extra_runs.mk)
+# follow as MEASUREMENTS, to which other targets may be added. Every step
+# runs, and the target fails if any of them failed.
+SIGNOFF_THREADS = 12
+SIGNOFF_CORES  ?= 8
+SIGNOFF_FLAGS  ?= --record
+MEASUREMENTS   ?= measure report-reset-tree olesno_seq-check-gates $(foreach level,$(LEVELS),$(level)-check-spares) \
+                  extra-runs-release-1.4 extra-runs-gate
+SIGNOFF_BUILT   = $(B)/seq_domain/final/seq_domain.gds $(olesno_seq_VIEWS) $(B)/olesno_seq/final/olesno_seq.gds
 
 # The measurements are made through a name of its own, because make -n
 # would run every line that names MAKE itself, sign-off runs included.
 MEASURE_MAKE   = $(MAKE) --no-print-directory
 
 signoff_level = signoff run $(SIGNOFF_CONFIGS)/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
-                    --out $(2)/signoff/$(3) > $(2)/$(3)/logs/signoff.log 2>&1; \
-                echo "$(1): $$(tail -1 $(2)/$(3)/logs/signoff.log)"; \
-                grep -q '^SIGNOFF PASS' $(2)/$(3)/logs/signoff.log || touch $(B)/signoff/failed
+                    --out $(B)/signoff/$(1) > $(B)/$(1)/logs/signoff.log 2>&1; \
+                echo "$(1): $$(tail -1 $(B)/$(1)/logs/signoff.log)"; \
+                grep -q '^SIGNOFF PASS' $(B)/$(1)/logs/signoff.log || touch $(B)/signoff/failed
 
 .PHONY: signoff
 signoff:
-	@$(MEASURE_MAKE) THREADS=$(BASE_THREADS) $(SIGNOFF_BUILT) $(ECO)
+	@$(MEASURE_MAKE) THREADS=$(SIGNOFF_THREADS) $(SIGNOFF_BUILT)
 	@mkdir -p $(B)/signoff
 	@rm -f $(B)/signoff/failed
-	@$(call signoff_level,seq_domain,$(B),seq_domain)
-	@$(call signoff_level,olesno_seq,$(B),olesno_seq)
-	@$(call signoff_level,olesno_seq_eco,$(ECO_DIR),olesno_seq)
+	@$(call signoff_level,seq_domain)
+	@$(call signoff_level,olesno_seq)
 	@for step in $(MEASUREMENTS); do $(MEASURE_MAKE) $$step || touch $(B)/signoff/failed; done
 	@test ! -e $(B)/signoff/failed

@@ -20,17 +20,6 @@ step_function() {
   tail -n 1 "$log_dir/function_$level.log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-step_function_eco() {
-  # the patched copies, the change's run on release 1.3's RTL, then the
-  # change's bench; its coverage and mutants run in make signoff
-  make build/eco/designs/olesno_seq.json || return 1
-  make test-eco1-run || return 1
-  signoff run signoff/olesno_seq_eco.toml --only lock,design,bench -j 4 --out build/signoff/ci_function_olesno_seq_eco
-  local status=$?
-  [ $status -eq 0 ] || return $status
-  tail -n 1 "$log_dir/function_olesno_seq_eco.log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
-}
-
 step_flow() {
   # partition through global placement, equivalence, early sign-off of both levels
   make ci-flow
@@ -58,6 +47,11 @@ step_response_compare() {
 
 step_flat_timing_cases() {
   make test-flat-timing-report
+}
+
+step_extra_runs() {
+  # the extra bench's HALTED and DCFG runs must fail on release 1.4's RTL
+  make extra-runs-release-1.4
 }
 
 # ---------------------------------------------------------------------------
@@ -92,25 +86,25 @@ collect() {
 
 launch function_seq_domain step_function seq_domain
 launch function_olesno_seq step_function olesno_seq
-launch function_olesno_seq_eco step_function_eco
 launch flow step_flow
 launch signoff_compare step_signoff_compare
 launch drc_markers step_drc_markers
 launch power_units step_power_units
 launch response_compare step_response_compare
 launch flat_timing_cases step_flat_timing_cases
+launch extra_runs step_extra_runs
 
 collect signoff_compare
 collect drc_markers
 collect power_units
 collect response_compare
 collect flat_timing_cases
+collect extra_runs
 collect flow
 launch floorplan step_floorplan
 collect floorplan
 collect function_seq_domain
 collect function_olesno_seq
-collect function_olesno_seq_eco
 
 echo
 echo "ci: $passed passed, $failed failed"

@@ -1,5 +1,5 @@
 # ===========================================================================
-# olesno_seq.common.toml : top level as release 1.3 and its ECOs read it
+# olesno_seq.common.toml : top-level settings that the top configurations share
 # ===========================================================================
 
 include  = "signoff/olesno_seq.limits.toml"

@@ -24,4 +24,4 @@ plusargs = ["+test=halt_token"]
 top      = "olesno_seq_extra_tb"
 files    = ["tests/olesno_seq_extra_tb.sv"]
 plusargs = ["+test=timing_sets", "+test=halt_start", "+test=link_reset", "+test=lost_carry",
-            "+test=fetch_order"]
+            "+test=fetch_order", "+test=halted_queue", "+test=dcfg_burst"]
