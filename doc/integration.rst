@@ -503,7 +503,10 @@ The following were not checked for chip integration:
   latest arrival is 2.767 ns, and the setup slack at the formatter
   outputs is 1.959 ns flat, the worst of the four copies fmt0 to fmt3.
   A chip that clocks the capture registers from the pad, not as section
-  4 states, has that much less.
+  4 states, has 2.778 ns less (the mean clk_seq arrival of run r28) and
+  misses by about 0.8 ns at the slow corner. The outputs reach the port
+  about 5.51 ns after the edge at the clk_seq pin, and such a register
+  needs them by 4.692 ns (Olesno-SEQ Specification, section 5.7).
 - The kit's extra DRC rules are left out of the top's main sign-off
   configuration and run in a configuration of their own. On release 1.1
   they passed (run r19); on release 1.2 the run did not finish in the

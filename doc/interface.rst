@@ -115,7 +115,8 @@ fail_last        out   1      the beat is the second of its record
 
 The partition sees a cycle only when its regional gate passes a clock
 edge. Every pulse and every transfer on these ports is counted in partition
-edges. The top takes each event and fail beat exactly once (section 11).
+edges. The edge of each event is given with its cause (sections 9 and 13 to
+15). The top takes each event and fail beat exactly once (section 11).
 
 4 Clocks and resets
 ===================
@@ -135,8 +136,9 @@ Reset        Effect
 ============ ==============================================================
 rst_seq_n    All sequencing logic is reset. Every regional gate is open.
              Every domain is idle with both banks free, fill pointers at 0
-             and all counters at 0. The time in clk_seq is invalid. All four
-             asynchronous FIFOs are flushed. host_rx_ready,
+             and all counters at 0. The time in clk_seq is invalid until
+             a time load has landed (section 8). All four asynchronous
+             FIFOs are flushed. host_rx_ready,
              host_tx_valid and sync_tx_valid are 0 from the first clk_host
              or clk_sync edge at which the synchronized reset state is seen,
              and stay 0 until the clk_seq side is out of reset and its
@@ -227,7 +229,10 @@ Each bank of each domain has a state and a fill pointer, kept by the top.
 State    Meaning
 ======== ==================================================================
 FREE     Fill pointer 0. Entered at reset and when the partition releases
-         the bank. A BANK_STATE word reports the change.
+         the bank. A BANK_STATE word reports the change. RUN and STOP
+         release no bank (section 9), so a bank whose segments they
+         discard stays FULL until a segment that plays it with release
+         set retires.
 FILLING  Words 0 to fill pointer - 1 are loaded.
 FULL     All 256 words are loaded. Only a FULL bank is played.
 ======== ==================================================================
@@ -269,7 +274,9 @@ Type        Fields                                                    Domain
 0x6 RESUMED 51:48 domains that took the start command                 no
 0x7 STATUS  55:52 counter number, 31:0 value                          yes
 0x8 TOKEN   7:0 token received from the sync bus                      no
-0x9 DONE    none: the domain's program reached STOP                   yes
+0x9 DONE    none: the domain's program reached STOP, while up to      yes
+            four segments may still play and be compared (section
+            12)
 =========== ========================================================= =======
 
 Bits that no field of the word's type names are sent as 0.
@@ -329,7 +336,10 @@ HALT command, mask not 0    0x10 plus the command's mask, in the clk_seq
                             idle, halted or resuming)
 HALT command, mask 0        none
 match that halts            0x10 plus the union of the halting groups, at
-                            E3 with the halt condition
+                            E3 with the halt condition. A match of a
+                            domain whose HALT_ON_MATCH bit is 1 sends it
+                            also when its HALT_GROUP is 0, and the token is
+                            then 0x10.
 external halt token         none, because the token came from the other
                             site and an echo would bounce between the sites
 armed halt time             none, because the halt fires in both sites from
@@ -363,14 +373,17 @@ The time is a 32-bit count of clk_sync cycles, kept in clk_sync and carried
 into clk_seq as a Gray code through a two-flop synchronizer. It counts up by
 one in each clk_sync cycle and wraps.
 
-The time in clk_seq is invalid after rst_sync_n and after rst_seq_n. A time
-load (token 0xF0 and four bytes) sets the count in the clk_sync cycle after
-the last byte is taken, and a handshake then tells clk_seq that the count
-has jumped. The clk_seq side marks the time invalid when the load request
-arrives, takes the new count, marks it valid, and acknowledges. A second
-load that arrives before the acknowledgement is applied after it. While the
-time is invalid, no time-aligned action fires, and MATCH and HALTED words
-carry time valid 0.
+The time in clk_seq is invalid after rst_sync_n and after rst_seq_n, and
+stays invalid until a time load has landed. A time load (token 0xF0 and
+four bytes) sets the count in the clk_sync cycle after the last byte is
+taken, and a handshake then tells clk_seq that the count has jumped. The
+clk_seq side marks the time invalid when the load request arrives, takes
+the new count, marks it valid, and acknowledges. A second load that arrives
+before the acknowledgement is applied after it. A load taken on the sync
+bus while rst_seq_n alone is asserted is not dropped. It sets the count in
+clk_sync and lands after the reset, as does a load that was not yet
+acknowledged when the reset began. While the time is invalid, no
+time-aligned action fires, and MATCH and HALTED words carry time valid 0.
 
 Time comparisons take the difference (time - T) as a signed 32-bit number.
 "Time has reached T" means that the time is valid and that difference is 0
@@ -379,9 +392,10 @@ or more.
 9 Domain commands and registers
 ===============================
 
-The top sends commands to a partition on cmd_op and cmd_arg. The host
-reaches a partition's configuration registers through DCFG packets, which
-arrive as CFG commands.
+The top sends commands to a partition on cmd_op and cmd_arg. A command
+that the partition's port register takes at edge s acts at edge s + 1. The
+host reaches a partition's configuration registers through DCFG packets,
+which arrive as CFG commands.
 
 === ========= ===============================================================
 op  Name      Action in the partition
@@ -390,15 +404,22 @@ op  Name      Action in the partition
 1   CFG       Writes cmd_arg[39:0] to the register at cmd_arg[47:40].
 2   PLAY      Appends a segment (layout below) to the partition's ring of
               four slots.
-3   RUN       Empties the ring, clears the fail FIFO, the hold flag and the
+3   RUN       Empties the ring and drops the vectors already issued, which
+              are neither presented nor compared. Clears the fail FIFO
+              without counting its records, clears the hold flag and the
               gate wait, and sets the vector number to 0.
 4   START     Ends the wait of a gated segment.
-5   ROLLBACK  Restores the halt point (section 10) and pulses evt_ready.
-6   STOP      With cmd_arg[0] = 0, empties the ring and stops playback at
-              once. With cmd_arg[0] = 1, lets the ring play out and then
-              stops.
+5   ROLLBACK  Restores the halt point (section 10) and pulses evt_ready
+              from edge s + 3.
+6   STOP      With cmd_arg[0] = 0, empties the ring and stops issue at the
+              edge at which it acts. Vectors already issued are still
+              presented and compared, and their fail records are kept.
+              With cmd_arg[0] = 1, lets the ring play out and then stops.
 7   RESTART   Clears the hold flag and restarts the period generator.
 === ========= ===============================================================
+
+Neither RUN nor STOP retires the segments that it discards, so their banks
+are not released (section 5).
 
 The PLAY argument has the layout below, which is also bits 47:0 of a PLAY
 instruction (section 12).
@@ -416,7 +437,8 @@ Bits    Field     Meaning
 ======= ========= ========================================================
 
 The partition's configuration registers are given in the following table.
-A value wider than the register is cut to its low bits.
+A value wider than the register is cut to its low bits, and a write to an
+address that the table does not list is ignored.
 
 ========= =============== ====== ================ ========================
 Address   Register        Bits   Reset            Function
@@ -439,12 +461,13 @@ Address   Register        Bits   Reset            Function
 0x15      MATCH_ENABLE    1      0                matches are detected
 ========= =============== ====== ================ ========================
 
-A CFG write takes effect at the partition edge at which its command register
-is read. A vector issued at that edge uses the old value of TSET_PERIOD,
-PIN_ENABLE and CMP_MASK, and later vectors the new one. MATCH_MASK,
-MATCH_VALUE and MATCH_ENABLE apply to the compares made from the next edge
-on, whichever vector they belong to. ROUND_TRIP must only be changed while
-the domain is idle.
+A CFG write that the port register takes at edge s is written at s + 1.
+TSET_PERIOD, PIN_ENABLE and CMP_MASK apply to the vectors issued from edge
+s + 2 on, which are presented from edge s + 6 on (section 13), and earlier
+vectors keep the old value. MATCH_MASK, MATCH_VALUE and MATCH_ENABLE apply
+to the compares registered from edge s + 2 on (section 14), whichever
+vector they belong to. ROUND_TRIP must only be changed while the domain is
+idle.
 
 START ends the wait of the oldest gated segment in the ring that has not
 started. A START that arrives before that segment reaches the head of the
@@ -508,8 +531,9 @@ other than 0 and a match that halts also send a halt token on the sync bus
 (section 7). A HALT command sends it even when it stops no domain and no
 HALTED word is sent.
 
-A RESUME takes the domains of its mask that are halted (others are left
-alone) and runs these steps:
+A RESUME whose mask names no halted domain does nothing and sends no word.
+Any other RESUME takes the domains of its mask that are halted (others are
+left alone) and runs these steps:
 
 1. H and D of those domains are cleared at edge R. Their gates open while
    the clock is low, and R+1 is their first edge.
@@ -521,10 +545,13 @@ alone) and runs these steps:
    RESTART at the same edge. The next vector of each is its halt point. A
    RESUMED word names them, and each gets two BANK_STATE words.
 
-A HALT, match or external halt aimed at a domain that is resuming, between
-R and its RESTART, is kept pending and sets H in the cycle after the
-RESTART has been sent. A RESUME that arrives while another resume is in its
-steps waits for it.
+A HALT, match, external halt or armed halt aimed at a domain that is
+resuming, between R and its RESTART, is kept pending and sets H in the
+cycle after the RESTART has been sent. The HALTED word of a pending halt
+carries the time of the cycle in which it sets H. A RESUME that arrives
+while another resume is in its steps waits for it, and RESUMEs that wait
+for the same resume are taken together as one resume, with one RESUMED
+word.
 
 The partition's port register for cmd_halt is loaded at every edge. At E4
 it takes the 1 of H, so from the domain's next edge (R+1) the partition is
@@ -579,7 +606,8 @@ give the opcode.
 ==== =========== ============================================================
 Op   Name        Action
 ==== =========== ============================================================
-0x0  STOP        Ends the program. A DONE word is sent when it is reached.
+0x0  STOP        Ends the program. A DONE word is sent when it is reached,
+                 while up to four segments may still play and be compared.
 0x1  PLAY        Sends bits 47:0 to the partition as a PLAY command once the
                  partition has a free slot and the named bank is FULL, then
                  goes on.
@@ -596,6 +624,14 @@ Op   Name        Action
                  otherwise goes on.
 ==== =========== ============================================================
 
+DONE does not mark the end of playback, which the host sees from the
+banks. When the program's last segment releases its bank, the BANK_STATE
+word that reports that bank FREE follows the last compare, and fail records
+of the program can still follow that word. A RUN before the last compare
+cuts the segments still playing, and the fail records still in the
+partition's fail FIFO are cleared without being counted anywhere (section
+9).
+
 A PLAY checks only that its bank is FULL when it is sent. A program must
 therefore release a bank on the last segment that plays its content: a
 PLAY queued behind a segment that releases the same bank plays the old
@@ -606,7 +642,10 @@ Other opcodes go on to the next instruction. A program counter that passes
 get their START on the same clk_seq edge. A domain that is halted does not
 advance its program.
 
-The top's configuration registers are given in the following table.
+The top's configuration registers are given in the following table. A
+TCFG write to an address that the table does not list is ignored, and a
+value wider than its register is cut to its low bits, as in the partition
+(section 9).
 
 ======== =============== ===== ===== =========================================
 Address  Register        Bits  Reset Function
@@ -690,12 +729,16 @@ START and RESTART. In each partition cycle in which playback is running:
 - if A is below 1.0 and a vector is ready, a vector is issued, and A
   becomes A + P - 1.0, where P is TSET_PERIOD of the vector's timing set;
 - if A is below 1.0 and no vector is ready, A keeps its value, and
-  evt_underrun pulses unless the domain is waiting on a gated segment;
+  evt_underrun pulses from the edge that ends the cycle, unless the domain
+  is waiting on a gated segment;
 - otherwise A becomes A - 1.0.
 
 With every period 1.0 a vector is issued every cycle, across segment and
-bank changes, as long as the next segment is in the ring. An issued vector
-reaches fmt_pin_code five partition cycles after its issue.
+bank changes, as long as the next segment is in the ring. A vector issued
+in the cycle that ends at edge i is presented on fmt_pin_code from edge
+i + 4. A PLAY that the port register takes at edge s into an empty ring
+therefore shows its first vector from edge s + 6 at the earliest, since it
+acts at s + 1 and its first issue cycle ends at s + 2.
 
 Pin decode turns each 4-bit code c of pin p (bits 4p+3:4p) into a
 formatter code and a compare expectation. A disabled pin (PIN_ENABLE bit p
@@ -722,11 +765,18 @@ fmt_cmp_data in cycle n + ROUND_TRIP. Its compare-fail bits are
 
     fail = (response XOR expected) AND care AND NOT CMP_MASK
 
-over the 32 comparator bits. A vector whose fail bits are not all 0 makes a
-fail record of its vector number and fail bits, which enters the fail FIFO
-of FAIL_DEPTH records (16, set in the specification). When the FIFO is full
-the record is lost and
-evt_fail_lost pulses.
+over the 32 comparator bits. The compare of a vector presented from edge P
+is registered at edge C = P + ROUND_TRIP + 2, which is E0 (section 10) for
+a response that matches.
+
+A vector whose fail bits are not all 0 makes a fail record of its vector
+number and fail bits, which enters the fail FIFO of FAIL_DEPTH records (16,
+set in the specification) at C + 1. In an empty FIFO the record is shown
+on the ``fail_`` outputs, with fail_valid 1, from C + 2. A record counts
+toward FAIL_DEPTH until its second beat has been removed (section 11), and
+a record that arrives at the edge at which the head record's second beat is
+removed is stored. A record that finds the FIFO full is lost, and
+evt_fail_lost pulses from C + 1.
 
 A response matches when MATCH_ENABLE is 1 and
 ((response XOR MATCH_VALUE) AND MATCH_MASK) is 0. Every matching response
@@ -738,9 +788,11 @@ word, and sets its BR_MATCH flag.
 
 Each issued vector writes its ring slot, bank address and pass number into
 the rollback buffer on port A, at its vector number modulo 256. A segment's
-slot is retired, and evt_slot_free pulses, once every vector of the segment
-has been compared; with release set its bank is then released (evt_bank_free
-with evt_bank_id). The halt point is therefore always in a slot that is
+slot is retired once every vector of the segment has been compared, and
+evt_slot_free pulses from C + 1, where C is the edge at which the compare
+of the segment's last vector is registered (section 14). With release set,
+its bank is released at the same edge, and evt_bank_free pulses with
+evt_bank_id. The halt point is therefore always in a slot that is
 still in the ring, in a bank that is not released. Port B is read only by
 ROLLBACK, while playback is stopped, so the two ports never meet on one
 address.
@@ -755,23 +807,31 @@ states, and the counters stay exact in every case.
 ================ ======= ==================================================
 Queue            Entries When full
 ================ ======= ==================================================
-MATCH words      4       the MATCH words of that cycle are not sent; the
-                         matches are still counted
+MATCH words      4       each entry holds the MATCH words of one clk_seq
+                         cycle, which are sent or dropped together. The
+                         words of a cycle that finds the queue full are
+                         not sent, and its matches are still counted.
 HALTED words     4       not reached in use (one per halt decision)
 TOKEN words      4       the received token is dropped
 RESUMED word     1       the next resume waits
 DONE, STATUS     1 each  requests of one domain are merged
-BANK words       1 each  one pending flag per bank; the word carries the
-                         bank's state at the time it is sent
+BANK words       1 each  one pending flag per bank. The word carries the
+                         bank's state when it is written into the egress
+                         FIFO. While the host stalls, a release after that
+                         is reported by a further BANK word.
 DCFG entry       1 each  a DCFG that finds its domain's entry full is
                          dropped and counted
 ================ ======= ==================================================
 
-Egress words other than fail records are served in the order HALTED,
-RESUMED, TOKEN, DONE, BANK, STATUS, MATCH. Fail records alternate with that
-group when both wait, and are collected from the domains in turn. The
-fail-records counter counts records written to the egress FIFO, so a
-record later flushed by rst_host_n is counted both as sent and as lost.
+Egress words other than fail records that are ready in the same cycle are
+served in the order of priority HALTED, RESUMED, TOKEN, DONE, BANK, STATUS,
+MATCH. A STATUS set becomes ready one word at a time, so words of other
+sources, MATCH words among them, can fall between the words of a STATUS
+set, as the free order of different sources allows (section 6). Fail
+records alternate with that group when both wait, and are collected from
+the domains in turn. The fail-records counter counts records written to the
+egress FIFO, so a record later flushed by rst_host_n is counted both as
+sent and as lost.
 
 At each partition's command tap, sequencer commands come first, then DCFG,
 then PLAY. A RUN or STOP from the host for a domain that is halted or
@@ -816,4 +876,5 @@ Across a reset the crossing units behave as follows.
   loads waiting for one acknowledgement the newest wins. A byte 0xF0 inside
   the four value bytes is data.
 - Tokens that arrive on the sync bus while either side is in reset are
-  dropped.
+  dropped, except a time load taken while rst_seq_n alone is asserted,
+  which lands after the reset (section 8).

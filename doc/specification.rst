@@ -852,11 +852,12 @@ The partition budgets are measured from the partition clock, but the chip
 output delay is measured from the edge at the clk_seq port. An output is due
 at its port 7.518 - 0.226 - 2.6 = 4.692 ns after that edge. From a formatter
 output register the path needs about 0.5 ns of clock-to-output and 0.8 ns
-through the strip, and OCV on about 3.0 ns of clock path adds 0.15 ns. The
-clk_seq arrival at the formatter output registers (fmt_pin_code, fmt_tset
-and fmt_valid) is therefore capped at about 3.0 ns from the clk_seq port,
-which leaves about 0.25 ns. At the 3.6 ns of the latest partition leaf the
-outputs would miss by about 0.4 ns.
+through the strip (plan estimate, where run r28 measured about 2.7 ns for
+the whole path, below), and OCV on about 3.0 ns of clock path adds
+0.15 ns. The clk_seq arrival at the formatter output registers
+(fmt_pin_code, fmt_tset and fmt_valid) is therefore capped at about 3.0 ns
+from the clk_seq port, which leaves about 0.25 ns. At the 3.6 ns of the
+latest partition leaf the outputs would miss by about 0.4 ns.
 
 fmtk_valid is fmt_valid AND q_k (Interface Datasheet, section 11). A q_k
 register in the band would be about 1,390 um below the formatter port, too
@@ -889,9 +890,7 @@ clk_seq arrival at the top's port registers (2.872 ns at the slow corner
 in run r19), not from the edge at the clk_seq port as this section
 assumes. The chip must therefore clock the registers that capture the
 formatter outputs at about that mean arrival, as the Olesno-SEQ
-Integration Notes, section 4, state. The cap of 3.0 ns is kept as a layout
-requirement, because it holds the outputs within the budget of this
-section also for a chip that clocks its capture registers from the pad.
+Integration Notes, section 4, state.
 
 In release 1.2 (run r20) the latest arrival is 3.129 ns (3.286 ns with the
 derates, in u_domain1), and the cap is missed by 0.129 ns. The partition's
@@ -914,7 +913,14 @@ tree builder sets the main leaves 0.37 ns earlier at the tree stage
 2.767 ns over the four copies (2.905 ns with the derates). The small lead
 also keeps the partition's own skew at 0.395 ns against its limit of
 0.6 ns, because these registers are its earliest leaves. The formatter
-outputs keep 1.959 ns of setup slack flat.
+outputs keep 1.959 ns of setup slack flat against a reference at the mean
+clk_seq arrival of 2.778 ns. They therefore reach the port about
+7.518 + 2.778 - 0.226 - 2.6 - 1.959 = 5.51 ns after the edge at the
+clk_seq port, and the path from the formatter output register to the port
+takes about 2.7 ns. A capture register clocked from the pad needs the
+outputs by 4.692 ns and misses by about 0.8 ns at the slow corner although
+the cap is met, so the chip must clock those registers as section 4 of the
+Olesno-SEQ Integration Notes states.
 
 5.8 Compare data at the fast corner
 -----------------------------------
