@@ -24,7 +24,7 @@ module olesno_seq_extra_tb;
       seq_period_ns = 7.518;
     host_period_ns = 10.0;
     sync_period_ns = 20.0;
-    watchdog_ns    = (test_name == "lost_carry") ? 600000.0 : 150000.0;
+    watchdog_ns    = (test_name == "lost_carry") ? 600000.0 : (test_name == "dcfg_burst") ? 400000.0 : 150000.0;
     error_count    = 0;
   end
 
@@ -84,6 +84,15 @@ module olesno_seq_extra_tb;
 
   always @(posedge clk_seq)
     seq_edge <= seq_edge + 1;
+
+  longint sync_edge   = 0;
+  real    seq_rise_ns = 0.0;
+
+  always @(posedge clk_sync)
+    sync_edge <= sync_edge + 1;
+
+  always @(posedge clk_seq)
+    seq_rise_ns <= $realtime;
 
   // =========================================================================
   // Design
@@ -154,8 +163,10 @@ module olesno_seq_extra_tb;
   // =========================================================================
 
   localparam logic [3:0] CMD_RUN    = 4'd0;
+  localparam logic [3:0] CMD_HALT   = 4'd1;
   localparam logic [3:0] CMD_RESUME = 4'd2;
   localparam logic [3:0] CMD_STATUS = 4'd3;
+  localparam logic [3:0] CMD_STOP   = 4'd4;
 
   localparam logic [7:0] REG_PIN_ENABLE   = 8'h11;
   localparam logic [7:0] REG_CMP_MASK     = 8'h12;
@@ -262,6 +273,7 @@ module olesno_seq_extra_tb;
   bit          fail_v_waiting;
   logic [3:0]  halted_masks[$];
   logic [3:0]  resumed_masks[$];
+  logic [63:0] control_words[$];
   int unsigned egress_words = 0;
   int unsigned words_by_type[16];
   logic [7:0]  tokens_received[$];
@@ -324,8 +336,14 @@ module olesno_seq_extra_tb;
     fail_v_waiting = (word[63:60] == 4'h1);
     case (word[63:60])
       4'h2: fail_records[word[59:58]]++;
-      4'h5: halted_masks.push_back(word[51:48]);
-      4'h6: resumed_masks.push_back(word[51:48]);
+      4'h5: begin
+        halted_masks.push_back(word[51:48]);
+        control_words.push_back(word);
+      end
+      4'h6: begin
+        resumed_masks.push_back(word[51:48]);
+        control_words.push_back(word);
+      end
       4'h7: begin
         if (word[55:52] < 4'd5)
           status_value[word[59:58]][word[55:52]] = word[31:0];
@@ -902,6 +920,418 @@ module olesno_seq_extra_tb;
   endtask
 
   // =========================================================================
+  // Test: HALTED words behind a stopped egress link
+  // =========================================================================
+
+  typedef struct {
+    logic [3:0] mask;
+    bit         time_valid;
+    longint     sync_index;
+  } halt_note_t;
+
+  logic [31:0] time_base   = '0;
+  longint      time_edge   = 0;
+  bit          time_loaded = 1'b0;
+
+  // The count is the loaded value from the clk_sync cycle after the last
+  // byte is taken, one up in each cycle after that.
+  task automatic settle_time(logic [31:0] value);
+    load_time(value);
+    while (sync_rx_queue.size() > 0)
+      @(negedge clk_sync);
+    @(posedge clk_sync);
+    time_base   = value;
+    time_edge   = sync_edge + 1;
+    time_loaded = 1'b1;
+  endtask
+
+  task automatic wait_egress_quiet(int cycles);
+    int          quiet;
+    int unsigned seen;
+    quiet = 0;
+    seen  = egress_words;
+    while (quiet < cycles) begin
+      @(negedge clk_seq);
+      quiet = (egress_words == seen) ? quiet + 1 : 0;
+      seen  = egress_words;
+    end
+  endtask
+
+  task automatic send_halt(logic [3:0] mask, ref halt_note_t notes[$]);
+    halt_note_t note;
+    send(cmd_word(mask, CMD_HALT));
+    note.mask       = mask;
+    note.time_valid = time_loaded;
+    note.sync_index = sync_edge;
+    notes.push_back(note);
+  endtask
+
+  function automatic string mask_list(halt_note_t notes[$]);
+    string text;
+    text = "";
+    foreach (notes[index])
+      text = {text, (index > 0) ? " " : "", $sformatf("%b", notes[index].mask)};
+    return text;
+  endfunction
+
+  // Four halts of idle domains and a resume of all four, then more halts,
+  // all while the host holds host_tx_ready low behind two STATUS commands.
+  // Each decision must reach the host as its own HALTED word, in decision
+  // order, once the link runs. The RESUMED word cannot pass the HALTED
+  // words that waited before it. A HALTED word carries time valid only once
+  // a time load has landed, and then the count at its decoding, checked
+  // within a window that covers the link and the time synchronizer.
+  task automatic run_halt_round(int round, logic [3:0] first[4], int spacing[4], logic [3:0] later[$]);
+    halt_note_t  notes[$];
+    logic [63:0] halted[$];
+    int          halted_at[$];
+    logic [3:0]  resumed[$];
+    int          resumed_at[$];
+    int          status_base[4];
+    int          control_base;
+    int          resumed_base;
+    int          waited;
+    logic [3:0]  still_halted;
+
+    wait_egress_quiet(100);
+    tx_ready_enable = 1'b0;
+    wait_seq(4);
+    control_words.delete();
+    for (int k = 0; k < 4; k++)
+      status_base[k] = status_words[k];
+
+    // egress FIFO and output register full
+    send(cmd_word(4'hF, CMD_STATUS));
+    send(cmd_word(4'hF, CMD_STATUS));
+    wait_host_idle();
+    wait_seq(200);
+
+    foreach (first[index]) begin
+      send_halt(first[index], notes);
+      wait_seq(spacing[index]);
+    end
+    wait_host_idle();
+
+    send(cmd_word(4'hF, CMD_RESUME));
+    if (!time_loaded)
+      settle_time(32'h0004_0000);
+    wait_seq(400);
+
+    still_halted = '0;
+    foreach (later[index]) begin
+      send_halt(later[index], notes);
+      still_halted |= later[index];
+      wait_seq(40);
+    end
+    wait_seq(360);
+
+    tx_ready_enable = 1'b1;
+    wait_egress_quiet(300);
+
+    // HALTED and RESUMED words in arrival order
+    foreach (control_words[index])
+      if (control_words[index][63:60] == 4'h5) begin
+        halted.push_back(control_words[index]);
+        halted_at.push_back(index);
+      end else begin
+        resumed.push_back(control_words[index][51:48]);
+        resumed_at.push_back(index);
+      end
+
+    if (halted.size() != notes.size())
+      fail($sformatf("round %0d: %0d HALTED words for %0d halt decisions, expected one each (masks %s)", round,
+                     halted.size(), notes.size(), mask_list(notes)));
+    for (int index = 0; index < halted.size() && index < notes.size(); index++) begin
+      logic [31:0] expected;
+      logic [31:0] difference;
+      if (halted[index][51:48] !== notes[index].mask) begin
+        fail($sformatf("round %0d: HALTED word %0d names domains %b, expected %b (masks %s)", round, index + 1,
+                       halted[index][51:48], notes[index].mask, mask_list(notes)));
+        break;
+      end
+      if (halted[index][32] !== notes[index].time_valid) begin
+        fail($sformatf("round %0d: HALTED word %0d (domains %b) has time valid %b, expected %b", round,
+                       index + 1, notes[index].mask, halted[index][32], notes[index].time_valid));
+        continue;
+      end
+      if (!notes[index].time_valid)
+        continue;
+      expected   = time_base + 32'(notes[index].sync_index - time_edge);
+      difference = halted[index][31:0] - expected;
+      if ($signed(difference) < -4 || $signed(difference) > 8)
+        fail($sformatf("round %0d: HALTED word %0d (domains %b) has time %0d, expected %0d to %0d", round,
+                       index + 1, notes[index].mask, halted[index][31:0], expected - 32'd4, expected + 32'd8));
+    end
+
+    if (resumed.size() != 1 || resumed[0] !== 4'hF)
+      fail($sformatf("round %0d: RESUMED words %p, expected one naming 1111", round, resumed));
+    else if (halted_at.size() >= 4 && resumed_at[0] < halted_at[3])
+      fail($sformatf("round %0d: RESUMED word came ahead of the HALTED word of the fourth halt", round));
+
+    for (int k = 0; k < 4; k++)
+      if (status_words[k] < status_base[k] + 5)
+        fail($sformatf("round %0d: domain %0d sent %0d STATUS words, expected at least 5", round, k,
+                       status_words[k] - status_base[k]));
+
+    // the later halts stand
+    control_base = control_words.size();
+    resumed_base = resumed_masks.size();
+    send(cmd_word(still_halted, CMD_RESUME));
+    waited = 0;
+    while (resumed_masks.size() == resumed_base) begin
+      @(negedge clk_seq);
+      if (++waited > 2000)
+        timeout($sformatf("the RESUMED word of the resume of %b", still_halted));
+    end
+    if (resumed_masks[resumed_base] !== still_halted)
+      fail($sformatf("round %0d: RESUMED word names domains %b, expected %b", round,
+                     resumed_masks[resumed_base], still_halted));
+    wait_egress_quiet(200);
+    if (control_words.size() != control_base + 1)
+      fail($sformatf("round %0d: %0d HALTED or RESUMED words after the last resume, expected one", round,
+                     control_words.size() - control_base));
+  endtask
+
+  // Round 1 starts with the time invalid and loads it during the first
+  // resume. Round 2 reorders the halts and changes the spacing. Round 3
+  // halts every domain again after the resume, which gives the most
+  // decisions that can wait, because the next resume waits for the
+  // RESUMED word.
+  task automatic test_halted_queue();
+    run_halt_round(1, '{4'h1, 4'h2, 4'h4, 4'h8}, '{10, 25, 40, 20}, '{4'h1, 4'h2});
+    run_halt_round(2, '{4'h8, 4'h1, 4'h4, 4'h2}, '{40, 10, 25, 30}, '{4'h4, 4'h8});
+    run_halt_round(3, '{4'h2, 4'h8, 4'h1, 4'h4}, '{25, 40, 10, 15}, '{4'h4, 4'h1, 4'h8, 4'h2});
+  endtask
+
+  // =========================================================================
+  // Test: DCFG packets right behind a command
+  // =========================================================================
+
+  int          burst_stall_cycles = 0;
+  bit          in_burst           = 1'b0;
+  int          expected_period[4][16];
+
+  always @(posedge clk_host)
+    if (in_burst && host_rx_valid === 1'b1 && host_rx_ready !== 1'b1)
+      burst_stall_cycles++;
+
+  // Returns one clk_host cycle before a rising edge whose offset from the
+  // last clk_seq rising edge lies up to 0.15 ns above the target. A word
+  // sent on return is taken at that edge.
+  task automatic wait_host_offset(real target_ns, output real offset_ns);
+    real offset;
+    real distance;
+    int  cycles;
+    bit  found;
+    cycles = 0;
+    found  = 1'b0;
+    while (!found) begin
+      @(posedge clk_host);
+      offset = $realtime + host_period_ns - seq_rise_ns;
+      while (offset >= seq_period_ns)
+        offset -= seq_period_ns;
+      distance = offset - target_ns;
+      if (distance < 0.0)
+        distance += seq_period_ns;
+      found = (distance < 0.15);
+      if (++cycles > 2000)
+        timeout($sformatf("a clk_host edge %0.2f ns after a clk_seq edge", target_ns));
+    end
+    offset_ns = offset;
+  endtask
+
+  task automatic read_status(int k);
+    int base;
+    int waited;
+    base = status_words[k];
+    send(cmd_word(4'(1 << k), CMD_STATUS));
+    waited = 0;
+    while (status_words[k] < base + 5) begin
+      @(negedge clk_seq);
+      if (++waited > 2000)
+        timeout($sformatf("STATUS words of domain %0d", k));
+    end
+    wait_seq(20);
+  endtask
+
+  function automatic logic [39:0] period_value(int cycles);
+    return {24'(cycles), 16'h0000};
+  endfunction
+
+  // Plays timing sets 1 to 4, two vectors each, and returns a bit for each
+  // set whose vectors were not its expected period apart.
+  task automatic play_check(int k, int burst, output logic [4:0] wrong);
+    segment_t  segments[$];
+    segment_t  segment;
+    expected_t stream[$];
+    int        cycles[16];
+
+    wrong = '0;
+    for (int set = 1; set <= 4; set++) begin
+      segment = '{1'b0, 0, 2 * (set - 1), 2 * (set - 1) + 1, 1, set};
+      segments.push_back(segment);
+    end
+    foreach (cycles[set])
+      cycles[set] = expected_period[k][set];
+    expand(k, segments, cycles, stream);
+
+    vectors[k].delete();
+    send(cmd_word(4'(1 << k), CMD_RUN));
+    wait_host_idle();
+    wait_vectors(k, stream.size(), 2000);
+    wait_seq(60);
+
+    if (vectors[k].size() != stream.size()) begin
+      fail($sformatf("burst %0d: domain %0d presented %0d vectors, expected %0d", burst, k, vectors[k].size(),
+                     stream.size()));
+      wrong[0] = 1'b1;
+      return;
+    end
+    foreach (stream[index])
+      if (vectors[k][index].code !== stream[index].code || vectors[k][index].tset !== stream[index].tset) begin
+        fail($sformatf("burst %0d: domain %0d vector %0d is %h tset %0d, expected %h tset %0d", burst, k, index,
+                       vectors[k][index].code, vectors[k][index].tset, stream[index].code, stream[index].tset));
+        wrong[0] = 1'b1;
+        return;
+      end
+    for (int set = 1; set <= 4; set++) begin
+      longint gap;
+      gap = vectors[k][2 * set - 1].edge_index - vectors[k][2 * set - 2].edge_index;
+      if (gap != longint'(expected_period[k][set]))
+        wrong[set] = 1'b1;
+    end
+  endtask
+
+  // Every burst is a command for one idle domain followed at once by DCFG
+  // packets to TSET_PERIOD[1] upward, a word in every clk_host cycle. The
+  // values alternate from burst to burst, so a write that does not act
+  // leaves the previous value and shows in the playback that follows. The
+  // start of each burst is placed at its own offset from clk_seq, in steps
+  // of 1/24 of its period, because the decoding cycle of each packet
+  // depends on that offset. After a mismatch the registers are written
+  // again one at a time, so every burst is judged on its own.
+  task automatic test_dcfg_burst();
+    string       kind_name[5]   = '{"STOP then 2 DCFG", "RUN of a STOP then 2 DCFG", "STOP then 3 DCFG",
+                                    "STOP then 4 DCFG", "RUN of a STOP then 4 DCFG"};
+    bit          kind_run[5]    = '{1'b0, 1'b1, 1'b0, 1'b0, 1'b1};
+    int          kind_writes[5] = '{2, 2, 3, 4, 4};
+    int          writes_done[4];
+    logic [31:0] dropped_last[4];
+    logic [63:0] code[$];
+    segment_t    segment;
+    int          burst;
+    int          lost_bursts;
+
+    // playback program at 16k, a lone STOP at 16k + 8
+    for (int set = 1; set <= 4; set++) begin
+      segment = '{1'b0, 0, 2 * (set - 1), 2 * (set - 1) + 1, 1, set};
+      code.push_back(play_instruction(segment));
+    end
+    code.push_back(STOP_INSTRUCTION);
+    for (int k = 0; k < 4; k++) begin
+      load_bank(k, 0);
+      write_program(16 * k, code);
+      send(twrite_header(16 * k + 8));
+      send(STOP_INSTRUCTION);
+      send(tcfg_word(TOP_START_PC + 8'(k), 40'(16 * k)));
+      writes_done[k]  = 0;
+      dropped_last[k] = '0;
+      for (int set = 0; set < 16; set++)
+        expected_period[k][set] = 1;
+    end
+    wait_host_idle();
+    wait_seq(100);
+
+    burst       = 0;
+    lost_bursts = 0;
+    for (int variant = 0; variant < 5; variant++)
+      for (int step = 0; step < 6; step++)
+        for (int k = 0; k < 4; k++) begin
+          real         offset;
+          string       setting;
+          int          done_base;
+          logic [4:0]  wrong;
+          logic [31:0] dropped;
+          logic [63:0] words[$];
+
+          if (kind_run[variant]) begin
+            send(tcfg_word(TOP_START_PC + 8'(k), 40'(16 * k + 8)));
+            wait_host_idle();
+            wait_seq(10);
+          end
+          done_base = done_words[k];
+          vectors[k].delete();
+
+          words.push_back(cmd_word(4'(1 << k), kind_run[variant] ? CMD_RUN : CMD_STOP));
+          for (int set = 1; set <= kind_writes[variant]; set++) begin
+            expected_period[k][set] = set + 1 + 2 * (writes_done[k] % 2);
+            words.push_back(dcfg_word(k, 8'(set), period_value(expected_period[k][set])));
+          end
+          writes_done[k]++;
+
+          wait_host_offset(seq_period_ns * real'((burst * 7) % 24) / 24.0, offset);
+          in_burst = 1'b1;
+          foreach (words[index])
+            send(words[index]);
+          wait_host_idle();
+          in_burst = 1'b0;
+          wait_seq(20);
+
+          if (kind_run[variant]) begin
+            int waited;
+            waited = 0;
+            while (done_words[k] == done_base) begin
+              @(negedge clk_seq);
+              if (++waited > 2000)
+                timeout($sformatf("burst %0d: DONE word of domain %0d", burst, k));
+            end
+            send(tcfg_word(TOP_START_PC + 8'(k), 40'(16 * k)));
+            wait_host_idle();
+          end
+          if (vectors[k].size() != 0)
+            fail($sformatf("burst %0d: domain %0d presented %0d vectors before its playback", burst, k,
+                           vectors[k].size()));
+
+          play_check(k, burst, wrong);
+          read_status(k);
+          dropped = status_value[k][0];
+
+          setting = $sformatf("burst %0d (domain %0d, %s, first word %0.2f ns after clk_seq)", burst, k,
+                              kind_name[variant], offset);
+          for (int set = 1; set <= 4; set++)
+            if (wrong[set])
+              fail($sformatf("%s: timing set %0d vectors %0d edges apart, expected %0d", setting, set,
+                             vectors[k][2 * set - 1].edge_index - vectors[k][2 * set - 2].edge_index,
+                             expected_period[k][set]));
+          if (dropped != dropped_last[k])
+            fail($sformatf("%s: dropped counter went from %0d to %0d", setting, dropped_last[k], dropped));
+
+          if (wrong != '0 || dropped != dropped_last[k]) begin
+            lost_bursts++;
+            for (int set = 1; set <= 4; set++) begin
+              send(dcfg_word(k, 8'(set), period_value(expected_period[k][set])));
+              wait_host_idle();
+              wait_seq(10);
+            end
+          end
+          dropped_last[k] = dropped;
+          burst++;
+        end
+
+    // whole-run counters
+    for (int k = 0; k < 4; k++)
+      read_status(k);
+    for (int k = 0; k < 4; k++)
+      if (status_value[k][0] != 32'd0)
+        fail($sformatf("domain %0d dropped counter is %0d after the bursts, expected 0", k,
+                       status_value[k][0]));
+    if (burst_stall_cycles != 0)
+      fail($sformatf("host_rx_ready was 0 in %0d cycles inside bursts, so the link was not back to back",
+                     burst_stall_cycles));
+    $display("%0d of %0d bursts lost a DCFG write", lost_bursts, burst);
+  endtask
+
+  // =========================================================================
   // Run
   // =========================================================================
 
@@ -923,6 +1353,8 @@ module olesno_seq_extra_tb;
       "link_reset":  test_link_reset();
       "lost_carry":  test_lost_carry();
       "fetch_order": test_fetch_order();
+      "halted_queue": test_halted_queue();
+      "dcfg_burst":  test_dcfg_burst();
       default:       fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
