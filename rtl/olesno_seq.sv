@@ -104,7 +104,7 @@ module olesno_seq (
   logic        time_valid;
   logic [31:0] time_now;
   logic [3:0]  config_blocked;
-  logic [3:0]  config_release;
+  logic [3:0][1:0] config_release;
 
   seq_host_ingress u_host_ingress (
     .clk_host        (clk_host),

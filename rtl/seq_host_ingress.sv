@@ -19,7 +19,7 @@ module seq_host_ingress (
   output logic [7:0]  req_addr,
   output logic [63:0] req_data,
   input  logic [3:0]  config_blocked,
-  input  logic [3:0]  config_release
+  input  logic [3:0][1:0] config_release
 );
 
   localparam logic [3:0] TYPE_VLOAD  = 4'h1;
@@ -156,7 +156,8 @@ module seq_host_ingress (
 
   seq_async_fifo #(
     .WIDTH      (65),
-    .ADDR_WIDTH (4)
+    .ADDR_WIDTH (4),
+    .GATE_READ  (1'b0)
   ) u_fifo (
     .scan_en      (scan_en),
     .wr_clk       (clk_host),
@@ -219,7 +220,7 @@ module seq_host_ingress (
       if (!rst_seq_sync_n) begin
         config_count[k] <= 2'd0;
       end else begin
-        config_count[k] <= config_count[k] + {1'b0, config_issue[k]} - {1'b0, config_release[k]};
+        config_count[k] <= config_count[k] + {1'b0, config_issue[k]} - config_release[k];
       end
     end
   end
@@ -230,17 +231,20 @@ module seq_host_ingress (
              && !blocked_seen[word[57:56]]
              && (config_count[word[57:56]] == CONFIG_ENTRIES);
 
-  // A DCFG reaches its entry three cycles after the decoder, the entry is
-  // counted free two cycles after it drains, and a tap is taken by
-  // sequencer commands for at most two cycles in a row, so a DCFG waits
-  // five cycles at most.
+  // The oldest DCFG of a waiting domain reaches its entry three cycles
+  // after the decoder took it, and a host command reaches the tap four
+  // cycles after, so only the one decoded just before the DCFG can take the
+  // tap then. A host RUN or STOP leaves the sequencer nothing to issue in
+  // the next cycle, and the sequencer issues at most once in three, so the
+  // entry drains within one command cycle and is counted free two cycles
+  // later. A DCFG therefore waits four cycles at most.
   assert property (@(posedge clk_seq) disable iff (!rst_seq_sync_n)
                    !(hold && $past(hold, 1) && $past(hold, 2) && $past(hold, 3)
-                     && $past(hold, 4) && $past(hold, 5)));
+                     && $past(hold, 4)));
 
   for (genvar k = 0; k < 4; k++) begin : g_count_check
     assert property (@(posedge clk_seq) disable iff (!rst_seq_sync_n)
-                     config_release[k] |-> (config_count[k] != 2'd0));
+                     config_release[k] <= config_count[k]);
     assert property (@(posedge clk_seq) disable iff (!rst_seq_sync_n)
                      config_count[k] <= CONFIG_ENTRIES);
   end

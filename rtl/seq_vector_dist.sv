@@ -30,7 +30,7 @@ module seq_vector_dist (
   output logic [3:0]       underrun,
   output logic [3:0]       fail_lost,
   output logic [3:0]       dropped,
-  output logic [3:0]       config_release,
+  output logic [3:0][1:0]  config_release,
   output logic [3:0]       vq_valid,
   output logic [3:0]       vq_bank,
   output logic [3:0][7:0]  vq_addr,
@@ -211,7 +211,8 @@ module seq_vector_dist (
 
   // Two DCFG entries per domain wait behind sequencer commands at the tap.
   // Each entry returns to the decoder once its DCFG has gone to the tap or
-  // been dropped.
+  // been dropped. Both can happen in one cycle, so a domain returns up to
+  // two entries at a time.
   for (genvar k = 0; k < 4; k++) begin : g_config
     logic        addressed;
     logic        write;
@@ -265,11 +266,17 @@ module seq_vector_dist (
     assert property (@(posedge clk) disable iff (!rst_n) write |-> (count != 2'd2));
   end
 
+  logic [3:0] config_refused;
+
+  assign config_refused = (dcfg && !dcfg_accept) ? (4'd1 << request_domain) : 4'd0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      config_release <= 4'd0;
+      config_release <= '0;
     end else begin
-      config_release <= config_taken | ((dcfg && !dcfg_accept) ? (4'd1 << request_domain) : 4'd0);
+      for (int k = 0; k < 4; k++) begin
+        config_release[k] <= {1'b0, config_taken[k]} + {1'b0, config_refused[k]};
+      end
     end
   end
 
