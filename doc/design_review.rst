@@ -20,7 +20,8 @@ its halt sequence was written. D4 came from the DRC reports of release
 came from a review of the power plan of release 1.2 against the released
 RTL, scripts and run r19, and C1 to C3 from a review of the release 1.3
 plan against the release 1.2 layout (run r20). The findings E1 to E4 of
-the release 1.4 plan are given in section 3. Sections
+the release 1.4 plan are given in section 3, and F1 to F5 of the release
+1.5 plan in section 4. Sections
 cited below are those of the
 Olesno-SEQ Specification and the Olesno-SEQ Interface Datasheet.
 
@@ -409,3 +410,75 @@ comes from the registers of the request stage through a few gates. The
 gate, and a changed enable passes it. The LEF is written with its occupied
 layers filled, and it stays equal to that of release 1.3. The configuration
 of the change meets the lock by including the locked limits of the top.
+
+
+4 Release 1.5 plan review
+=========================
+
+Release 1.5 gives the HALTED queue eight entries and each domain two DCFG
+entries, which the decoder waits for (Olesno-SEQ Specification, section
+11). Section 11 of the plan and the RTL change were reviewed once, by
+reading only, against the requirements, the plan, the Interface Datasheet
+and the RTL. Five faults could be shown. None loses a HALTED word or a
+DCFG, and the plan and RTL now carry the fix of each.
+
+The findings are listed in the following table in the form of section 1,
+and their results are given in section 2.
+
+==== ====================================== ====== ============================================ ============================
+ID   Failing case                           Sev.   Fix                                          Covered by
+==== ====================================== ====== ============================================ ============================
+F1   A domain's entry drains to the tap in  medium config_release is two bits a domain, the     the count assertions of
+     the cycle in which a credited DCFG of         sum of the drain and the drop, and the       seq_host_ingress in every
+     the same domain is dropped at the             decoder subtracts both.                      run; no run makes the case
+     entries (STOP, DCFG, HALT, RESUME, a
+     word, DCFG, decoded back to back). The
+     one-bit return counts the two as one,
+     and the domain keeps one usable entry
+     until reset.
+
+F2   After a DCFG wait the words held       medium The Interface Datasheet, sections 5, 12      not tested
+     behind it are decoded one per clk_seq         and 16, states the faster decode and its
+     cycle. 80 TCFG packets behind 40              effect on the armed halt and on halt-token
+     DCFGs of one domain hold the armed            spacing, and gives the host's DCFG rate (one
+     halt back for about 70 cycles, and two        a domain in any four clk_host cycles) that
+     HALT commands sent 200 ns apart on the        never makes the decoder wait.
+     link reach the token FIFO one cycle
+     apart, so the second halt token is
+     dropped.
+
+F3   Section 5 of the Interface Datasheet   low    Section 5 states the wait, at most four      test=dcfg_burst,
+     and design review R4 say that the             cycles and never on a halted or resuming     test=link_block, the wait
+     decoder never waits on a domain, and          domain, and the drop window of a DCFG from   assertion
+     that a DCFG is judged at the cycle in         the cycle before the decoder takes it to two
+     which the decoder takes it. A DCFG            cycles after.
+     now waits on a running domain, and one
+     decoded in the cycle after resuming
+     ends is still dropped.
+
+F4   The ingress FIFO kept its read clock   low    The ingress FIFO keeps its hold multiplexer  sign-off's slack and gating
+     gate although rd_ready now comes from         (GATE_READ 0), as the egress FIFO does.      checks of the release run
+     the decoder's wait, so the gate's
+     enable ran through the wait logic and
+     the FIFO's output pipeline.
+
+F5   The plan's reason for the wait bound   low    The bound is restated from the entry's       the wait assertion in every
+     was false: host RUN, STOP and RUN             timing: the oldest DCFG reaches its entry    run
+     decoded back to back and a sequencer          before any later host command reaches the
+     START hold a tap for four cycles in a         tap, so it drains within one command cycle,
+     row, not two.                                 and a DCFG waits at most four cycles.
+==== ====================================== ====== ============================================ ============================
+
+The rest of the change was found sound. Each HALTED word sets D on a
+domain whose D was clear, and while HALTED words wait only one resume can
+start, so eight entries hold with a resume in progress, pending halts,
+merged decisions, external halts, the armed halt, match halts and a stall
+by rst_host_n. The drop kind 0 is ignored by the sync controller and the
+tables and counted once. The counts, the entries and the returns share
+rst_seq_n, and a DCFG held at the FIFO head is flushed by rst_host_n like
+any other word. The decoder never waits on a halted or resuming domain for
+more than the one cycle by which it reads that state late, and nothing
+that drains an entry needs a word behind the waiting DCFG. DCFGs of one
+domain reach the partition in link order, and in the same order against
+its host RUN and STOP as before. Both entries drain between ROLLBACK and
+RESTART.

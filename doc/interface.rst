@@ -214,14 +214,22 @@ Code Name      Action
 Other codes are ignored. Top-level packets (TWRITE, TCFG, CMD, TOKEN) are
 always decoded, whatever state the domains are in.
 
-Domain packets (VLOAD, DCFG) are decoded without waiting on the domain. A
-data word of a VLOAD, or a DCFG, is dropped, and counted in the domain's
-dropped counter, when any of these holds at the time the decoder takes
-it: the domain's halt condition is set, the domain is halted or resuming
-(section 10), or, for a
-VLOAD, the word does not continue the bank's fill (its address differs from
-the bank's fill pointer, or the bank is FULL). A dropped VLOAD header is
-not counted, its data words are.
+Domain packets (VLOAD, DCFG) are decoded without waiting on a domain that
+is halted or resuming, and a VLOAD word never waits. A DCFG waits at the
+head of the ingress FIFO while two earlier DCFGs of its domain have not
+yet gone to the partition, at most four clk_seq cycles (section 16), and
+the words behind it wait with it. Once it goes on, the words held behind
+it are decoded one per clk_seq cycle, faster than the link delivers them.
+A host that sends at most one DCFG of a domain in any four clk_host cycles
+never makes the decoder wait. A data word of a VLOAD, or a DCFG, is
+dropped, and counted in the domain's dropped counter, when any of these
+holds at the time the decoder takes it: the domain's halt condition is
+set, the domain is halted or resuming (section 10), or, for a VLOAD, the
+word does not continue the bank's fill (its address differs from the
+bank's fill pointer, or the bank is FULL). For a DCFG that time runs from
+the cycle before the decoder takes it to two cycles after, when it reaches
+the domain's entries. A dropped VLOAD header is not counted, its data
+words are.
 
 Each bank of each domain has a state and a fill pointer, kept by the top.
 
@@ -705,7 +713,10 @@ other TCFG packets while the    The halt fires in the first cycle in which
 halt falls due                  no TCFG packet is decoded. At the full rate
                                 of the link such a cycle comes within a few
                                 clk_seq cycles, because clk_host is slower
-                                than clk_seq.
+                                than clk_seq. TCFG packets held behind a
+                                DCFG wait (section 5) are decoded one per
+                                cycle and hold the halt back for as many
+                                cycles as they number.
 HALT_TIME or HALT_ARM packets   The halt is held back for as long as they
 with gaps of one or two cycles  last.
 =============================== ===========================================
@@ -811,7 +822,10 @@ MATCH words      4       each entry holds the MATCH words of one clk_seq
                          cycle, which are sent or dropped together. The
                          words of a cycle that finds the queue full are
                          not sent, and its matches are still counted.
-HALTED words     4       not reached in use (one per halt decision)
+HALTED words     8       not reached. While HALTED words wait, at most
+                         one resume can start, because its RESUMED word
+                         waits behind them, so at most four decisions
+                         come before it and four after it
 TOKEN words      4       the received token is dropped
 RESUMED word     1       the next resume waits
 DONE, STATUS     1 each  requests of one domain are merged
@@ -819,8 +833,11 @@ BANK words       1 each  one pending flag per bank. The word carries the
                          bank's state when it is written into the egress
                          FIFO. While the host stalls, a release after that
                          is reported by a further BANK word.
-DCFG entry       1 each  a DCFG that finds its domain's entry full is
-                         dropped and counted
+DCFG entries     2 each  not reached. The decoder takes a DCFG only with
+                         an entry kept for it and otherwise waits, at most
+                         four clk_seq cycles, because a sequencer command
+                         holds a tap for one cycle and the oldest entry
+                         drains within one command cycle
 ================ ======= ==================================================
 
 Egress words other than fail records that are ready in the same cycle are
@@ -854,6 +871,10 @@ decisions, fall within one drain time of a full FIFO (8 clk_sync cycles,
 command with SYNC_TX_ON_HALT set may follow, or must leave at least 8
 clk_sync cycles between the tokens of 0x10 to 0x1F that the block sends
 (HALT commands, matches that halt and TOKEN packets in that range).
+Words held behind a DCFG wait (section 5) are decoded one per clk_seq
+cycle, which shortens the gaps that the host left between them on the
+link, so a host that relies on those gaps must keep to the DCFG rate that
+section 5 gives.
 
 A command that reaches a partition at its last edge before a halt (E4)
 takes effect at R+1, the edge at which the hold flag is set. Both happen:

@@ -308,8 +308,9 @@ functions:
 
 No section gives the depth of either host FIFO. The ingress depth of 16
 meets the refill goal of section 8 (0 stall cycles in the workload run),
-and a smaller depth has not been tried. The HALTED word queue has four
-entries, of which section 16 states that the depth is not reached in use.
+and a smaller depth has not been tried. The HALTED word queue has eight
+entries, the most halt decisions that can wait behind a stalled egress
+(section 11.1).
 
 2.3 Layout additions
 --------------------
@@ -1295,13 +1296,21 @@ by 0.610 mW.
 10 ECO 1 and release 1.4
 ========================
 
-Release 1.4 is release 1.3's layout (commit b2d1e11, run r28) with ECO 1,
-a change of the top's function made in metal and vias alone, as a change
-to a block whose base masks are already made would be made. The
-partition, its views and its sign-off stay release 1.3's. With
-SYNC_TX_ON_HALT set, a HALT command whose mask is not 0 sends a halt token
-of 0x10 plus its mask, and the token FIFO keeps its last free entry for a
-token of 0x10 to 0x1F (Olesno-SEQ Interface Datasheet, sections 7 and 16).
+Release 1.4 (commit cec5f1c, run r29) is release 1.3's layout (commit
+b2d1e11, run r28) with ECO 1, a change of the top's function made in metal
+and vias alone, as a change to a block whose base masks are already made
+would be made. The partition, its views and its sign-off stayed release
+1.3's. With SYNC_TX_ON_HALT set, a HALT command whose mask is not 0 sends a
+halt token of 0x10 plus its mask, and the token FIFO keeps its last free
+entry for a token of 0x10 to 0x1F (Olesno-SEQ Interface Datasheet,
+sections 7 and 16).
+
+From release 1.5 the change is part of rtl/ and model/, and the testbench
+in tb/ carries its expectations and run. The files of the metal change
+(eco/, flow/eco.mk, flow/eco_spares.tcl, scripts/check_start,
+scripts/gds_compare, scripts/masks.mk and signoff/olesno_seq_eco*.toml)
+stay in the tree outside the build and CI, and run at commit cec5f1c. The
+rest of this section describes release 1.4 as built there.
 
 10.1 Change in the RTL
 ----------------------
@@ -1423,3 +1432,90 @@ eco1-gate-sim         the new run passes on the changed top's netlist
 eco1-locked-runs      the locked testbench fails on the patched RTL in
                       halt_traffic and resume only
 ===================== ========================================================
+
+11 Release 1.5: HALTED queue and DCFG entries
+=============================================
+
+Release 1.4 loses data in two cases with legal input, both in the top's
+RTL. A fifth halt decision that waits behind a stalled egress is dropped,
+and a DCFG decoded while a sequencer command holds its domain's command
+tap can find the domain's one DCFG register full and be dropped. Release
+1.5 mends both in the RTL and is a new layout of the top, with ECO 1 in
+rtl/ and the locked testbench of release 1.4 in tb/. The partition's RTL
+and layout are release 1.3's, and no target changes.
+
+11.1 HALTED queue
+-----------------
+
+The HALTED queue holds eight entries. Each HALTED word reports a cycle in
+which D is set on at least one domain whose D was clear, and D is cleared
+only when a resume starts. A resume starts only while no RESUMED word
+waits, and HALTED words leave ahead of the RESUMED word, so while HALTED
+words wait at most one resume can start. At most four decisions can come
+before that resume, one for each domain whose D was clear, and at most four
+after it, one for each domain that it resumed, pending halts released after
+its RESTART included. An assertion in seq_egress_mux checks that a HALTED
+event never finds the queue full.
+
+11.2 DCFG entries
+-----------------
+
+Each domain has two DCFG entries in front of its command tap, and the
+decoder sends a DCFG only with one of them kept for it. The decoder counts,
+for each domain, the DCFGs between itself and the tap. seq_vector_dist
+returns an entry in the cycle after its DCFG has gone to the tap or been
+dropped, on two bits a domain since a drain and a drop can fall in one
+cycle, and the decoder counts it free in the cycle after that. A DCFG for a domain whose two
+entries are counted waits at the head of the ingress FIFO, with the FIFO's
+read side held, and the words behind it wait with it. A DCFG for a domain
+that is halted or resuming never waits, because its entries can stay full
+until the resume. The decoder reads that state one cycle late from a
+register beside it and passes such a DCFG on as a drop, which
+seq_vector_dist counts. A DCFG that the decoder sends is still dropped if
+the halt condition is set or the domain is resuming when it reaches the
+entries, two cycles later, as in release 1.4.
+
+The wait is bounded as follows. The oldest DCFG of a waiting domain
+reaches its entry three cycles after the decoder took it, and a host RUN or
+STOP reaches the tap four cycles after the decoder took it, so only a host
+command decoded just before that DCFG can hold the tap in the entry's first
+cycle. A host RUN or STOP leaves the sequencer nothing to issue in the next
+cycle, and the sequencer issues START or STOP at most once in three cycles
+(fetch, wait and execute). The entry therefore drains within one command
+cycle, its return is counted two cycles later, and a DCFG waits at most
+four clk_seq cycles. An assertion in seq_host_ingress checks the bound. At
+a resume's end, both entries have drained between ROLLBACK and RESTART.
+
+A wait lets words gather in the ingress FIFO, and they are then decoded
+one per clk_seq cycle, faster than the link's 0.75 words a cycle. That
+shortens the gaps that a host left on the link, which matters to the
+armed halt and to the spacing of halt tokens (Interface Datasheet,
+sections 12 and 16). Two entries come back within six cycles of their
+DCFGs, so a host that sends at most one DCFG of a domain in any four
+clk_host cycles (5.3 clk_seq cycles) never makes the decoder wait. The
+decoder still never waits on a halted or resuming domain, as design
+review R4 requires.
+
+11.3 Tests
+----------
+
+The extra bench has a run for each case. halted_queue stalls the egress
+and makes six, then eight halt decisions around one resume, and expects
+one HALTED word for each. dcfg_burst sends a STOP or a RUN of a
+one-instruction program followed by two to four DCFGs at the link's full
+rate, in 120 bursts at six phases of clk_host against clk_seq and in all
+four domains, and checks by playback that every write acted and by STATUS
+that no DCFG was dropped. make extra-runs-release-1.4 rebuilds release
+1.4's RTL from the repository's history and requires both runs to fail
+there, and make extra-runs-gate requires them to pass on the final
+netlists of both levels. Sign-off runs them on the RTL with the rest of the
+extra bench.
+
+11.4 Layout
+-----------
+
+The top is laid out again from its synthesis with the flow of release 1.3.
+The partition's final DEF equals release 1.3's (the digest of run r28), so
+its views and GDS are unchanged. Both levels are signed off again, with
+every own measure, and the release run is a make signoff on a clean clone
+of the release commit.
