@@ -318,15 +318,29 @@ E2   make signoff builds the start at 12 threads, and both final DEF    closed
      digests equal run r28's in run r29 and in a clean build of
      commit dfb6537; the start's top GDS equals release 1.3's layer
      by layer (run r29's build). make test-check-start rejects a DEF
-     with one cell moved by one database unit (CI).
-E3   make signoff runs olesno_seq-eco as its third sign-off, SIGNOFF    closed
-     PASS (run r29). The spare check with the stage's list passes
-     the changed top, and make test-check-spares rejects a used spare
-     left out of the list (CI).
+     with one cell moved by one database unit (CI of release 1.4).
+E3   Release 1.4's make signoff runs olesno_seq-eco as its third        closed
+     sign-off, SIGNOFF PASS (run r29). The spare check with the
+     stage's list passes the changed top, and make test-check-spares
+     rejects a used spare left out of the list (CI).
 E4   +test=halt_token sends bursts of 14, 16 and 18 TOKEN packets       closed
      ahead of a HALT, and its halt token reaches the sync bus on the
      patched RTL and the changed netlist; the run fails on release
-     1.3's RTL (make test-eco1-run, CI).
+     1.3's RTL (make test-eco1-run, in CI at release 1.4).
+F1   The return is two bits a domain. The count assertions of           closed
+     seq_host_ingress hold in the twelve runs of the testbench, its
+     halt_token run and the seven runs of the extra bench in the
+     simulator (RTL of commit 5244ff5), but no run makes the case.
+F2   The Interface Datasheet, sections 5, 12 and 16, states the faster  closed
+     decode and the host's DCFG rate. Nothing was simulated for it.
+F3   dcfg_burst passes on the RTL and on the final netlists, and fails  closed
+     in 40 of its 120 bursts on release 1.4's RTL (run r31). The
+     longest wait seen in the simulator is 3 cycles.
+F4   The ingress FIFO keeps its hold multiplexer, and sign-off's slack  closed
+     check passes 45 of 45 items, the gating checks among them
+     (run r31).
+F5   The wait assertion (at most four cycles) holds in the same runs    closed
+     as F1's, in which the longest wait is 3 cycles.
 ==== ================================================================== ======
 
 3 Release 1.4 plan review

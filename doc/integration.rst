@@ -284,7 +284,7 @@ of the LEF.
 
 Both levels hold clusters of spare cells for metal-only changes, whose mix
 and rules the Olesno-SEQ Specification gives in section 6.1. Each partition
-copy holds 48 clusters and the top 68, in its band and strip. A cluster
+copy holds 48 clusters and the top 73, in its band and strip. A cluster
 stands fixed in one row, 78.72 um long, its inputs held by its own tie
 cells and its outputs open. A change takes a spare by lifting its inputs
 off the tie net and wiring them and its output on metal, which leaves the
@@ -301,48 +301,17 @@ relative to its own origin.
 
 .. include:: spares/olesno_seq.rst
 
-8.2 ECO 1 (release 1.4)
------------------------
+8.2 Release 1.5 and ECO 1
+-------------------------
 
-Release 1.4 is release 1.3's layout with ECO 1, a change of the top's
-function in metal and vias alone (Olesno-SEQ Specification, section 10).
-No cell is added, removed, moved or resized, so the top's outline, pins,
-abstract, placement, clock trees, power grid, TopMetal1 and TopMetal2 are
-release 1.3's, and the partition is release 1.3's in every view. The
-change takes spare logic cells of the top and wires them on Metal2 to
-Metal5. A chip that holds release 1.3's base masks takes release 1.4 by
-the metal and via masks of the following table, which make eco1-masks
-writes from a layer-by-layer comparison of the two top GDS files
-(scripts/gds_compare). No base layer (wells, diffusion, poly, implants and
-contacts) differs.
-
-=========== ========= ============= ============= =====================
-Layer       GDS       Release 1.3   Release 1.4   XOR pieces (changed)
-                      shapes        shapes
-=========== ========= ============= ============= =====================
-Via1        19/0      2,866,249     2,866,278     150
-Metal2      10/0      4,167,523     4,167,765     2,321
-Via2        29/0      1,629,832     1,629,970     921
-Metal3      30/0      1,971,873     1,972,527     1,819
-Via3        49/0      863,133       863,387       344
-Metal4      50/0      480,050       480,858       1,764
-Via4        66/0      441,639       441,869       388
-Metal5      67/0      277,074       277,418       544
-=========== ========= ============= ============= =====================
-
-The figures are those of run r29. An XOR piece count shows that a layer
-changed, not how many shapes did. Metal1, TopVia1, TopMetal1, TopVia2,
-TopMetal2 and every pin and text layer are unchanged, so 8 masks are made
-again.
-
-The spares that the change uses, and the logic spares left in each
-cluster, are given in the following tables, which make eco1-spare-table
-writes from the change's final database and the stage's list of used
-spares (run r29). The first repeats the cluster positions of the changed
-top, which are release 1.3's. A later change can take any spare that the
-second table leaves, and every spare flop.
-
-.. include:: spares/olesno_seq_eco1.rst
+Release 1.4 was release 1.3's layout with ECO 1, a change of the top's
+function in metal and vias alone that used 29 spare logic cells of the top
+(Olesno-SEQ Specification, section 10). Release 1.5 carries that change in
+its RTL and is a new layout of the top, so its top differs from release
+1.4's on every layer and every spare cell is unused again. The partition
+is release 1.3's in every view. The mask table and the spare tables of
+ECO 1 are made by make eco1-masks and make eco1-spare-table at commit
+cec5f1c (run r29).
 
 9 Views and make targets
 ========================
@@ -353,12 +322,8 @@ levels. The targets that build them are given in the following table.
 ======================== ============================================================
 Target                   Result
 ======================== ============================================================
-``make signoff``         both levels from a clean checkout to GDS, ECO 1 on the
-                         top, the sign-off command on the partition, release 1.3's
-                         top and the changed top, and the project's own measures
-``make eco1-handoff``    build/eco/handoff/olesno_seq/: the changed top's GDS,
-                         netlist, Liberty, SPEF and SDC, its LEF checked equal to
-                         release 1.3's
+``make signoff``         both levels from a clean checkout to GDS, the sign-off
+                         command on each, and the project's own measures
 ``make handoff``         build/handoff/LEVEL/ for each level: GDS, LEF, Liberty at
                          the slow, typical and fast corners, netlist and power
                          netlist, the sign-off run's SPEF of each corner, and a
@@ -427,60 +392,42 @@ at the slow and fast corners.
 ===================
 
 The figures measured on the layout are given in the following table. They
-come from run r28, the clean build and sign-off of commit b2d1e11, the
-release run of release 1.3. Run r29, the release run of release 1.4
-(commit cec5f1c), rebuilt release 1.3 to the same final DEFs and gave the
-same figures, and its changed top gives the figures of the second table.
-The mean arrivals are those of the sign-off command, and the chain lengths
-those of the scan stitching step.
+come from run r31, the clean build and sign-off of commit e7d6e1f, the
+release run of release 1.5. The partition's final DEF equals that of run
+r28 (release 1.3). The mean arrivals are those of the sign-off command,
+and the chain lengths those of the scan stitching step.
 
 ================================================== ====================== ================
 Figure                                             Value                  Run
 ================================================== ====================== ================
-outline                                            3,955.20 x 1,920.24 um r28
-placed cells, top's own, fill and decap excluded   29,745                 r28
-placed cells, each partition                       17,911                 r28
-spare cells, top / each partition                  1,224 / 864            r28
-setup slack, both modes, slow corner               +0.126 ns              r28
-hold slack, fast corner                            +0.070 ns              r28
-clk_seq insertion, pin to latest register, slow    3.252 ns (limit 5.9)   r28 measures
-mean clk_seq arrival at the top's registers        2.778 / 1.243 ns       r28
+outline                                            3,955.20 x 1,942.92 um r31
+placed cells, top's own, fill and decap excluded   31,662                 r31
+placed cells, each partition                       17,911                 r31
+spare cells, top / each partition                  1,314 / 864            r31
+setup slack, both modes, slow corner               +0.155 ns              r31
+hold slack, fast corner                            +0.076 ns              r31
+clk_seq insertion, pin to latest register, slow    3.312 ns (limit 5.9)   r31 measures
+mean clk_seq arrival at the top's registers        2.830 / 1.283 ns       r31
 (slow / fast)
-mean clk_host arrival at the top's registers       1.533 / 0.647 ns       r28
+mean clk_host arrival at the top's registers       1.371 / 0.594 ns       r31
 (slow / fast)
-mean clk_sync arrival at the top's registers       1.307 / 0.548 ns       r28
+mean clk_sync arrival at the top's registers       1.343 / 0.570 ns       r31
 (slow / fast)
-latest clk_seq arrival at the formatter output     2.767 ns (cap 3.0,     r28 measures
+latest clk_seq arrival at the formatter output     2.824 ns (cap 3.0,     r31 measures
 registers, slow, without the derate                met, Specification
                                                    section 5.7)
-clock skew within the top                          0.372 ns (limit 0.6)   r28
-port register skew                                 0.198 ns (limit 0.5)   r28
-trunk arrival spread at the four gates,            0.004 / 0.003 / 0.003  r28 measures
+clock skew within the top                          0.343 ns (limit 0.6)   r31
+port register skew                                 0.193 ns (limit 0.5)   r31
+trunk arrival spread at the four gates,            0.013 / 0.008 / 0.004  r31 measures
 slow / typical / fast                              ns (limit 0.25)
-power of the workload run, typical corner,         99.97 mW               r28
+power of the workload run, typical corner,         100.85 mW              r31
 partitions included
-static IR drop, top / partition, worst rail        0.17% / 0.11%          r28
+static IR drop, top / partition, worst rail        0.16% / 0.11%          r31
                                                    (limits 1.0% / 2.0%)
-scan chain lengths, chains 16 / 17 / 18 / 19       2,503 / 2,503 / 1,449  r28
+scan chain lengths, chains 16 / 17 / 18 / 19       2,691 / 2,690 / 1,449  r31
                                                    / 304
-scan chain lengths, partition chains 0 / 1 / 2 / 3 1,274 / 1,274 / 1,274  r28
+scan chain lengths, partition chains 0 / 1 / 2 / 3 1,274 / 1,274 / 1,274  r31
                                                    / 1,273
-================================================== ====================== ================
-
-The changed top of release 1.4 differs from release 1.3's top in the
-figures of the following table (run r29). Its clock figures, IR drop,
-scan chains and outline are release 1.3's.
-
-================================================== ====================== ================
-Figure                                             Release 1.3 / 1.4      Run
-================================================== ====================== ================
-setup slack, both modes, slow corner               +0.126 / +0.096 ns     r29
-hold slack, fast corner                            +0.070 / +0.070 ns     r29
-flat setup slack of the top                        +0.219 / +0.161 ns     r28 / r29
-                                                                          measures
-power of the workload run, typical corner,         99.97 / 99.99 mW       r29
-partitions included
-spare logic cells in use at the top                0 / 29 of 748          r29
 ================================================== ====================== ================
 
 11 Not checked
@@ -506,7 +453,11 @@ The following were not checked for chip integration:
   4 states, has 2.778 ns less (the mean clk_seq arrival of run r28) and
   misses by about 0.8 ns at the slow corner. The outputs reach the port
   about 5.51 ns after the edge at the clk_seq pin, and such a register
-  needs them by 4.692 ns (Olesno-SEQ Specification, section 5.7).
+  needs them by 4.692 ns (Olesno-SEQ Specification, section 5.7). In
+  release 1.5 (run r31) the latest arrival is 2.824 ns and the worst
+  formatter output keeps 2.778 ns flat against a mean arrival of
+  2.830 ns, so the outputs reach the port about 4.744 ns after the edge
+  and such a register still misses, by about 0.05 ns.
 - The kit's extra DRC rules are left out of the top's main sign-off
   configuration and run in a configuration of their own. On release 1.1
   they passed (run r19); on release 1.2 the run did not finish in the

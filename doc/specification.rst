@@ -693,8 +693,10 @@ release 1.1 (run r19) and 3,955.20 by 1,878.66 um in release 1.2 (run
 r20), with a band of 385.56 um and the strip of 26.46 um. The spare cells
 of release 1.3 raise the partition to 956.16 by 1,489.32 um (1.424 mm2)
 and the band to 396.90 um, so the die is 3,955.20 by 1,920.24 um
-(7.595 mm2), within the goals of 1.5 and 8.0 mm2 (floorplan reports of
-release 1.3). At the partition average of about 27 um2 a cell, the 11,000 cells
+(7.595 mm2). The HALTED and DCFG entries of release 1.5 (section 11) raise
+the band to 419.58 um, so the die is 3,955.20 by 1,942.92 um (7.685 mm2),
+within the goals of 1.5 and 8.0 mm2 (floorplan reports of runs r28 and
+r31). At the partition average of about 27 um2 a cell, the 11,000 cells
 of the top take about 300,000 um2, and with the table SRAMs' 186,361 um2 the
 band is about 49% full. About 400 wires run along the band, against about
 900 horizontal tracks (plan estimate).
@@ -921,7 +923,14 @@ clk_seq port, and the path from the formatter output register to the port
 takes about 2.7 ns. A capture register clocked from the pad needs the
 outputs by 4.692 ns and misses by about 0.8 ns at the slow corner although
 the cap is met, so the chip must clock those registers as section 4 of the
-Olesno-SEQ Integration Notes states.
+Olesno-SEQ Integration Notes states. In release 1.5 (run r31) the latest
+formatter register is clocked at 2.824 ns, and the worst formatter output
+(fmt2) keeps 2.778 ns of setup slack flat against a mean clk_seq arrival
+of 2.830 ns. The outputs then reach the port about
+7.518 + 2.830 - 0.226 - 2.6 - 2.778 = 4.744 ns after the edge at the
+clk_seq port, a path of about 1.9 ns from the register, and a capture
+register clocked from the pad misses by about 0.05 ns, so the same rule
+holds.
 
 5.8 Compare data at the fast corner
 -----------------------------------
@@ -1083,15 +1092,15 @@ cell and tie net also carries dont_touch, against resizing, removal and
 buffering. The floorplan check holds each level's placed database, and
 make signoff each final layout, to the rules of this section, with the
 cluster counts of the following table. The areas are those of the
-floorplan and final reports of run r28, and the leakage that of its power
-tables at the typical corner.
+floorplan and final reports of run r31, and the leakage that of its power
+tables at the typical corner. The partition's figures equal run r28's.
 
 ============ ======== =========== ====== =========== ==================== =======
 Level        Clusters On the grid Cells  Area (um2)  Share of the final   Leakage
                                                      cell area            (uW)
 ============ ======== =========== ====== =========== ==================== =======
 seq_domain   48       45          864    14,283      3.1% of 458,755 um2  0.17
-olesno_seq   68       35          1,224  20,234      2.9% of 687,888 um2  0.24
+olesno_seq   73       40          1,314  21,722      3.0% of 727,845 um2  0.25
 ============ ======== =========== ====== =========== ==================== =======
 
 7 Scan
