@@ -45,3 +45,7 @@ r28_release,olesno_seq,signoff,0.126,0.000,0.070,0,0,687888,29745,b2d1e11
 r29_release,seq_domain,signoff,0.319,0.000,0.094,0,0,458755,17911,cec5f1c
 r29_release,olesno_seq,signoff,0.126,0.000,0.070,0,0,687888,29745,cec5f1c
 r29_release,olesno_seq-eco,signoff,0.096,0.000,0.070,0,0,687888,29745,cec5f1c
+r30_release,seq_domain,signoff,0.319,0.000,0.094,0,0,458755,17911,57a7495
+r30_release,olesno_seq,signoff,0.155,0.000,0.076,0,0,727845,31662,57a7495
+r31_release,seq_domain,signoff,0.319,0.000,0.094,0,0,458755,17911,e7d6e1f
+r31_release,olesno_seq,signoff,0.155,0.000,0.076,0,0,727845,31662,e7d6e1f
