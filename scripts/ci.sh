@@ -51,7 +51,12 @@ step_flat_timing_cases() {
 
 step_extra_runs() {
   # the extra bench's HALTED and DCFG runs must fail on release 1.4's RTL
-  make extra-runs-release-1.4
+  # with their planned faults, and a run that does not exist must not pass
+  make extra-runs-release-1.4 || return 1
+  if make extra-runs-release-1.4 EXTRA_RUNS=no_such_run; then
+    echo "extra-runs-release-1.4 passed a run that does not exist"
+    return 1
+  fi
 }
 
 # ---------------------------------------------------------------------------

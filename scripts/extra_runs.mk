@@ -27,8 +27,14 @@ $(R14)/src/rtl.f:
 # Runs
 # ---------------------------------------------------------------------------
 
+# Each run must fail on release 1.4 with its planned fault, so that a run
+# that does not compile or does not exist counts as a miss.
+EXTRA_FAULT_halted_queue = HALTED words for
+EXTRA_FAULT_dcfg_burst   = bursts lost a DCFG write
+
 # $(call extra_run,SIMULATOR,FILE_LIST,RUN,LOG): one run, its exit status
 extra_run = $(call $(1),olesno_seq_extra_tb,$(2),+test=$(3)) > $(4) 2>&1
+rparen    := )
 
 .PHONY: extra-runs-release-1.4 extra-runs-gate
 extra-runs-release-1.4: $(R14)/src/rtl.f
@@ -36,8 +42,11 @@ extra-runs-release-1.4: $(R14)/src/rtl.f
 	@{ echo +define+FUNCTIONAL; printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS); cat $<; echo $(EXTRA_BENCH); } \
 	    > $(R14)/files.f
 	@failed=0; for run in $(EXTRA_RUNS); do \
+	    fault=$$(case $$run in $(foreach run,$(EXTRA_RUNS),$(run)$(rparen) echo "$(EXTRA_FAULT_$(run))";;) esac); \
 	    if $(call extra_run,SIM_RUN,$(R14)/files.f,$$run,$(R14)/$$run.log); then \
 	        echo "$$run: passed on release 1.4's RTL, planned to fail"; failed=1; \
+	    elif [ -z "$$fault" ] || ! grep -qF "$$fault" $(R14)/$$run.log; then \
+	        echo "$$run: failed on release 1.4's RTL without its planned fault '$$fault'; first: $$(grep -m1 -i 'error' $(R14)/$$run.log)"; failed=1; \
 	    else \
 	        echo "$$run: failed on release 1.4's RTL, as planned; first: $$(grep -m1 -i 'error' $(R14)/$$run.log)"; \
 	    fi; \

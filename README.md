@@ -170,7 +170,7 @@ SG13G2 kit under `$PDK_ROOT`. Make `build/` a link to a folder under
 | `make ci` | the test command: lock, design, bench, coverage and mutants of both levels, the extra bench's HALTED and DCFG runs on release 1.4's RTL (must fail), the partition flow through global placement with equivalence and early sign-off, the floorplan check and the bad inputs of the view, antenna and sign-off comparison checks, of the DRC marker reader and of the power tables (also `.ci/run`) |
 | `make seq_domain-gds olesno_seq-gds` | each level from RTL to GDS |
 | `make signoff` | every level from a clean checkout to GDS at 12 threads, the sign-off command on the partition and the top, then `make measure`, the reset tree report, the regional-gate and spare cell checks of each final level and the two steps below |
-| `make extra-runs-release-1.4`, `make extra-runs-gate` | the extra bench's halted_queue and dcfg_burst runs on release 1.4's RTL, rebuilt from commit cec5f1c with eco/eco1.patch (must fail, in CI and make signoff), and on the final netlists of both levels (must pass, in make signoff) |
+| `make extra-runs-release-1.4`, `make extra-runs-gate` | the extra bench's halted_queue and dcfg_burst runs on release 1.4's RTL, rebuilt from commit cec5f1c with eco/eco1.patch (each must fail with its planned fault, in CI and make signoff), and on the final netlists of both levels (must pass, in make signoff) |
 | `make sram-gap` | the least gap between two of the kit's SRAMs, by pair and orientation |
 | `make drc-kit-seq_domain`, `make drc-kit-olesno_seq` | the kit's own DRC deck (tables nwell and metaln) on a level's GDS as built |
 | `make handoff` | the hand-off views of both levels in build/handoff/: GDS, LEF, Liberty at three corners, netlists, the SPEF of each corner from the level's sign-off run (after `make signoff`) and a stand-alone SDC for each mode, read back by scripts/check_views |
