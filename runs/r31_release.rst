@@ -193,3 +193,13 @@ outside the repository.
   +0.339 ns at a partial sign-off (slack, clocks, electrical, equivalence,
   rtl, structure, crossings, size, placement, routing: 10 passed), are not
   rows of the run table.
+- In run r31, make extra-runs-release-1.4 took any failure on release
+  1.4's RTL as the planned one. It now requires each run's own fault
+  (commit 68493ae, after the release), and run r31's two logs hold both
+  faults ("4 HALTED words for 6 halt decisions", "40 of 120 bursts lost a
+  DCFG write").
+- seq_vector_dist writes its own two-entry FIFO for each domain's DCFG
+  entries where the project's seq_event_queue would serve, and
+  seq_host_ingress decodes a DCFG's type and domain again for its count
+  and wait, beside the decoder's own case. Both stand as released, since
+  a change would alter the signed-off netlist.
